@@ -1,0 +1,212 @@
+================================
+Yecla-LCE microarchitecture
+================================
+
+This document describes how the RTL is divided into units and how the units
+talk to each other. It is the contract between the units' authors. The
+function is in *Yecla-LCE specification* and the ports in *Yecla-LCE
+interface*.
+
+All units run on clk_core except ``lce_regs``. Every flop has a synchronous,
+active-low reset from the core's reset synchronizer (``rst_n`` in the tables
+below) or none, because ASAP7 has no scan flop with an asynchronous reset.
+Data registers that need no reset (pipelines whose valid bit is reset) have
+none. Wide register banks with an enable are clocked through
+``lce_clock_gate``, whose enable is ``en | ~rst_n`` so that the bank sees its
+reset, and whose test enable is ``scan_en``.
+
+Units
+=====
+
+=================== ====== ==========================================================
+unit                count  job
+=================== ====== ==========================================================
+``lce_in_stream``   1      input skid buffer, record parser, window and current block writes
+``lce_window``      2      one reference's even/odd SRAM pair, read sequencer, write port
+``lce_interp``      2      span row register, previous row, 31 samples, bidirectional samples
+``lce_lane_feed``   1      reference select, each lane's 8 samples, bidirectional average, intra rows
+``lce_intra_pred``  1      DC, vertical, horizontal and planar rows
+``lce_cur_block``   1      two 8x8 current blocks, one row to all lanes each cycle
+``lce_lane``        LANES  SATD and cost of one candidate a pass
+``lce_best``        1      two-stage minimum over the lanes, running best per reference
+``lce_search``      1      block sequencing, seeds, median, skip test, refinement, pass scheduler
+``lce_line_store``  1      line pixel and line vector SRAMs
+``lce_out_stream``  1      result FIFO, frame sums, scene cut, output skid buffer
+``lce_regs``        1      AXI4-Lite register file on clk_cfg, commands, events, interrupt
+wrappers                   ``lce_sram_256x64``, ``lce_clock_gate``, ``lce_reset_sync``
+=================== ====== ==========================================================
+
+Constants shared by the units are in the package ``lce_pkg``.
+
+Pass issue
+==========
+
+``lce_search`` issues at most one pass a cycle. The issue signals are valid in
+the issue cycle, and every consumer registers them at the next edge (E1 of the
+pass). A pass of ``N`` rows (8, or 9 for a vertical half-pel phase and for the
+bidirectional pass) occupies the issue slot for ``N`` cycles, so the next pass
+can be issued ``N`` cycles after it.
+
+=================== ======= ===============================================================
+signal              width   meaning
+=================== ======= ===============================================================
+iss_valid           1       a pass starts
+iss_kind            2       0 inter, 1 intra, 2 bidirectional
+iss_ref             1       reference of an inter pass (0 forward, 1 backward)
+iss_buf             1       current block buffer of the pass's block
+iss_col[r]          3       per reference: slot of the span's left column (``c mod 8``)
+iss_row[r]          6       per reference: top window row of the pass
+iss_vph[r]          1       per reference: vertical half-pel phase
+iss_bq[r]           4       per reference: bidirectional lane position ``q`` (0 to 15)
+iss_stride2         1       inter lanes at ``q = base + 2l`` (else ``base + l``)
+iss_base            4       lane 0 position ``base`` (0 to 9)
+iss_lane_valid      LANES   lanes that carry a candidate
+iss_idx0            6       candidate index of lane 0; lane ``l`` has ``idx0 + l`` (mod 64)
+iss_vx0, iss_vy     8, 8    vector of lane 0; lane ``l`` has ``vx0 + l`` or ``vx0 + 2l``
+iss_pvx, iss_pvy    8, 8    the predictor, for the table bits
+iss_bits            6       table bits of the bidirectional lane (``bits_f + bits_b``)
+iss_first           1       first pass of a search of ``iss_ref``: the running best restarts
+iss_last            1       last pass of a search stage (seeds, integer, half-pel)
+=================== ======= ===============================================================
+
+In an intra pass lane ``l`` (0 to 3) takes mode ``l``, index ``l`` and the mode's
+bits, and lanes 4 and up carry nothing. In the bidirectional pass lane 0 takes
+the averaged samples and ``iss_bits``, and the other lanes carry nothing.
+In an inter pass lane ``l`` takes the table bits of its own vector against
+the predictor.
+
+Pipeline and latency
+====================
+
+Edges are counted from the issue edge E1, at which the window SRAM address
+is registered at the SRAMs' pins.
+
+======= =============================================================================
+edge    event
+======= =============================================================================
+E1      ``lce_window`` registers the pin address of the first row; descriptor registered
+E2      the SRAMs read it (row ``k`` of the pass at E2+k)
+E3      ``lce_interp`` registers the span row, keeping the previous one
+E4      the lanes capture row 0 (E5 for a vertical half-pel phase, whose first
+        row only fills the previous-row register)
+E4+7    the lanes capture row 7 (E5+7 with a vertical half-pel phase)
++5      each lane's cost register, 5 edges after its last row
++6, +7  the two stages of the minimum over the lanes
++8      the running best and the pass result (E0 of a dependent pass)
+======= =============================================================================
+
+A pass with its last row captured at edge ``t`` therefore updates the running
+best at ``t + 8``. A dependent pass issued in the cycle after that edge
+captures its first row at ``t + 12`` (``t + 13`` with a half-pel phase).
+These figures are the package constants ``LANE_LATENCY = 5`` and
+``BEST_LATENCY = 3``, and ``lce_search`` schedules by them.
+
+In the bidirectional pass each window reads 9 rows. A window whose phase is
+integer starts one row early (``row - 1``, modulo 64) and ignores that row, so
+that both references deliver their first sample row at E5.
+
+Window
+======
+
+``lce_window`` holds ``u_even`` and ``u_odd`` (``lce_sram_256x64``). For a
+span whose left column is in slot ``col``, the even SRAM reads slot
+``col`` or ``col + 1`` (whichever is even, modulo 8) at ``4 * row + slot / 2``
+and the odd SRAM the other one. The interpolator puts the left column's
+pixels first. The read sequencer runs for the pass's rows, one a cycle, and
+reads always win over writes.
+
+=================== ===== ============================================================
+write port          width
+=================== ===== ============================================================
+wr_valid            1     a beat for this pair
+wr_slot, wr_row     3, 6  its slot and window row
+wr_data             64    8 pixels
+wr_ready            1     the beat is written at this edge; low while a pass reads the pair
+=================== ===== ============================================================
+
+``wr_ready`` is a function of the window's own read state only, never of
+``wr_valid``.
+
+Results
+=======
+
+``lce_best`` gives a pass result at ``+8``, and keeps the running best of each
+reference.
+
+=================== ======= ==============================================================
+signal              width   meaning
+=================== ======= ==============================================================
+res_valid           1       a pass has finished (pulse)
+res_kind, res_ref   2, 1    as issued
+res_last            1       as issued (``iss_last``)
+res_any             1       the pass had a candidate
+res_cost, res_idx   16, 6   the pass minimum (cost, then index)
+res_vx, res_vy      8, 8    its vector (intra: mode in res_idx; bidirectional: lane 0)
+best_cost[r]        16      running best of reference ``r``, updated at the same edge
+best_idx[r]         6
+best_vx[r], best_vy[r] 8, 8
+=================== ======= ==============================================================
+
+Current block, intra and line store
+===================================
+
+``lce_cur_block`` is written by ``lce_in_stream`` one row a beat
+(``cur_wr_valid``, ``cur_wr_buf``, ``cur_wr_row``, ``cur_wr_data``) and gives
+the row of the pass's buffer that the lanes capture at each edge. It also gives
+the last column of a buffer (the left neighbour's column for intra) and the
+last row (for the line pixel store).
+
+``lce_intra_pred`` registers the top row and the left column at the start of
+an intra pass and gives the four predictor rows of row ``j`` in step with the
+lanes.
+
+``lce_line_store`` takes read and write requests from ``lce_search``, one a
+cycle for each SRAM, and registers read data in the cycle after the read.
+
+Block sequencing
+================
+
+``lce_in_stream`` parses records by count, from the frame size that
+``lce_search`` latched at the frame's first beat. It talks to
+``lce_search`` by these signals (both directions on clk_core):
+
+=================== ===== ===========================================================
+signal              dir   meaning
+=================== ===== ===========================================================
+frame_start         out   the first beat of a frame was taken (pulse); settings latch here
+blk_rows_done       out   the header and 8 rows of the next block in raster order are in
+                          current block buffer ``blk_buf`` (pulse), with its co-located
+                          vectors ``blk_col_f``, ``blk_col_b`` (16 bits each)
+cols_done           out   the columns of a block record, or a prefill, are written (pulse)
+cols_allowed        in    level: the next column beat's slot is free (block n-1 finished,
+                          or for a prefill the previous row's last block finished)
+rows_allowed        in    level: a current block buffer is free for the next block's rows
+=================== ===== ===========================================================
+
+Results and events
+==================
+
+``lce_search`` hands each finished block to ``lce_out_stream``:
+
+=================== ===== ===========================================================
+signal              dir   meaning
+=================== ===== ===========================================================
+blk_res_valid       in    a block's results (all fields of the two output beats)
+blk_res_ready       out   space for two beats; the block is taken when both are high
+blk_res_last        in    the frame's last block: the summary beat follows it
+blk_res_*                 intra cost and mode, forward cost and vector, backward cost
+                          and vector, bidirectional cost, block number, intra enable
+=================== ===== ===========================================================
+
+``lce_out_stream`` sums the frame, forms the summary beat with the scene-cut
+flag from the latched ``SCENE_THRESH``, and pulses ``frame_done`` with the
+sums and the flag when the summary beat has been accepted at the port.
+
+``lce_regs`` has a clk_cfg part (AXI4-Lite, registers, interrupt) and a
+clk_core part (counters, the core side of the command handshake). The core
+part takes ``blk_done``, ``frame_done`` with its sums and flag, ``busy``,
+``stall`` (from ``lce_in_stream``), ``framing_error``, and the turnaround of
+each left-neighbour pair (``ta_valid``, ``ta_cycles``), and gives the core
+``clear_counters`` and ``clear_errors`` pulses. The configuration registers
+are flops on clk_cfg that the core reads directly (a path timed at one core
+period) at ``frame_start``.

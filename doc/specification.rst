@@ -1,0 +1,366 @@
+=========================
+Yecla-LCE specification
+=========================
+
+Yecla-LCE is the lookahead motion and intra cost engine of the 4K video
+encoder. It reads a half-resolution luma frame as 8x8 blocks, together with
+search windows of a past (forward) and a future (backward) reference, and for
+each block it returns the best intra cost and mode, the best forward and
+backward vectors with their costs, and the cost of the bidirectional
+prediction. It also sums the costs over the frame and raises a scene-cut flag.
+The encoder uses these figures to choose frame types and to plan its bit
+budget.
+
+The block is hardened flat on ASAP7 as one level, ``yecla_lce``, with a core
+clock of 1.188 GHz. The requirements are in the brief "Yecla-LCE partition
+hand-off". The median vector predictor and its skip test follow "A MPEG-4
+Video Codec Chip with Low Power Scheme for Mobile Application" (Park et al.,
+ITC-CSCC 2002), section 4. Ports, registers and record formats are in
+*Yecla-LCE interface*.
+
+Frames and blocks
+=================
+
+A frame is ``WB`` blocks wide and ``HB`` blocks high (``FRAME_SIZE``
+register), at most 240 blocks (1920 pixels) wide. Block ``(n, m)`` covers frame
+pixels ``x = 8n .. 8n+7`` and ``y = 8m .. 8m+7``. Blocks are processed and
+reported in raster order. We write ``R_f(x, y)`` and ``R_b(x, y)`` for the
+forward and backward reference pixels and ``C(x, y)`` for the current frame.
+
+The downscaler DMA pads both references beyond the frame edges, so every
+reference pixel that a search can touch is delivered in the input stream and
+the engine never pads. The current frame is not padded: the intra predictors
+use a fixed value of 128 where a neighbour lies outside the frame.
+
+Number formats
+==============
+
+* Pixels are unsigned 8-bit.
+* Vectors are signed 8-bit in half-pel units, ``(vx, vy)``. The integer part
+  is ``vx >> 1`` (arithmetic shift, so -3 gives -2) and the half-pel phase is
+  ``vx & 1``.
+* Every vector that the engine evaluates lies in the window's range:
+  ``-56 <= vx <= 39`` and ``-56 <= vy <= 55``. ``clamp(v)`` limits each
+  component to that range.
+* Costs are unsigned 16-bit and saturate at 65535.
+
+Prediction samples
+------------------
+
+The prediction of block ``(n, m)`` at vector ``(vx, vy)`` from reference
+``R`` is formed vertically first, then horizontally. With ``ix = vx >> 1``,
+``fx = vx & 1``, ``iy = vy >> 1`` and ``fy = vy & 1``, for row ``j`` and
+column ``i`` of the block::
+
+    y    = 8m + j + iy
+    V(x) = R(x, y)                           if fy = 0
+         = (R(x, y) + R(x, y+1) + 1) >> 1    if fy = 1
+    x    = 8n + i + ix
+    P(i, j) = V(x)                           if fx = 0
+            = (V(x) + V(x+1) + 1) >> 1       if fx = 1
+
+The diagonal sample is thus the average of two vertical averages. The
+bidirectional prediction is ``(P_f(i, j) + P_b(i, j) + 1) >> 1``.
+
+SATD
+----
+
+For a residual ``D(i, j) = C(8n+i, 8m+j) - P(i, j)`` the 8x8 block splits
+into four 4x4 blocks. Each is transformed by the unnormalised 4-point Hadamard
+matrix in both directions, ``T = H * D4 * H`` with::
+
+    H = |  1  1  1  1 |
+        |  1  1 -1 -1 |
+        |  1 -1 -1  1 |
+        |  1 -1  1 -1 |
+
+SATD is the sum of ``|T|`` over the 64 coefficients of the four blocks,
+shifted right by one (truncation). It can reach 130,560, which is why the
+cost saturates.
+
+Table bits and cost
+-------------------
+
+A vector component difference ``d`` costs the length of its signed
+Exp-Golomb code::
+
+    k       = 2d - 1   if d > 0,   -2d otherwise
+    bits(d) = 2 * floor(log2(k + 1)) + 1
+
+so ``bits(0) = 1``, ``bits(+-1) = 3``, ``bits(+-2) = 5`` and
+``bits(+-111) = 15``. For a candidate vector ``v`` with predictor ``p`` the
+vector bits are ``bits(vx - px) + bits(vy - py)``, at most 30.
+
+The cost of a candidate is ``min(65535, SATD + lambda * bits)``, where
+``lambda`` is the 8-bit ``LAMBDA`` register latched at the start of the frame.
+
+Intra prediction
+================
+
+The intra predictors use the row above, ``T(i) = C(8n+i, 8m-1)``, and the
+column to the left, ``L(j) = C(8n-1, 8m+j)``. ``T`` is 128 in the first block
+row and ``L`` is 128 in the first block column. The four modes, in their
+order, are:
+
+===== ======== ====== ==========================================================
+mode  name     bits   ``P(i, j)``
+===== ======== ====== ==========================================================
+0     DC       1      ``(sum T + sum L + 8) >> 4``
+1     vertical 3      ``T(i)``
+2     horizontal 3    ``L(j)``
+3     planar   3      ``((7-i) L(j) + (i+1) T(7) + (7-j) T(i) + (j+1) L(7) + 8) >> 4``
+===== ======== ====== ==========================================================
+
+The planar weights add up to 16, so the result stays within 0 to 255. The
+intra cost is ``min(65535, SATD + lambda * bits)`` and the best mode is the
+one with the lowest cost, the lower mode number on a tie. When
+``CTRL.INTRA_EN`` is 0 for a frame (the second pass of a frame), the intra
+cost is reported as 65535 with mode 0 and the frame's intra sum is 0.
+
+Motion search
+=============
+
+Each block is searched in each reference separately, by the same procedure.
+The results of one reference never influence the other's, and the
+bidirectional cost is computed afterwards from the two final vectors.
+
+Neighbours and predictor
+------------------------
+
+The neighbours of block ``(n, m)`` are its left ``(n-1, m)``, top
+``(n, m-1)`` and top-right ``(n+1, m-1)`` blocks. A neighbour contributes its
+final vector and final cost for the reference being searched. A neighbour
+outside the frame (left of the first column, above the first row, right of
+the last column) counts as vector ``(0, 0)`` with cost 0. The co-located
+vector comes with the block's input record.
+
+The predictor is ``p = clamp(median(L, T, TR))``, taken component by
+component. It is used both as the first seed and for the table bits of every
+candidate of this block and reference.
+
+Candidates and their order
+--------------------------
+
+Every candidate has an index, and the running best keeps the candidate with
+the lowest cost, the lowest index on equal costs. The order in which the
+hardware evaluates the candidates therefore never changes the result.
+
+1. Seeds, indices 0 to 5: ``p``, ``clamp(L)``, ``clamp(T)``, ``clamp(TR)``,
+   ``clamp(co-located)`` and ``(0, 0)``. A seed equal to an earlier seed is
+   not evaluated.
+2. Skip test. Integer refinement is skipped when the cost of seed 0 is below
+   the largest of the three neighbours' costs (with the outside neighbours at
+   0, so a block in the first row or column with no inside neighbour never
+   skips).
+3. Integer refinement, indices 6 to 29. Let ``b`` be the best seed,
+   ``ix = bx >> 1``, ``iy = by >> 1`` and ``s = (ix + 4) >> 3`` (the span
+   that holds ``ix``). For ``r`` in -1, 0, +1 and ``l`` in 0 to 7 the
+   candidate is ``(2(8s - 4 + l), 2(iy + r))`` with index
+   ``6 + 8(r + 1) + l``. A row with ``iy + r`` outside -28 to 27 is not
+   evaluated. Every such candidate is inside the horizontal range by
+   construction.
+4. Half-pel refinement, indices 30 to 38. Let ``B`` be the best of all
+   candidates so far. For ``dy`` and ``dx`` in -1, 0, +1, except both zero,
+   the candidate is ``(Bx + dx, By + dy)`` with index
+   ``30 + 3(dy + 1) + (dx + 1)``, evaluated only if it is inside the range.
+   Index 34 (the centre) is never used.
+
+The final vector and cost are the running best after step 4. The candidates
+are at most 38 a reference, and usually 6 seeds, 24 integer and 8 half-pel
+positions.
+
+Bidirectional cost
+------------------
+
+With ``v_f`` and ``v_b`` the final vectors and ``p_f`` and ``p_b`` the
+predictors, the bidirectional cost is ``min(65535, SATD_bi + lambda *
+(bits_f + bits_b))``, where ``SATD_bi`` is taken against the averaged
+prediction and ``bits_f`` and ``bits_b`` are the vector bits of ``v_f``
+against ``p_f`` and of ``v_b`` against ``p_b``.
+
+Frame sums and scene cut
+------------------------
+
+Over a frame, ``intra_sum`` adds up the intra costs and ``inter_sum`` the
+forward costs. Both fit in 31 bits (32,400 blocks of at most 65,535). At the
+end of the frame::
+
+    scene_cut = INTRA_EN and (16 * inter_sum > SCENE_THRESH * intra_sum)
+
+With the reset value of ``SCENE_THRESH`` (12) a cut is flagged when the
+forward cost exceeds three quarters of the intra cost.
+
+Windows and memories
+====================
+
+Window geometry
+---------------
+
+A window holds 8 columns of 8 pixels by 64 rows of one reference. Window
+column ``c`` holds frame pixels ``8c - 4`` to ``8c + 3``, so the column grid
+sits 4 pixels left of the block grid. Window row ``k`` of block row ``m`` is
+frame row ``8m - 28 + k``, so the block's own rows are window rows 28 to 35.
+Column ``c`` lives in slot ``c mod 8``. Even slots are in the even SRAM of the
+pair and odd slots in the odd one, at address ``4k + slot / 2``.
+
+Block ``n`` searches columns ``n-3`` to ``n+3``. Its record brings column
+``n+4`` of each reference, which goes into the slot of column ``n-4`` once
+block ``n-1``, the last block that reads that slot, has finished, its
+bidirectional pass included. A block row starts with a prefill record of
+columns -3 to +3. With this geometry the vector range of every candidate, its
+half-pel samples included, is exactly -56 to +39 half-pels horizontally and
+-56 to +55 vertically.
+
+Spans and lanes
+---------------
+
+A read of both SRAMs of a pair at one row gives a span: 16 adjacent pixels
+``p0 .. p15`` starting at a column boundary (column ``c`` and ``c+1``). For a
+span relative to the block, ``s = c - n`` lies in -3 to +2 and ``p0`` is
+frame pixel ``8n + 8s - 4``.
+
+The interpolator turns one span row into 31 samples in half-pel steps,
+``S(2i) = V(p_i)`` and ``S(2i+1) = (S(2i) + S(2i+2) + 1) >> 1``, where
+``V`` is the vertical phase of the pass (the row itself, or the average with
+the next row). A lane whose first sample is ``S(q)`` takes
+``S(q), S(q+2), .. S(q+14)`` for one block row, so ``q`` runs from 0 to 16.
+A candidate with horizontal component ``vx`` lies in span
+``s = (vx + 8) >> 4`` at position ``q = vx + 8 - 16s``, which is 0 to 15.
+
+Each pass uses one span of one reference and one vertical phase, and places
+lane ``l`` at ``q = base + stride * l``:
+
+* Integer refinement: stride 2 and base 0, so the eight lanes cover the
+  span's eight integer offsets. The zero vector falls on lane 4.
+* Seeds and half-pel refinement: stride 1 and a base of 0 to 9, so the lanes
+  cover eight adjacent half-pel positions. A seed uses one lane
+  (``base = min(q, 9)``), a half-pel row the two or three lanes of its
+  candidates (``base = min(q - 1, 9)``).
+* A half-pel centre at ``q = 0`` has its left neighbours at ``q = 15`` of
+  the span to the left. Each of its three rows then takes two passes, one in
+  each span.
+
+Memories
+--------
+
+All six memories are 256 x 64 single-port SRAMs. Read data is valid in the
+cycle after a read and is registered there by its consumer.
+
+================= ================================ ==================================
+memory            contents                         word
+================= ================================ ==================================
+window pairs (4)  64 rows x 8 slots of 8 pixels    ``4k + slot / 2``; pixel 0 in bits 7:0
+line pixels       last row of each block above     block column ``n``
+line vectors      final results of each block above block column ``n``; forward vx, vy,
+                                                   backward vx, vy (8 bits each), then
+                                                   forward and backward cost (16 bits each)
+================= ================================ ==================================
+
+Block ``n`` reads line word ``n`` (top) and ``n+1`` (top-right) before it
+writes word ``n`` with its own results, and reads line pixel word ``n`` before
+it writes its own last row there. In the first block row both line memories
+are written but not read.
+
+Pass schedule and cycle budget
+==============================
+
+A pass reads 8 rows of one pair (9 for a half-pel vertical phase) and
+occupies the lanes for as many cycles. Intra is one pass of 8 cycles on four
+lanes and needs no window. The bidirectional pass reads both pairs for 9
+cycles and uses one lane.
+
+A candidate's result reaches the running best 8 cycles after its pass's last
+row enters the lanes. A pass that depends on it (the next stage of the same
+reference) can enter the lanes 4 cycles after that, so about 12 cycles lie
+between dependent passes. The scheduler fills them with passes of the other
+reference, with intra passes and with the bidirectional pass of the previous
+block, and it prefers passes whose pair is not being written by the input
+stream.
+
+.. The figures below come from the pass-level schedule model (model/schedule.py).
+
+The cycle budget is 256 cycles a block on average at 8 lanes, which gives two
+passes per 4K60 frame. The schedule model's figures at 8 and 7 lanes, and the
+bench's, are given in *Measured size and throughput* below.
+
+Vector turnaround
+=================
+
+Blocks in one row depend on their left neighbour through the median. The
+turnaround is counted from the edge at which the running best takes the last
+candidate of block ``n`` for one reference (E0) to the edge at which the
+first row of block ``n+1``'s seed 0 pass for that reference is captured at
+the lanes' input. Cycles in which block ``n+1``'s record is not complete, or in
+which the output has no space for block ``n``'s results, are not counted.
+Between the last block of a row and the first of the next there is no
+dependency and nothing is counted.
+
+====== ===============================================================
+edge   what is registered
+====== ===============================================================
+E0     running best of block ``n`` (a flop in the best-cost unit)
+E1     median, clamp, span and row of block ``n+1``'s seed 0, as the
+       window SRAM address at the SRAMs' pin registers
+E2     the SRAMs read the span row
+E3     the interpolator registers the span row
+E4     the lane feed selects each lane's samples, captured at the lanes'
+       input register (first row of the pass)
+E5     as E4, for a seed on a half-pel row, which needs a second row
+====== ===============================================================
+
+The turnaround is therefore 4 cycles, or 5 on a half-pel row, against the
+limit of 6. The minimum over the lanes is pipelined in two stages, and only
+the comparison with the running best and its update sit in one cycle. The
+scheduler keeps the lanes free for the seed 0 pass in the cycle after E0.
+``MAX_TURNAROUND`` holds the largest turnaround since reset or the last
+counter clear, and an assertion checks every pair of left neighbours.
+
+Clocks, resets and modes
+========================
+
+==========  ===========  ===================================================
+clock       period       use
+==========  ===========  ===================================================
+clk_core    841.7 ps     everything but the register file
+clk_cfg     1683.4 ps    AXI4-Lite register file and interrupt; same source,
+                         rising edges aligned with every second clk_core edge
+==========  ===========  ===================================================
+
+clk_cfg is timed as a synchronous clock, so every path between the domains is
+timed at one core period. A request from clk_cfg to clk_core (a command) is a
+level that clk_core acknowledges, so it is taken exactly once. An event from
+clk_core to clk_cfg (frame done, error) is held until clk_cfg has seen it.
+Configuration registers are read by clk_core only at the start of a frame.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer, after which the domain's flops are reset synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. The synchronizer's output
+falls as soon as the reset pin is asserted and gates the domain's ready and
+valid outputs, so no transfer is taken in the cycle before the flops have
+cleared. Clock gates are held open while their domain is in reset.
+
+* ``rst_core_n`` alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low, the
+  frame in progress and its buffered results are dropped, and the core counters
+  clear. AXI4-Lite keeps answering. A command written during the core reset is
+  held pending (``STATUS.CMD_PENDING``) and is carried out once, after the
+  reset ends. After the reset the engine waits for a beat with ``tuser`` (the
+  start of a frame) and discards beats until then.
+* ``rst_cfg_n`` alone: the AXI4-Lite ready and valid outputs and ``irq`` are
+  low and the registers return to their reset values. The core finishes the
+  current frame with the settings it latched at its start. Events that the
+  core raised during the reset are delivered after it.
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
+open, the reset synchronizers are bypassed by ``scan_mode`` and both clocks
+run at 100 MHz. Every flop except the synchronizers' is a scan flop, in eight
+chains.
+
+Measured size and throughput
+============================
+
+This section is filled from the first synthesis and the schedule model.
+
+Floorplan
+=========
+
+This section is filled from the first synthesis.
