@@ -75,8 +75,9 @@ matrix in both directions, ``T = H * D4 * H`` with::
         |  1 -1  1 -1 |
 
 SATD is the sum of ``|T|`` over the 64 coefficients of the four blocks,
-shifted right by one (truncation). It can reach 130,560, which is why the
-cost saturates.
+shifted right by one (truncation). The sum over one 4x4 block is always even,
+so the shift drops nothing, and SATD is at most 32,640 (a residual of +255
+and -255 in a Hadamard pattern reaches it).
 
 Table bits and cost
 -------------------
@@ -93,6 +94,8 @@ vector bits are ``bits(vx - px) + bits(vy - py)``, at most 30.
 
 The cost of a candidate is ``min(65535, SATD + lambda * bits)``, where
 ``lambda`` is the 8-bit ``LAMBDA`` register latched at the start of the frame.
+With 8-bit pixels and lambda the cost is at most 32,640 + 255 x 60 = 47,940,
+so the saturation is kept as the rule but no input reaches it.
 
 Intra prediction
 ================
@@ -181,9 +184,10 @@ against ``p_f`` and of ``v_b`` against ``p_b``.
 Frame sums and scene cut
 ------------------------
 
-Over a frame, ``intra_sum`` adds up the intra costs and ``inter_sum`` the
-forward costs. Both fit in 31 bits (32,400 blocks of at most 65,535). At the
-end of the frame::
+Over a frame, ``intra_sum`` adds up the intra costs (32 bits) and
+``inter_sum`` the forward costs (31 bits). A 4K frame at half resolution has
+32,400 blocks, and both sums fit. ``inter_sum`` saturates at 2^31 - 1, which
+only a frame taller than 135 block rows can reach. At the end of the frame::
 
     scene_cut = INTRA_EN and (16 * inter_sum > SCENE_THRESH * intra_sum)
 
