@@ -8,6 +8,7 @@ VX_MIN, VX_MAX = -56, 39
 VY_MIN, VY_MAX = -56, 55
 ROW_MIN, ROW_MAX = -28, 27
 COST_MAX = 65535
+INTER_SUM_MAX = (1 << 31) - 1
 
 WINDOW_ROWS = 64
 WINDOW_PIXELS = 56
@@ -315,10 +316,10 @@ def run_frame(current, forward, backward, colocated, lam, scene_thresh, intra_en
             beats += block_beats(result, m * wb + n)
             if intra_en:
                 intra_sum += intra_cost
-            inter_sum += fwd.cost
+            inter_sum = min(inter_sum + fwd.cost, INTER_SUM_MAX)
 
-    if intra_sum >> 32 or inter_sum >> 31:
-        raise OverflowError("frame sum wider than its output field")
+    # intra costs stay below 33,406, so 255 rows of 240 blocks still fit 32 bits
+    assert intra_sum >> 32 == 0
     scene_cut = bool(intra_en) and 16 * inter_sum > scene_thresh * intra_sum
     beats.append((intra_sum | inter_sum << 32 | int(scene_cut) << 63, 1))
     return Frame(blocks, intra_sum, inter_sum, scene_cut, beats)
