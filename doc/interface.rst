@@ -119,8 +119,8 @@ Registers
 =========
 
 The register file is on clk_cfg, at 32-bit word addresses. Reserved bits read
-0. An address not in the table answers SLVERR, and a write there changes
-nothing. ``wstrb`` is honoured for each byte of a read-write register.
+0. An address not in the table, or one with bits 1:0 not zero, answers SLVERR,
+and a write there changes nothing. ``wstrb`` is honoured for each byte of a read-write register.
 
 ======= ================= ==== ========== ==========================================================
 address name              type reset      fields
@@ -147,8 +147,9 @@ address name              type reset      fields
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. FRAME_COUNT, BLOCK_COUNT,
 BUSY_CYCLES, MAX_TURNAROUND and STALL_CYCLES count in the core domain, clear on
 the core reset and on CLEAR_COUNTERS, and saturate. LAST_INTRA_SUM and
-LAST_INTER_SUM keep the last frame's summary. A frame is in progress from the
-first beat of its first prefill until its summary beat leaves the output.
+LAST_INTER_SUM keep the last frame's summary and clear on the core reset only.
+BUSY_CYCLES counts from the frame's start, two cycles after its first beat is
+taken, until its summary beat leaves the output.
 
 CTRL, FRAME_SIZE, LAMBDA and SCENE_THRESH are taken by the core at the first
 beat of each frame and held until the frame's summary has been written to the
