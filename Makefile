@@ -1,0 +1,8 @@
+# Yecla-LCE
+
+.PHONY: all
+all: place
+
+include flow/flow.mk
+include tools/tools.mk
+include tests/tests.mk

@@ -1,0 +1,163 @@
+# Clock tree
+
+read_db $::env(BUILD_DIR)/3_place.odb
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/report.tcl
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the clock for the build and
+# join the nearest leaf of the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  lappend sram_pins $pin [[lindex [$net getBTerms] 0] getName]
+  $pin disconnect
+}
+
+# Trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Leaf nets of a clock port's tree: those that reach a register's clock pin
+# through buffers alone, without a clock gate on the way.
+proc clock_leaves {port} {
+  set leaves {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer, so that it is clocked at the leaves'
+# level without loading a leaf net.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach {pin port} $sram_pins {
+  lassign [$pin getAvgXY] found x y
+  set nearest NULL
+  set nearest_distance 0
+  foreach net [clock_leaves $port] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s, beside leaf buffer %s %.1f um away" [[$pin getInst] getName] \
+    $sram_clock_pin [$buffer getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+# Small clocks
+# The tree builder may leave a clock of a few registers, at a port or behind
+# a clock gate, without a buffer, and such a net counts as no tree at all.
+# Each gets one buffer.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach net $clock_nets {
+  if {$net eq "NULL"} continue
+  set sinks 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sinks
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr buffered }
+  }
+  if {$sinks <= $small_clock_sinks && !$buffered} {
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell [lindex $clock_buffers 0] \
+      -buffer_name ${name}_clkbuf -net_name ${name}_buffered
+    puts "cts: $name of $sinks registers buffered"
+  }
+}
+
+# Clock balance
+# Paths between the clocks are timed at one core period, so the earlier
+# tree is delayed at its root until the mean arrivals at the registers agree
+# to half the allowed difference.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc mean_arrivals {} {
+  lmap clock {clk_core clk_cfg} { mean_clock_arrival $clock ss }
+}
+for {set step 0} {$step < 12} {incr step} {
+  lassign [mean_arrivals] core_mean cfg_mean
+  set gap [expr {$core_mean - $cfg_mean}]
+  puts [format "cts: mean arrival clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
+  if {abs($gap) <= $clock_balance / 2.0} break
+  set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+  set root [[$block findBTerm $early] getNet]
+  insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer \
+    -buffer_name ${early}_delay$step -net_name ${early}_delay$step
+  estimate_parasitics -placement
+}
+
+# Timing repair
+# The SDC is read again now that the tree exists, so that the port budgets
+# count from the registers' mean arrival. scan_en is left free, so that hold
+# repair also covers the shift paths.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $dont_use_before_tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_cts -out_file $reports/4_cts_tree.rpt
+stage_report 4_cts
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

@@ -1,0 +1,97 @@
+# Layout settings of yecla_lce, by stage
+
+# Kit
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+# Tap distance of the kit's own tapcell script
+set tap_distance 25
+set corners {ss ff}
+set buffer_cell BUFx4_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+# SLVT waits for timing repair after the clock tree.
+set dont_use_before_tree {*_SL}
+
+# Routing
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply. The router
+# starts on M2 because M1 holds the cells' own pins.
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+# Decap cells carry M1 shapes that can crowd the pin-access wires, and the
+# fill goes in after detailed routing, so plain fillers only.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Floorplan
+set core_utilization 54
+set core_aspect 1.2
+set core_margin 2.16
+set macro_halo 2.0
+set window_channel 20.0
+set window_pair_centres {0.25 0.75}
+set line_channel 10.0
+set keepout_size 14.0
+set keepout_centre {0.60 0.40}
+set keepout_layers {M1 M2 M3 M4}
+set window_srams {
+  u_win_fwd*u_even*u_mem MY
+  u_win_fwd*u_odd*u_mem R0
+  u_win_bwd*u_even*u_mem MY
+  u_win_bwd*u_odd*u_mem R0
+}
+set line_srams {
+  u_line*u_pix*u_mem MY
+  u_line*u_vec*u_mem R0
+}
+set pins_north {s_axis_*}
+set pins_east {m_axis_*}
+set pins_south {s_axil_* irq}
+set pins_west {clk_* rst_* scan_*}
+
+# Power grid
+set rail_width 0.018
+# layer width spacing pitch offset
+set straps {
+  M5 0.12  0.072 5.4  0.300
+  M6 0.288 0.096 5.4  0.513
+  M7 0.544 0.256 10.8 1.000
+  M8 1.6   1.0   21.6 2.000
+  M9 1.6   1.0   21.6 2.000
+}
+set sram_straps {M5 0.12 0.072 2.16 0.54}
+set supply_pin_layers {M8 M9}
+# Via cut pitches that keep V6 to V8 at their spacing rules
+set cut_pitch {M6-M7 0.078 M7-M8 0.078 M8-M9 0.114}
+
+# Scan
+set scan_chains 8
+set scan_flops {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+                DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L}
+# Reset synchronizer stages have no scan twin and stay out of the chains
+set scan_exempt {u_rst_*.stage[12]* *.u_stage[12]}
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.62
+
+# Clock tree
+# Clock wires are estimated as M5, where the trunks are routed, instead of
+# the platform's average of all layers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Skew bound given to the tree builder, below the 40 ps of the tree report so
+# that routing has some room.
+set clock_max_skew 30
+# Limits of the tree report at the slow corner, and the largest difference
+# between the mean arrivals of the two clocks
+set clock_skew_limit 40
+set clock_insertion_limit 300
+set clock_balance 20
+set sram_clock_pin clk
+set small_clock_sinks 10
+set hold_margin 5
+set setup_margin 0

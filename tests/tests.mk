@@ -1,0 +1,33 @@
+# Tests run by CI (make test) and by hand
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test test-model test-sram test-function test-flow test-early cases
+
+test: test-model test-sram test-function test-flow test-early
+	@echo "make test: every step passed"
+
+# Reference model
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# SRAM wrapper, on the project's model and on an OR-ing one
+test-sram:
+	$(MAKE) -C tests/sram test
+	$(MAKE) -C tests/sram or-model
+
+# Sign-off of the RTL and bench
+test-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
+
+# Flow through global placement, the floorplan check and equivalence
+test-flow: place check-floorplan check-floorplan-bad eqcheck-place
+
+# Constraints and taps on the placed design
+test-early: $(BUILD)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
