@@ -14,7 +14,7 @@ SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 # The layout stages are Tcl scripts of OpenROAD's commands, run by this tool.
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
-.PHONY: eqcheck-synth eqcheck-place
+.PHONY: equiv-synth equiv-place
 
 # Synthesis
 $(BUILD)/synth.sum: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
@@ -37,10 +37,10 @@ $(BUILD)/eqcheck/ref.v: $(RTL_FILES)
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(BUILD)/eqcheck/ref.findings -o $@ $(RTL_FILES) > $(BUILD)/logs/eqcheck_ref.log 2>&1
 
-eqcheck-synth: $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
+equiv-synth: $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
 	  sh tools/eqcheck_run.sh synth $(BUILD)/1_synth.v $(BUILD)/stages
 
-eqcheck-place: $(BUILD)/3_place.odb $(BUILD)/eqcheck/ref.v
+equiv-place: $(BUILD)/3_place.odb $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
 	  sh tools/eqcheck_run.sh place $(BUILD)/3_place.v $(BUILD)/stages
