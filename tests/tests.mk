@@ -26,7 +26,7 @@ test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
 
 # Flow through global placement, the floorplan check and equivalence
-test-flow: place check-floorplan check-floorplan-bad eqcheck-place
+test-flow: place check-floorplan check-floorplan-bad equiv-place
 
 # Constraints and taps on the placed design
 test-early: $(BUILD)/3_place.def
