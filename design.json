@@ -21,16 +21,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8417, "target_ns": 0.8417},
-    {"port": "clk_cfg", "period_ns": 1.6834, "target_ns": 1.6834}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8417,
+      "target_ns": 0.8417
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.6834,
+      "target_ns": 1.6834
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "yecla_lce_tb",
-    "files": ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/yecla_lce_tb.sv"],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "tb/yecla_lce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -41,6 +64,7 @@
       "+test=narrow +case=narrow",
       "+test=tiny +case=tiny",
       "+test=backpressure +case=small",
+      "+test=backpressure +case=narrow +seed=2",
       "+test=reset_core +case=small",
       "+test=reset_cfg +case=small",
       "+test=axil +case=tiny"
@@ -48,9 +72,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/lce_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/yecla_lce.cfg.tcl", "sdc": ["constraints/yecla_lce_func.sdc"]},
-  "goal": {"figure": "cycles_per_block_at_8_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A MPEG-4 Video Codec Chip with Low Power Scheme for Mobile Application (Park et al., ITC-CSCC 2002), section 4"]}
+  "flow": {
+    "config": "flow/yecla_lce.cfg.tcl",
+    "sdc": [
+      "constraints/yecla_lce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_block_at_8_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A MPEG-4 Video Codec Chip with Low Power Scheme for Mobile Application (Park et al., ITC-CSCC 2002), section 4"
+    ]
+  }
 }

@@ -41,7 +41,6 @@ module yecla_lce_tb;
   localparam int STATUS_CORE_RESET = 0;
   localparam int STATUS_BUSY       = 1;
   localparam int STATUS_CMD_PENDING = 2;
-  localparam int STATUS_ERR_FRAMING = 8;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -1251,6 +1250,99 @@ module yecla_lce_tb;
     finish_bench();
   end
 
+  // Side processes of the backpressure and register reset runs. They are
+  // started by a flag rather than a fork, because a fork inside a long initial
+  // block breaks the simulator's C++ once its functions are split.
+  logic stall_go = 1'b0;
+  logic stall_done = 1'b0;
+  logic register_reset_go = 1'b0;
+  logic register_reset_done = 1'b0;
+  int register_reset_last;
+
+  initial begin
+    wait (stall_go);
+    backpressure_stall();
+    stall_done = 1'b1;
+  end
+
+  initial begin
+    wait (register_reset_go);
+    register_reset_in_frame(register_reset_last);
+    register_reset_done = 1'b1;
+  end
+
+  task automatic backpressure_stall();
+    int stall_start;
+    int taken_at;
+    // one stall long enough to fill the output
+    wait_outputs(per_frame / 3);
+    sink_mode = 2;
+    stall_start = core_cycle;
+    core_wait(7000);
+    taken_at = src_pos;
+    core_wait(2000);
+    if (src_pos != taken_at) begin
+      fail($sformatf("input still taken %0d cycles into an output stall (%0d beats in the last 2000 cycles)",
+                     core_cycle - stall_start, src_pos - taken_at));
+    end
+    if (m_axis_tvalid !== 1'b1) begin
+      fail("m_axis_tvalid low after a long output stall");
+    end
+    sink_mode = 1;
+  endtask
+
+  task automatic register_reset_in_frame(input int last);
+    logic [31:0] data;
+    logic [1:0] resp;
+    if (frames > 1) begin
+      wait_summaries(1);
+      check_irq(1'b1, "after the first frame with FRAME_DONE enabled");
+      // new settings during the last frame must not reach it
+      wait_input(frame_in_start[last] + 1);
+      write_ok(REG_LAMBDA, cfg_mem[3] ^ 32'hA5);
+    end
+    wait_outputs(last * per_frame + per_frame / 2);
+
+    // one read and one write in flight with their responses held
+    take_axil();
+    start_read(REG_LAMBDA, 100000);
+    start_write(REG_IRQ_ENABLE, 32'h7, 4'hF, 0, 0, 100000);
+    while (!(s_axil_rvalid === 1'b1 && s_axil_bvalid === 1'b1)) begin
+      cfg_step();
+      if (summaries == frames) begin
+        fatal("read and write responses not both pending before the last frame ended");
+      end
+    end
+    @(posedge clk_cfg);
+    #(async_ns);
+    rst_cfg_n = 1'b0;
+    #(0.001);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("AXI4-Lite outputs did not fall with rst_cfg_n (aw %b w %b ar %b b %b r %b irq %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq));
+    end
+    abort_axil();
+
+    // requests offered through the reset, taken in the first cycle after it
+    start_read(REG_ID);
+    start_write(REG_IRQ_ENABLE, 32'h1, 4'hF);
+    wait_summaries(frames);
+    core_wait(40);
+    @(posedge clk_cfg);
+    #(async_ns);
+    rst_cfg_n = 1'b1;
+    finish_read(data, resp);
+    if (data !== ID_VALUE || resp !== RESP_OKAY) begin
+      fail($sformatf("read of ID offered across the register reset gives %h, response %b", data, resp));
+    end
+    finish_write(resp);
+    if (resp !== RESP_OKAY) begin
+      fail($sformatf("write offered across the register reset answered %b", resp));
+    end
+    give_axil();
+  endtask
+
   // random gaps at the input, long output stalls
   initial begin
     int stall_start;
@@ -1264,26 +1356,9 @@ module yecla_lce_tb;
     restart_counts();
     stall_count = 0;
     src_pos = 0;
-    fork
-      run_stream(1'b0, 1'b0, 1'b0);
-      begin
-        // one stall long enough to fill the output
-        wait_outputs(per_frame / 3);
-        sink_mode = 2;
-        stall_start = core_cycle;
-        core_wait(7000);
-        taken_at = src_pos;
-        core_wait(2000);
-        if (src_pos != taken_at) begin
-          fail($sformatf("input still taken %0d cycles into an output stall (%0d beats in the last 2000 cycles)",
-                         core_cycle - stall_start, src_pos - taken_at));
-        end
-        if (m_axis_tvalid !== 1'b1) begin
-          fail("m_axis_tvalid low after a long output stall");
-        end
-        sink_mode = 1;
-      end
-    join
+    stall_go = 1'b1;
+    run_stream(1'b0, 1'b0, 1'b0);
+    wait (stall_done);
     check_frame(frames - 1, frames);
     read_expect(REG_STALL_CYCLES, stall_count, "STALL_CYCLES");
     read_ok(REG_MAX_TURNAROUND, turnaround);
@@ -1428,58 +1503,10 @@ module yecla_lce_tb;
     restart_counts();
     src_pos = 0;
     last = frames - 1;
-    fork
-      run_stream(1'b0, 1'b0, 1'b0);
-      begin
-        if (frames > 1) begin
-          wait_summaries(1);
-          check_irq(1'b1, "after the first frame with FRAME_DONE enabled");
-          // new settings during the last frame must not reach it
-          wait_input(frame_in_start[last] + 1);
-          write_ok(REG_LAMBDA, cfg_mem[3] ^ 32'hA5);
-        end
-        wait_outputs(last * per_frame + per_frame / 2);
-
-        // one read and one write in flight with their responses held
-        take_axil();
-        start_read(REG_LAMBDA, 100000);
-        start_write(REG_IRQ_ENABLE, 32'h7, 4'hF, 0, 0, 100000);
-        while (!(s_axil_rvalid === 1'b1 && s_axil_bvalid === 1'b1)) begin
-          cfg_step();
-          if (summaries == frames) begin
-            fatal("read and write responses not both pending before the last frame ended");
-          end
-        end
-        @(posedge clk_cfg);
-        #(async_ns);
-        rst_cfg_n = 1'b0;
-        #(0.001);
-        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
-            s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0) begin
-          fail($sformatf("AXI4-Lite outputs did not fall with rst_cfg_n (aw %b w %b ar %b b %b r %b irq %b)",
-                         s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq));
-        end
-        abort_axil();
-
-        // requests offered through the reset, taken in the first cycle after it
-        start_read(REG_ID);
-        start_write(REG_IRQ_ENABLE, 32'h1, 4'hF);
-        wait_summaries(frames);
-        core_wait(40);
-        @(posedge clk_cfg);
-        #(async_ns);
-        rst_cfg_n = 1'b1;
-        finish_read(data, resp);
-        if (data !== ID_VALUE || resp !== RESP_OKAY) begin
-          fail($sformatf("read of ID offered across the register reset gives %h, response %b", data, resp));
-        end
-        finish_write(resp);
-        if (resp !== RESP_OKAY) begin
-          fail($sformatf("write offered across the register reset answered %b", resp));
-        end
-        give_axil();
-      end
-    join
+    register_reset_last = last;
+    register_reset_go = 1'b1;
+    run_stream(1'b0, 1'b0, 1'b0);
+    wait (register_reset_done);
 
     // reset values, and the event of the frame that ended during the reset
     summary = summary_of(last);
