@@ -285,7 +285,7 @@ stream.
 
 The cycle budget is 256 cycles a block on average at 8 lanes, which gives two
 passes per 4K60 frame. The schedule model's figures at 8 and 7 lanes, and the
-bench's, are given in *Measured size and throughput* below.
+bench's, are given in *Size and throughput* below.
 
 Vector turnaround
 =================
@@ -359,12 +359,56 @@ open, the reset synchronizers are bypassed by ``scan_mode`` and both clocks
 run at 100 MHz. Every flop except the synchronizers' is a scan flop, in eight
 chains.
 
-Measured size and throughput
-============================
+Size and throughput
+===================
 
-This section is filled from the first synthesis and the schedule model.
+The first synthesis counted both lane counts that the requirements allow, at
+the slow corner with registers kept by name:
+
+====== ======== ========= ============= =============================== ==========
+lanes  cells    registers area (um2)    schedule model, plain / dense   budget
+====== ======== ========= ============= =============================== ==========
+8      67,844   14,240    14,479        220.5 / 245.8 cycles            256
+7      61,933   13,344    13,635        235.1 / 281.2 cycles            292
+====== ======== ========= ============= =============================== ==========
+
+Seven lanes is the count nearest the estimate of 50,000 cells whose schedule
+meets its budget, so ``LANES`` is 7 and the planned size is 62,000 cells. The
+area includes the six SRAMs (4,213 um2). The schedule model
+(``model/schedule.py``) runs three rows of 240 blocks. Its plain mix has one to
+six seeds, one block in four skipping integer refinement and one half-pel
+centre in eight at a span's first offset, and its dense mix has six seeds and
+no skip on every block. Its worst mix (six seeds, no skip and both centres at a
+span's first offset on every block) needs 333 cycles at 7 lanes, which no
+natural content comes near.
+
+At 7 lanes an integer refinement row takes two passes (offsets 0 to 6, then
+offset 7 alone), and a half-pel centre at ``q = 15`` takes an extra pass in
+the next span. The budget scales to ``256 x 8 / 7 = 292`` cycles a block. On
+the bench's sustained workload (two rows of 240 blocks) the design takes 228.16
+cycles a block, which is 199.6 scaled to 8 lanes.
 
 Floorplan
 =========
 
-This section is filled from the first synthesis.
+The outline is derived from the synthesized area at 54% utilization and a
+width of 1.2 times the height. With 13,726 um2 of cells and SRAMs before the
+scan swap, the core is 174.69 x 145.80 um inside a 2.16 um margin, so the die
+is 179.01 x 150.12 um. The scan swap, taps and port buffers take the
+placement to about 59% before the clock tree.
+
+The four window SRAMs (16.72 x 42.0 um) stand on the north edge as two facing
+pairs, forward on the west and backward on the east. In each pair the even SRAM
+is mirrored (MY) and the odd one is R0, so both have their pins on the 20 um
+channel between them, where the interpolator sits. The input stream's pins lie
+on the north edge between the pairs. The line SRAMs form a facing pair in the
+south-west corner beside the search logic. The register file and the AXI4-Lite
+pins are on the south edge, the output logic and its pins on the east edge,
+and clocks, resets and scan on the west edge.
+
+The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the width
+and 40% of the height. It has a hard placement blockage, no rows and routing
+blockages on M1 to M4, and the straps on M5 and above cross it. The floorplan
+script derives its place from the outline by query. It falls inside the lane
+band under the window pairs, so the placer spreads the lanes on both sides of
+it and the sample bus crosses it above M4.

@@ -205,6 +205,7 @@ module lce_out_stream (
 
   // Output skid buffer
   logic            main_valid;
+  logic            port_valid;
   logic            main_free;
   logic [63:0]     main_data;
   logic            main_last;
@@ -216,9 +217,11 @@ module lce_out_stream (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
+      port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (main_free) begin
       main_valid <= skid_valid | fifo_read;
+      port_valid <= skid_valid | fifo_read;
       skid_valid <= 1'b0;
     end else if (fifo_read) begin
       skid_valid <= 1'b1;
@@ -249,7 +252,8 @@ module lce_out_stream (
   end
 
   assign m_axis_tdata = main_data;
-  assign m_axis_tvalid = main_valid;
+  // A copy of main_valid drives the port alone, so it can sit at the pin.
+  assign m_axis_tvalid = port_valid;
   assign m_axis_tlast = main_last;
 
   // Frame and block events
@@ -266,12 +270,13 @@ module lce_out_stream (
     end else begin
       blk_done <= blk_take;
       frame_done <= summary_out;
-      frames_open <= frames_open + 4'(frame_start) - 4'(summary_out);
+      frames_open <= frames_open + 4'(frame_start) - 4'(frame_done);
     end
   end
 
-  // The frame start pulse comes two edges after the port took the first beat.
-  // Busy includes the pulse itself, so BUSY_CYCLES misses one of them, not two.
+  // The frame start pulse comes two edges after the port took the first beat,
+  // and a frame closes one edge after its summary left, from the registered
+  // handshake, so that m_axis_tready reaches no adder.
   assign busy = (frames_open != 4'd0) | frame_start;
 
   // The summary stays in the output register until it leaves, and the next
@@ -288,6 +293,6 @@ module lce_out_stream (
   thresh_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(frame_start && !thresh_pop && thresh_count == 2'd2));
   frames_open_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(frame_start && !summary_out && frames_open == 4'hF));
+    !(frame_start && !frame_done && frames_open == 4'hF));
 
 endmodule

@@ -4,7 +4,8 @@ module lce_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic sync_n
 );
 
   logic stage1;
@@ -22,5 +23,9 @@ module lce_reset_sync (
 
   // In scan shift the pin drives the domain reset directly.
   assign rst_n = scan_mode ? rst_async_n : stage2;
+
+  // Port gating takes the flop itself. Through the scan mux the pin would
+  // reach the ports by the mux's consensus term, whatever scan_mode holds.
+  assign sync_n = stage2;
 
 endmodule

@@ -53,19 +53,23 @@ module yecla_lce #(
   // Resets
   logic core_rst_n;
   logic cfg_rst_n;
+  logic core_sync_n;
+  logic cfg_sync_n;
 
   lce_reset_sync u_rst_core (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .sync_n      (core_sync_n)
   );
 
   lce_reset_sync u_rst_cfg (
     .clk         (clk_cfg),
     .rst_async_n (rst_cfg_n),
     .scan_mode   (scan_mode),
-    .rst_n       (cfg_rst_n)
+    .rst_n       (cfg_rst_n),
+    .sync_n      (cfg_sync_n)
   );
 
   // Settings
@@ -643,14 +647,14 @@ module yecla_lce #(
   );
 
   // Ready and valid ports fall with the reset pin, ahead of the flops behind them.
-  assign s_axis_tready = in_tready & core_rst_n;
-  assign m_axis_tvalid = out_tvalid & core_rst_n;
-  assign s_axil_awready = regs_awready & cfg_rst_n;
-  assign s_axil_wready = regs_wready & cfg_rst_n;
-  assign s_axil_bvalid = regs_bvalid & cfg_rst_n;
-  assign s_axil_arready = regs_arready & cfg_rst_n;
-  assign s_axil_rvalid = regs_rvalid & cfg_rst_n;
-  assign irq = regs_irq & cfg_rst_n;
+  assign s_axis_tready = in_tready & core_sync_n;
+  assign m_axis_tvalid = out_tvalid & core_sync_n;
+  assign s_axil_awready = regs_awready & cfg_sync_n;
+  assign s_axil_wready = regs_wready & cfg_sync_n;
+  assign s_axil_bvalid = regs_bvalid & cfg_sync_n;
+  assign s_axil_arready = regs_arready & cfg_sync_n;
+  assign s_axil_rvalid = regs_rvalid & cfg_sync_n;
+  assign irq = regs_irq & cfg_sync_n;
 
   // Scan chains are stitched in layout.
   logic unused_scan_in;
