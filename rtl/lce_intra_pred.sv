@@ -1,10 +1,9 @@
-// Intra predictor rows for the four modes, one block row a cycle in step with the lanes.
-// The row above and the left column are registered at E1 of an intra pass, with 128
-// in place of a neighbour outside the frame. At E2 we prepare the DC sums and the
-// planar terms that do not depend on the column to the left, and from E3 on each
-// edge registers the planar and horizontal values of the next row. The planar row
-// is kept as a running sum that grows by L(7) - T(i) a row. Every register is only
-// read before the next intra pass can overwrite it, eight cycles later.
+// Intra predictor rows of the four modes, one block row a cycle in step with the lanes.
+// The row above and the left column are registered at E1 of an intra pass, with 128 in
+// place of a neighbour outside the frame, and the DC sums and planar terms follow at
+// E2. From E3 on each edge registers the planar and horizontal values of the next row,
+// the planar row as a running sum that grows by L(7) - T(i) a row. Every register is
+// read only before the next intra pass, eight cycles later, can overwrite it.
 
 module lce_intra_pred
   import lce_pkg::*;
@@ -33,8 +32,8 @@ module lce_intra_pred
 
   // Pass timing
   logic       start;
-  logic       prep;
-  logic       hold;
+  logic       load_e2;
+  logic       load_e3;
   logic [3:0] steps_left;
   logic       step;
 
@@ -43,13 +42,13 @@ module lce_intra_pred
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prep       <= 1'b0;
-      hold       <= 1'b0;
+      load_e2    <= 1'b0;
+      load_e3    <= 1'b0;
       steps_left <= '0;
     end else begin
-      prep <= start;
-      hold <= prep;
-      if (prep) begin
+      load_e2 <= start;
+      load_e3 <= load_e2;
+      if (load_e2) begin
         steps_left <= 4'd8;
       end else if (step) begin
         steps_left <= steps_left - 4'd1;
@@ -82,7 +81,7 @@ module lce_intra_pred
 
   lce_clock_gate u_sums_gate (
     .clk     (clk),
-    .en      (prep | ~rst_n),
+    .en      (load_e2 | ~rst_n),
     .test_en (scan_en),
     .gclk    (sums_clk)
   );
@@ -104,15 +103,16 @@ module lce_intra_pred
 
   lce_clock_gate u_running_gate (
     .clk     (clk),
-    .en      (prep | step | ~rst_n),
+    .en      (load_e2 | step | ~rst_n),
     .test_en (scan_en),
     .gclk    (running_clk)
   );
 
   always_ff @(posedge running_clk) begin
-    if (prep) begin
+    if (load_e2) begin
       for (int i = 0; i < 8; i++) begin
-        planar_base[i] <= 12'((i + 1) * top[63:56]) + 12'(7 * top[8*i +: 8]) + 12'(left[63:56]) + 12'd8;
+        planar_base[i] <= 12'((i + 1) * top[63:56]) + 12'(7 * top[8*i +: 8])
+                        + 12'(left[63:56]) + 12'd8;
       end
       left_shift <= left;
     end else begin
@@ -131,7 +131,7 @@ module lce_intra_pred
 
   lce_clock_gate u_held_gate (
     .clk     (clk),
-    .en      (hold | ~rst_n),
+    .en      (load_e3 | ~rst_n),
     .test_en (scan_en),
     .gclk    (held_clk)
   );

@@ -85,7 +85,8 @@ module lce_lane
       assign twice   = $signed({1'b0, cur_q[8*i +: 8], 1'b0}) - $signed({2'b0, pred_q[8*i +: 8]})
                      - $signed({2'b0, pred_b_q[8*i +: 8]});
       assign diff[i] = bidir_q ? 9'(twice >>> 1)
-                               : $signed({1'b0, cur_q[8*i +: 8]}) - $signed({1'b0, pred_q[8*i +: 8]});
+                               : $signed({1'b0, cur_q[8*i +: 8]})
+                                 - $signed({1'b0, pred_q[8*i +: 8]});
     end
   end else begin : g_single
     for (genvar i = 0; i < 8; i++) begin : g_diff
@@ -229,26 +230,26 @@ module lce_lane
   end
 
   // Candidate and rate
-  logic        cand_valid;
-  logic [5:0]  cand_idx;
-  logic [7:0]  cand_vx;
-  logic [7:0]  cand_vy;
-  logic [5:0]  cand_bits;
+  logic        candidate_valid;
+  logic [5:0]  candidate_idx;
+  logic [7:0]  candidate_vx;
+  logic [7:0]  candidate_vy;
+  logic [5:0]  candidate_bits;
   logic [13:0] rate;
 
   always_ff @(posedge clk) begin
     if (in_load & (in_row == 3'd0)) begin
-      cand_valid <= in_cand_valid;
-      cand_idx   <= in_idx;
-      cand_vx    <= in_vx;
-      cand_vy    <= in_vy;
-      cand_bits  <= in_bits;
+      candidate_valid <= in_cand_valid;
+      candidate_idx   <= in_idx;
+      candidate_vx    <= in_vx;
+      candidate_vy    <= in_vy;
+      candidate_bits  <= in_bits;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_q & (row_q == 3'd0)) begin
-      rate <= lambda * cand_bits;
+      rate <= lambda * candidate_bits;
     end
   end
 
@@ -266,10 +267,10 @@ module lce_lane
 
   always_ff @(posedge top_clk) begin
     top_plus_rate <= 18'(half_sum[0]) + 18'(half_sum[1]) + {3'b0, rate, 1'b0};
-    result_valid  <= cand_valid;
-    out_idx       <= cand_idx;
-    out_vx        <= cand_vx;
-    out_vy        <= cand_vy;
+    result_valid  <= candidate_valid;
+    out_idx       <= candidate_idx;
+    out_vx        <= candidate_vx;
+    out_vy        <= candidate_vy;
   end
 
   // Cost

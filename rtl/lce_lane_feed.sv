@@ -1,12 +1,10 @@
-// Lane feed: each lane's prediction samples, candidate and control for every row.
-// The pass descriptor is registered at E1 and the lanes start capturing at E4, or at
-// E5 for a vertical half-pel phase and for the bidirectional pass. At the start the
-// sample selects are registered one-hot, so the path from the interpolators to the
-// lanes' input registers is two levels of AND-OR. A shifter shared by all lanes gives
-// T(n) = S(base + n), and lane l takes T(l + 2k) for stride 1 or S(2l + 2k) for
-// stride 2. In the bidirectional pass the shifter runs at q = iss_bq of the forward
-// reference for lane 0, and a second select gives lane 0 the backward samples, which
-// the lane averages with the forward ones. Table bits take two stages from E1.
+// Lane feed: the prediction samples, candidate and control of every lane for each row.
+// The pass descriptor is registered at E1, and the lanes capture row 0 at E4, or at E5
+// for a vertical half-pel phase and for the bidirectional pass. The sample selects are
+// registered one-hot at the start, and a shifter shared by all lanes gives
+// T(n) = S(base + n), of which lane l takes T(l + 2k) (stride 1) or S(2l + 2k) (stride 2).
+// In the bidirectional pass lane 0 gets the forward samples at q = iss_bq through the
+// same shifter and the backward samples from a select of its own, and averages them.
 
 module lce_lane_feed
   import lce_pkg::*;
@@ -71,48 +69,49 @@ module lce_lane_feed
 );
 
   // Descriptor at E1
-  logic                   desc_clk;
-  logic [1:0]             desc_kind;
-  logic                   desc_ref;
-  logic                   desc_buf;
-  logic                   desc_late;
-  logic [1:0][3:0]        desc_bq;
-  logic                   desc_stride2;
-  logic [3:0]             desc_base;
-  logic [LANES-1:0]       desc_lane_valid;
-  logic [5:0]             desc_idx0;
-  logic [7:0]             desc_vx0;
-  logic [7:0]             desc_vy;
-  logic [7:0]             desc_pvx;
-  logic [7:0]             desc_pvy;
-  logic [5:0]             desc_bits;
-  logic                   desc_first;
-  logic                   desc_last;
+  logic                   descriptor_clk;
+  logic [1:0]             descriptor_kind;
+  logic                   descriptor_ref;
+  logic                   descriptor_buf;
+  logic                   descriptor_late;
+  logic [1:0][3:0]        descriptor_bq;
+  logic                   descriptor_stride2;
+  logic [3:0]             descriptor_base;
+  logic [LANES-1:0]       descriptor_lane_valid;
+  logic [5:0]             descriptor_idx0;
+  logic [7:0]             descriptor_vx0;
+  logic [7:0]             descriptor_vy;
+  logic [7:0]             descriptor_pvx;
+  logic [7:0]             descriptor_pvy;
+  logic [5:0]             descriptor_bits;
+  logic                   descriptor_first;
+  logic                   descriptor_last;
 
-  lce_clock_gate u_desc_gate (
+  lce_clock_gate u_descriptor_gate (
     .clk     (clk),
     .en      (iss_valid | ~rst_n),
     .test_en (scan_en),
-    .gclk    (desc_clk)
+    .gclk    (descriptor_clk)
   );
 
-  always_ff @(posedge desc_clk) begin
-    desc_kind       <= iss_kind;
-    desc_ref        <= iss_ref;
-    desc_buf        <= iss_buf;
-    desc_late       <= (iss_kind == KIND_BIDIR) | ((iss_kind == KIND_INTER) & iss_vph[iss_ref]);
-    desc_bq         <= iss_bq;
-    desc_stride2    <= iss_stride2;
-    desc_base       <= iss_base;
-    desc_lane_valid <= iss_lane_valid;
-    desc_idx0       <= iss_idx0;
-    desc_vx0        <= iss_vx0;
-    desc_vy         <= iss_vy;
-    desc_pvx        <= iss_pvx;
-    desc_pvy        <= iss_pvy;
-    desc_bits       <= iss_bits;
-    desc_first      <= iss_first;
-    desc_last       <= iss_last;
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_kind       <= iss_kind;
+    descriptor_ref        <= iss_ref;
+    descriptor_buf        <= iss_buf;
+    descriptor_late       <= (iss_kind == KIND_BIDIR)
+                           | ((iss_kind == KIND_INTER) & iss_vph[iss_ref]);
+    descriptor_bq         <= iss_bq;
+    descriptor_stride2    <= iss_stride2;
+    descriptor_base       <= iss_base;
+    descriptor_lane_valid <= iss_lane_valid;
+    descriptor_idx0       <= iss_idx0;
+    descriptor_vx0        <= iss_vx0;
+    descriptor_vy         <= iss_vy;
+    descriptor_pvx        <= iss_pvx;
+    descriptor_pvy        <= iss_pvy;
+    descriptor_bits       <= iss_bits;
+    descriptor_first      <= iss_first;
+    descriptor_last       <= iss_last;
   end
 
   logic issued_e1;
@@ -135,24 +134,24 @@ module lce_lane_feed
   logic inter;
   logic intra;
 
-  assign inter = (desc_kind == KIND_INTER);
-  assign intra = (desc_kind == KIND_INTRA);
+  assign inter = (descriptor_kind == KIND_INTER);
+  assign intra = (descriptor_kind == KIND_INTRA);
 
-  logic [LANES-1:0][7:0] cand_vx;
+  logic [LANES-1:0][7:0] candidate_vx;
 
   for (genvar l = 0; l < LANES; l++) begin : g_cand
-    assign cand_vx[l] = desc_vx0 + (desc_stride2 ? 8'(2 * l) : 8'(l));
+    assign candidate_vx[l] = descriptor_vx0 + (descriptor_stride2 ? 8'(2 * l) : 8'(l));
 
-    assign lane_cand_valid[l] = inter ? desc_lane_valid[l]
+    assign lane_cand_valid[l] = inter ? descriptor_lane_valid[l]
                               : intra ? (l < 4)
                               : (l == 0);
-    assign lane_idx[l]        = inter ? desc_idx0 + 6'(l)
+    assign lane_idx[l]        = inter ? descriptor_idx0 + 6'(l)
                               : intra ? 6'(l)
-                              : desc_idx0;
-    assign lane_vx[l]         = intra ? 8'd0 : cand_vx[l];
+                              : descriptor_idx0;
+    assign lane_vx[l]         = intra ? 8'd0 : candidate_vx[l];
   end
 
-  assign lane_vy = intra ? 8'd0 : desc_vy;
+  assign lane_vy = intra ? 8'd0 : descriptor_vy;
 
   // Table bits, differences at E2 and bits at E3
   logic signed [8:0] diff_x [LANES];
@@ -160,9 +159,9 @@ module lce_lane_feed
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      diff_x[l] <= $signed({cand_vx[l][7], cand_vx[l]}) - $signed({desc_pvx[7], desc_pvx});
+      diff_x[l] <= 9'($signed(candidate_vx[l])) - 9'($signed(descriptor_pvx));
     end
-    diff_y <= $signed({desc_vy[7], desc_vy}) - $signed({desc_pvy[7], desc_pvy});
+    diff_y <= 9'($signed(descriptor_vy)) - 9'($signed(descriptor_pvy));
   end
 
   always_ff @(posedge clk) begin
@@ -172,7 +171,7 @@ module lce_lane_feed
       end else if (intra) begin
         lane_bits[l] <= (l == 0) ? 6'd1 : 6'd3;
       end else begin
-        lane_bits[l] <= desc_bits;
+        lane_bits[l] <= descriptor_bits;
       end
     end
   end
@@ -180,7 +179,7 @@ module lce_lane_feed
   // Start of row capture
   logic start;
 
-  assign start = (issued_e2 & ~desc_late) | (issued_e3 & desc_late);
+  assign start = (issued_e2 & ~descriptor_late) | (issued_e3 & descriptor_late);
 
   // Active pass
   logic        active;
@@ -226,7 +225,7 @@ module lce_lane_feed
 
   logic        bidir;
 
-  assign bidir = (desc_kind == KIND_BIDIR);
+  assign bidir = (descriptor_kind == KIND_BIDIR);
 
   lce_clock_gate u_select_gate (
     .clk     (clk),
@@ -236,21 +235,21 @@ module lce_lane_feed
   );
 
   always_ff @(posedge select_clk) begin
-    use_fwd          <= bidir | (inter & ~desc_ref);
-    use_bwd          <= inter & desc_ref;
-    select_base      <= bidir ? 16'd1 << desc_bq[0]
-                      : (inter & ~desc_stride2) ? 16'd1 << desc_base
+    use_fwd          <= bidir | (inter & ~descriptor_ref);
+    use_bwd          <= inter & descriptor_ref;
+    select_base      <= bidir ? 16'd1 << descriptor_bq[0]
+                      : (inter & ~descriptor_stride2) ? 16'd1 << descriptor_base
                       : 16'd0;
-    select_bwd_bidir <= bidir ? 16'd1 << desc_bq[1] : 16'd0;
-    mode_shift       <= bidir | (inter & ~desc_stride2);
-    mode_even        <= inter & desc_stride2;
+    select_bwd_bidir <= bidir ? 16'd1 << descriptor_bq[1] : 16'd0;
+    mode_shift       <= bidir | (inter & ~descriptor_stride2);
+    mode_even        <= inter & descriptor_stride2;
     mode_intra       <= intra;
     lane_bidir       <= bidir;
-    active_buf       <= desc_buf;
-    active_kind      <= desc_kind;
-    active_ref       <= desc_ref;
-    active_first     <= desc_first;
-    active_last      <= desc_last;
+    active_buf       <= descriptor_buf;
+    active_kind      <= descriptor_kind;
+    active_ref       <= descriptor_ref;
+    active_first     <= descriptor_first;
+    active_last      <= descriptor_last;
   end
 
   assign lane_load  = active;
@@ -263,7 +262,8 @@ module lce_lane_feed
   logic [7:0] sample_bwd [31];
 
   for (genvar n = 0; n < 31; n++) begin : g_sample
-    assign sample[n]     = ({8{use_fwd}} & samples_fwd[8*n +: 8]) | ({8{use_bwd}} & samples_bwd[8*n +: 8]);
+    assign sample[n]     = ({8{use_fwd}} & samples_fwd[8*n +: 8])
+                         | ({8{use_bwd}} & samples_bwd[8*n +: 8]);
     assign sample_bwd[n] = samples_bwd[8*n +: 8];
   end
 
@@ -312,7 +312,8 @@ module lce_lane_feed
     always_comb begin
       lane_pred_b[8*k +: 8] = '0;
       for (int q = 0; q < 16; q++) begin
-        lane_pred_b[8*k +: 8] = lane_pred_b[8*k +: 8] | ({8{select_bwd_bidir[q]}} & sample_bwd[q + 2*k]);
+        lane_pred_b[8*k +: 8] = lane_pred_b[8*k +: 8]
+                              | ({8{select_bwd_bidir[q]}} & sample_bwd[q + 2*k]);
       end
     end
   end

@@ -59,9 +59,9 @@ module lce_window
   logic       odd_left;
   logic       pass_vph;
 
-  logic       seq_read;
+  logic       rows_pending;
 
-  assign seq_read = (rows_left != 4'd0);
+  assign rows_pending = (rows_left != 4'd0);
 
   // Slot words of the span's two columns
   logic [1:0] iss_even_word;
@@ -71,7 +71,7 @@ module lce_window
   assign iss_even_word = iss_col[2:1] + {1'b0, iss_col[0]};
 
   // A pass must not be issued to this pair while it still reads
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_now & seq_read))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_now & rows_pending))
     else $error("pass issued while the window still reads");
 
   always_ff @(posedge clk) begin
@@ -79,7 +79,7 @@ module lce_window
       rows_left <= '0;
     end else if (read_now) begin
       rows_left <= (iss_vph | bidir_here) ? 4'd8 : 4'd7;
-    end else if (seq_read) begin
+    end else if (rows_pending) begin
       rows_left <= rows_left - 4'd1;
     end
   end
@@ -90,7 +90,7 @@ module lce_window
     if (read_now) begin
       last_row   <= iss_row;
       repeat_row <= bidir_here & ~iss_vph;
-    end else if (seq_read) begin
+    end else if (rows_pending) begin
       last_row   <= next_row;
       repeat_row <= 1'b0;
     end
@@ -114,9 +114,9 @@ module lce_window
   logic       write_new;
   logic       write_held;
 
-  assign wr_ready   = ~hold_valid & ~seq_read;
+  assign wr_ready   = ~hold_valid & ~rows_pending;
   assign wr_take    = wr_valid & wr_ready;
-  assign read_pins  = read_now | seq_read;
+  assign read_pins  = read_now | rows_pending;
   assign write_held = hold_valid & ~read_pins;
   assign write_new  = wr_take & ~read_pins;
 
@@ -156,7 +156,7 @@ module lce_window
     if (read_now) begin
       pin_even_addr <= {iss_row, iss_even_word};
       pin_odd_addr  <= {iss_row, iss_odd_word};
-    end else if (seq_read) begin
+    end else if (rows_pending) begin
       pin_even_addr <= {next_row, even_word};
       pin_odd_addr  <= {next_row, odd_word};
     end else begin

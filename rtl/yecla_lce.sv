@@ -172,6 +172,7 @@ module yecla_lce #(
   ) u_win_fwd (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .iss_valid   (iss_valid),
     .iss_kind    (iss_kind),
     .iss_ref     (iss_ref),
@@ -195,6 +196,7 @@ module yecla_lce #(
   ) u_win_bwd (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .iss_valid   (iss_valid),
     .iss_kind    (iss_kind),
     .iss_ref     (iss_ref),
@@ -427,6 +429,7 @@ module yecla_lce #(
   ) u_best (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_out_valid),
     .lane_cost  (lane_out_cost),
     .lane_idx   (lane_out_idx),
