@@ -58,7 +58,7 @@ module lce_lane
 
   // Rows of a pass come back to back, starting at row 0
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (in_load & (in_row != 3'd0)) |-> (load_q & (row_q == in_row - 3'd1)))
+                   ~(in_load & (in_row != 3'd0)) | (load_q & (row_q == in_row - 3'd1)))
     else $error("lane row out of order");
 
   always_ff @(posedge clk) begin

@@ -90,9 +90,10 @@ module tb_best;
         if (good) begin
           passed++;
         end else begin
-          $display("FAIL edge %0d: result any %0d cost %0d idx %0d, expected any %0d cost %0d idx %0d; best %0d/%0d %0d/%0d, expected %0d/%0d %0d/%0d",
-                   edge_count, res_any, res_cost, res_idx, e.any, e.cost, e.idx,
-                   best_cost[0], best_idx[0], best_cost[1], best_idx[1],
+          $display("FAIL edge %0d: result any %0d cost %0d idx %0d, expected any %0d cost %0d idx %0d",
+                   edge_count, res_any, res_cost, res_idx, e.any, e.cost, e.idx);
+          $display("FAIL edge %0d: running best %0d/%0d %0d/%0d, expected %0d/%0d %0d/%0d",
+                   edge_count, best_cost[0], best_idx[0], best_cost[1], best_idx[1],
                    e.best_cost[0], e.best_idx[0], e.best_cost[1], e.best_idx[1]);
           failed++;
         end

@@ -403,8 +403,10 @@ module tb_datapath;
             $display("FAIL edge %0d: running best %0d/%0d %0d/%0d, expected %0d/%0d %0d/%0d",
                      edge_count, best_cost[0], best_idx[0], best_cost[1], best_idx[1],
                      e.best_cost[0], e.best_idx[0], e.best_cost[1], e.best_idx[1]);
-            $display("FAIL edge %0d: kind %0d result any %0d cost %0d idx %0d vx %0d, expected any %0d cost %0d idx %0d vx %0d",
-                     edge_count, e.kind, res_any, res_cost, res_idx, res_vx, e.any, e.cost, e.idx, e.vx);
+            $display("FAIL edge %0d: kind %0d result any %0d cost %0d idx %0d vx %0d",
+                     edge_count, e.kind, res_any, res_cost, res_idx, res_vx);
+            $display("FAIL edge %0d: expected any %0d cost %0d idx %0d vx %0d",
+                     edge_count, e.any, e.cost, e.idx, e.vx);
           end
         end
       end else if (res_valid) begin
@@ -660,7 +662,8 @@ module tb_datapath;
       $display("FAIL %0d results never appeared", expected.size());
       failed++;
     end
-    $display("tb_datapath: %0d inter, %0d intra and %0d bidirectional results", kinds[0], kinds[1], kinds[2]);
+    $display("tb_datapath: %0d inter, %0d intra and %0d bidirectional results",
+             kinds[0], kinds[1], kinds[2]);
     $display("tb_datapath: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "tb_datapath failed");
