@@ -67,7 +67,8 @@
       "+test=backpressure +case=narrow +seed=2",
       "+test=reset_core +case=small",
       "+test=reset_cfg +case=small",
-      "+test=axil +case=tiny"
+      "+test=axil +case=tiny",
+      "+test=tall +case=tall"
     ]
   },
   "spec": "doc/specification.rst",

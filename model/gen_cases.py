@@ -347,11 +347,102 @@ def small(rng):
     return dict(frames=frames, ctrl=[3, 3], lam=6, thresh=31)
 
 
+TIE_ROW = 21
+
+
+def tall(rng):
+    """Frames of more than 64 block rows, two blocks wide.
+
+    The first frame stands still in bands of six block rows, so every median lies
+    on a whole-pixel row. The second moves by half pixels, except in the band of
+    TIE_ROW and in its last band, and block (0, TIE_ROW) ties its top and
+    top-right backward seeds.
+    """
+    wb, hb = 2, 66
+    regions = np.repeat(np.arange(hb) // 6, wb).reshape(hb, wb)
+    count = int(regions.max()) + 1
+    motion = block_motion(regions, [pair_motion(rng, (0, 0)) for _ in range(count)])
+    picture = scene(rng, 8 * hb, 8 * wb, objects=0)
+    forward, current, backward = pictures(picture, motion, rng, 0.0)
+    first = (current, forward, backward, colocated(rng, motion))
+
+    entries = []
+    for region in range(count):
+        vector = 2 * rng.integers(-5, 6, 2) + 1
+        if region == count - 1:
+            vector -= 1
+        if region == regions[TIE_ROW, 0]:
+            vector = (0, 0)
+        entries.append(pair_motion(rng, vector, spread=1))
+    motion = block_motion(regions, entries)
+    picture = scene(rng, 8 * hb, 8 * wb, objects=4)
+    forward, current, backward = pictures(picture, motion, rng, 0.6)
+    vectors = colocated(rng, motion)
+    plant_top_tie(rng, current, forward, backward, vectors, TIE_ROW)
+    second = (current, forward, backward, vectors)
+    return dict(frames=[first, second], ctrl=[3, 3], lam=2, thresh=12, check=check_tall)
+
+
+def plant_top_tie(rng, current, forward, backward, vectors, m):
+    """Block (0, m) whose top and top-right backward seeds tie at the lowest cost.
+
+    Blocks (0, m-1), (1, m-1), (0, m) and (1, m) get noise, which the forward
+    reference holds in place. The backward reference holds each one 4 pixels up
+    or down, (0, m) both ways, and the co-located vectors point there. The median
+    is then (0, 0), both seeds cost lambda * 10, and the top seed (index 2) must
+    win over the top-right one (index 3).
+    """
+    for n, row in ((0, m - 1), (1, m - 1), (0, m), (1, m)):
+        noise = rng.integers(0, 256, (8, 8))
+        current[8 * row:8 * row + 8, 8 * n:8 * n + 8] = noise
+        forward[8 * row:8 * row + 8, 8 * n:8 * n + 8] = noise
+    y = 8 * m
+    backward[y - 12:y - 4, 0:8] = current[y - 8:y, 0:8]
+    backward[y - 4:y + 4, 8:16] = current[y - 8:y, 8:16]
+    backward[y - 4:y + 4, 0:8] = current[y:y + 8, 0:8]
+    backward[y + 4:y + 12, 0:8] = current[y:y + 8, 0:8]
+    backward[y + 4:y + 12, 8:16] = current[y:y + 8, 8:16]
+    for n, row, vector in ((0, m - 1, (0, -8)), (1, m - 1, (0, 8)), (0, m, (0, 0)),
+                           (1, m, (0, 8))):
+        vectors[row][n] = (vectors[row][n][0], vector)
+
+
+def check_tall(results):
+    """The tie is decided by index, and the turnaround reaches 5 in the second frame
+    but ends it on 4."""
+    first, second = results
+    assert first.blocks[-1].m >= 64
+    tie = second.blocks[2 * TIE_ROW].backward
+    assert tie.vector == (0, -8) and tie.index == 2
+    assert (3, (0, 8), tie.cost) in tie.candidates
+    assert turnaround(first) == 4 and turnaround(second) == 5
+    assert turnaround_last(second) == 4
+
+
+# Vector turnaround
+
+def turnaround_pairs(frame):
+    """Turnaround of each left-neighbour pair, in block order: 4 cycles, or 5 when
+    seed 0 (the predictor) of the right block lies on a half-pel row."""
+    return [4 + (search.predictor[1] & 1) for block in frame.blocks if block.n > 0
+            for search in (block.forward, block.backward)]
+
+
+def turnaround(frame):
+    """Largest turnaround of a frame, 0 with one block a row."""
+    return max(turnaround_pairs(frame), default=0)
+
+
+def turnaround_last(frame):
+    """Largest turnaround of the frame's last pair, whichever reference ends last."""
+    return max(turnaround_pairs(frame)[-2:], default=0)
+
+
 # Statistics
 
 def statistics(results):
     counts = dict(blocks=0, skips=[0, 0], dropped=0, halfpel_medians=0, span_start=0,
-                  left_span=0, halfpel_bi=0, ties=0, winners=[0, 0, 0])
+                  left_span=0, halfpel_bi=0, ties=0, top_ties=0, winners=[0, 0, 0])
     limits = {key: [0, 0] for key in ("x-56", "x+39", "y-56", "y+55")}
     for frame in results:
         for block in frame.blocks:
@@ -362,6 +453,7 @@ def statistics(results):
                 counts["dropped"] += 6 - result.seeds
                 counts["halfpel_medians"] += result.predictor[1] & 1
                 counts["ties"] += result.ties > 0
+                counts["top_ties"] += top_tie(result)
                 counts["winners"][(result.index >= 6) + (result.index >= 30)] += 1
                 if lce.span_position(result.centre[0])[1] == 0:
                     counts["span_start"] += 1
@@ -383,9 +475,18 @@ def statistics(results):
         f"neighbours), ties decided by index {counts['ties']}",
         "limits forward/backward " + ", ".join(f"{key} {f}/{b}"
                                                for key, (f, b) in limits.items()),
+        f"top seeds winning a tie with another top-right seed {counts['top_ties']}",
         "scene cut " + " ".join(str(int(frame.scene_cut)) for frame in results),
+        "largest turnaround " + " ".join(str(turnaround(frame)) for frame in results),
     ]
     return lines
+
+
+def top_tie(result):
+    """Won by the top seed against a top-right seed of another vector at equal cost."""
+    return result.index == 2 and any(index == 3 and vector != result.vector
+                                     and cost == result.cost
+                                     for index, vector, cost in result.candidates)
 
 
 # Files
@@ -410,13 +511,18 @@ def generate(name, build, seed, directory):
         results.append(lce.run_frame(current, forward, backward, vectors, case["lam"],
                                      case["thresh"], ctrl >> 1 & 1))
         stream_frames.append((current, forward, backward, vectors))
+    if "check" in case:
+        case["check"](results)
 
     stream = lce.input_stream(stream_frames)
     output = [beat for frame in results for beat in frame.beats]
     hb, wb = (size // 8 for size in np.shape(frames[0][0]))
     ctrl = case["ctrl"] + [0] * (4 - len(case["ctrl"]))
+
+    # Word 11 holds each frame's largest turnaround, frame f in bits 4f+3 to 4f
+    turnarounds = sum(turnaround(frame) << 4 * index for index, frame in enumerate(results))
     config = [len(stream), len(output), hb << 16 | wb, case["lam"], case["thresh"],
-              len(frames)] + ctrl + [wb * hb]
+              len(frames)] + ctrl + [wb * hb, turnarounds]
     stats = statistics(results)
     count = f"{len(frames)} frame" + ("s" if len(frames) > 1 else "")
     title = f"{name}: {wb} x {hb} blocks, {count}, lambda {case['lam']}"
@@ -441,7 +547,8 @@ def main(directory=CASES):
 
 
 CASE_LIST = [("workload", workload), ("static", static), ("clamp", clamp),
-             ("halfpel", halfpel), ("narrow", narrow), ("tiny", tiny), ("small", small)]
+             ("halfpel", halfpel), ("narrow", narrow), ("tiny", tiny), ("small", small),
+             ("tall", tall)]
 
 
 if __name__ == "__main__":

@@ -41,11 +41,10 @@ module yecla_lce_tb;
   localparam int STATUS_CORE_RESET = 0;
   localparam int STATUS_BUSY       = 1;
   localparam int STATUS_CMD_PENDING = 2;
+  localparam int STATUS_ERR_FRAMING = 8;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
-
-  localparam int TURNAROUND_LIMIT = 6;
 
   localparam int IN_DEPTH   = 262144;
   localparam int OUT_DEPTH  = 16384;
@@ -72,12 +71,15 @@ module yecla_lce_tb;
   int width_blocks = 0;
   int per_frame = 0;
   int frame_in_start [0:MAX_FRAMES];
+  logic [31:0] frame_turnaround = '0;
 
   // clocks and resets
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  // Both resets start high and fall at time 0, so that the synchronizers see
+  // an edge even where every flop starts at a random value.
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
   int core_cycle = 0;
   int cfg_cycle = 0;
   bit checks_on = 1'b0;
@@ -836,6 +838,7 @@ module yecla_lce_tb;
     out_beats = int'(cfg_mem[1]);
     frames = int'(cfg_mem[5]);
     blocks = int'(cfg_mem[10]);
+    frame_turnaround = cfg_mem[11];
     width_blocks = int'(cfg_mem[2][7:0]);
     height = int'(cfg_mem[2][23:16]);
     if (in_beats <= 0 || in_beats >= IN_DEPTH || out_beats <= 0 || out_beats >= OUT_DEPTH) begin
@@ -847,6 +850,15 @@ module yecla_lce_tb;
                       case_name, frames, blocks, cfg_mem[2]));
     end
     per_frame = 2 * blocks + 1;
+
+    // largest turnaround of each frame: 4, or 5 with a seed 0 on a half-pel row
+    for (int f = 0; f < frames; f++) begin
+      int given;
+      given = int'(frame_turnaround[4*f +: 4]);
+      if (width_blocks == 1 ? given != 0 : (given < 4 || given > 5)) begin
+        fatal($sformatf("case %s: turnaround %0d given for frame %0d", case_name, given, f));
+      end
+    end
     if (out_beats != frames * per_frame) begin
       fatal($sformatf("case %s: %0d output beats for %0d frames of %0d blocks", case_name, out_beats,
                       frames, blocks));
@@ -1040,16 +1052,18 @@ module yecla_lce_tb;
     write_ok(REG_CTRL, ctrl_of(frame));
   endtask
 
-  task automatic check_turnaround(input logic [31:0] value);
-    if (value[31:4] != 0) begin
-      fail($sformatf("MAX_TURNAROUND reserved bits set: %h", value));
-    end
-    if (width_blocks == 1) begin
-      if (value != 0) begin
-        fail($sformatf("MAX_TURNAROUND is %0d with one block a row, where no left neighbours exist", value));
+  // MAX_TURNAROUND after frames 0 to last, run since the last clear
+  task automatic check_turnaround(input logic [31:0] value, input int last);
+    int expected;
+    expected = 0;
+    for (int f = 0; f <= last; f++) begin
+      if (frame_turnaround[4*f +: 4] > expected) begin
+        expected = frame_turnaround[4*f +: 4];
       end
-    end else if (value == 0 || value > TURNAROUND_LIMIT) begin
-      fail($sformatf("MAX_TURNAROUND is %0d, expected 1 to %0d", value, TURNAROUND_LIMIT));
+    end
+    if (value !== 32'(expected)) begin
+      fail($sformatf("MAX_TURNAROUND is %0d after frame %0d, expected %0d%s", value, last, expected,
+                     expected == 0 ? " with one block a row" : " from the medians of the model"));
     end
   endtask
 
@@ -1066,7 +1080,7 @@ module yecla_lce_tb;
     read_expect(REG_IRQ_STATUS, {30'b0, scene_pending, 1'b1}, "IRQ_STATUS");
     read_expect(REG_STATUS, 0, "STATUS");
     read_ok(REG_MAX_TURNAROUND, turnaround);
-    check_turnaround(turnaround);
+    check_turnaround(turnaround, frame);
     write_ok(REG_IRQ_STATUS, 32'h7);
     read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
     scene_pending = 1'b0;
@@ -1120,6 +1134,10 @@ module yecla_lce_tb;
             read_ok(REG_STATUS, status);
             if (done_before == f && summaries == f && !status[STATUS_BUSY]) begin
               fail($sformatf("STATUS.BUSY clear during frame %0d (STATUS %h)", f, status));
+            end
+            if (status[STATUS_ERR_FRAMING]) begin
+              fail($sformatf("STATUS.ERR_FRAMING set at the start of well-formed frame %0d (STATUS %h)", f,
+                             status));
             end
           end
         end
@@ -1211,7 +1229,7 @@ module yecla_lce_tb;
       fail($sformatf("CONFIG reads %h, expected lanes 7 or 8 and width 240", lanes));
     end
     read_ok(REG_MAX_TURNAROUND, turnaround);
-    check_turnaround(turnaround);
+    check_turnaround(turnaround, frames - 1);
 
     // counters against the bench's own count
     read_ok(REG_BUSY_CYCLES, value);
@@ -1362,7 +1380,7 @@ module yecla_lce_tb;
     check_frame(frames - 1, frames);
     read_expect(REG_STALL_CYCLES, stall_count, "STALL_CYCLES");
     read_ok(REG_MAX_TURNAROUND, turnaround);
-    check_turnaround(turnaround);
+    check_turnaround(turnaround, frames - 1);
     drain_check(1000);
     finish_bench();
   end
@@ -1718,7 +1736,7 @@ module yecla_lce_tb;
     read_expect(REG_LAST_INTER_SUM, {1'b0, summary[62:32]}, "LAST_INTER_SUM");
     read_expect(REG_STATUS, 0, "STATUS after the frame");
     read_ok(REG_MAX_TURNAROUND, data);
-    check_turnaround(data);
+    check_turnaround(data, frames - 1);
     check_irq(1'b0, "with IRQ_ENABLE clear");
     write_ok(REG_IRQ_ENABLE, 32'h6);
     check_irq(scene_pending, "with SCENE_CUT and ERROR enabled");
