@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+One line for each run that decided something. Setup and hold are the worst
+slack at the slow and fast corners over both modes; ``-`` marks a figure the
+run did not produce. Each run has a record beside this file.
+
+=============== ========= ============ ========= ========== ========== ========= =============== ======================
+run             reached   RTL          WNS (ps)  TNS (ps)   hold (ps)  overflow  router DRC      area (um2, cells)
+=============== ========= ============ ========= ========== ========== ========= =============== ======================
+synth-1         synthesis 2c49ab2      -279      -          -          -         -               9,422 (7 lanes)
+place-1         placement draft, 8     -117      -243       -4.6       -         -               11,815
+route-1         GDS       f0e83fa+     +29.3     0          -1.6       0         0               10,636
+=============== ========= ============ ========= ========== ========== ========= =============== ======================
+
+* synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
+  synthesis estimate with ideal clocks and wires by fan-out.
+* place-1 (``first-placement.rst``): the first placement, at 8 lanes on a draft
+  of the RTL before its first commit. Slack from the layout tool at the slow
+  corner with ideal clocks.
+* route-1 (``first-route.rst``): the first layout to GDS at 7 lanes, judged by
+  the sign-off command's layout and timing checks with extracted parasitics.

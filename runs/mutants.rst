@@ -1,0 +1,34 @@
+mutants-1: mutant survivors
+===========================
+
+Sign-off's mutant check passed its bars at the first try (26 of 30 over all
+modules, 16 of 20 in control logic), and left eight survivors. Each was worked
+through against the RTL to find what it changes at the outputs.
+
+==== ====================================================== ============== ===========================================
+#    mutant                                                 verdict        answer
+==== ====================================================== ============== ===========================================
+1    ``lce_best``: ``pass_best.valid`` stuck at 1 in the    changes no     an empty pass carries cost 65535 and index
+     backward update                                        output         63, never strictly below the running best;
+                                                                           a module-level induction proof of
+                                                                           ``lce_best`` alone agrees
+2    ``lce_in_stream``: ``block_m[6]`` stuck at 0           caught         new case ``tall`` (2 x 66 blocks)
+3    ``lce_line_store``: ``~vec_we`` stuck in the read      changes no     the extra read lands two cycles after a
+     enable                                                 output         write, when nothing samples read data
+4    ``lce_search``: the backward top-right seed takes      caught         ``tall`` plants a tie between the top and
+     index 1                                                               top-right seeds
+5    ``lce_lane`` (lane 4): ``half_valid`` stuck at 1       changes no     the extra results fall in cycles where no
+                                                            output         pass ends, and the best-cost unit reads
+                                                                           the lanes only when one does
+6    ``lce_search``: reset value of ``ctx_bidir_done``      changes no     every reader first fetches the context,
+     stuck at 1                                             output         which clears the flag
+7    ``lce_window`` (backward): ``~write_slot[0]`` stuck    changes no     an extra even-SRAM read while an odd slot
+     in the even SRAM's enable                              output         is written; the interpolator ignores it
+8    ``lce_regs``: ``ta_cycles > core_max_turnaround``      caught         the bench expects MAX_TURNAROUND exactly
+     stuck at 1                                                            (4, or 5 with a half-pel seed 0)
+==== ====================================================== ============== ===========================================
+
+After the new checks the same draw gives 28 of 30 and 17 of 20, and the five
+left are those marked as changing no output. For 3, 5, 6 and 7 the evidence
+is the argument above and the twelve passing runs, not a proof over the whole
+design.
