@@ -44,3 +44,8 @@ equiv-synth: $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
 equiv-place: $(BUILD)/3_place.odb $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
 	  sh tools/eqcheck_run.sh place $(BUILD)/3_place.v $(BUILD)/stages
+
+# Four-state simulator: $(call FOURSTATE_SIM,FILE_LIST,TOP,SEED), then plusargs
+FOURSTATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
+# Its option for a netlist on the kit's cell models
+FOURSTATE_SIM_NETLIST = -nospecify
