@@ -6,3 +6,4 @@ all: place
 include flow/flow.mk
 include tools/tools.mk
 include tests/tests.mk
+include tests/checks.mk

@@ -1,0 +1,66 @@
+# Scan shift and four-state checks
+
+DESIGN ?= yecla_lce
+BUILD ?= build/$(DESIGN)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_place.v)
+SCAN_RECORD ?= $(BUILD)/scan_chains.txt
+XPROP_NETLIST ?= $(BUILD)/1_synth.v
+CHECK_SEED ?= 1
+CHECKS_WORK = $(BUILD)/tests
+
+# Broken chain for check-scan-bad
+SCAN_BAD_CHAIN ?= 3
+SCAN_BAD_POSITION ?= 800
+
+# The simulator's command line stands in tools/tools.mk, as
+# $(call FOURSTATE_SIM,FILE_LIST,TOP,SEED), with FOURSTATE_SIM_NETLIST for a
+# netlist on the kit's cell models.
+four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$(CHECK_SEED)),$(error \
+  FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist
+
+check-scan:
+	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
+	  sh tests/scan/run_scan.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan $(wildcard $(SCAN_RECORD))
+
+# One scan input moved, so that a chain skips a flop. The testbench takes the
+# lengths traced on the good netlist, and both the trace and the shift of that
+# chain alone must fail.
+check-scan-bad:
+	@mkdir -p $(CHECKS_WORK)/scan_bad_input
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_bad_input/netlist.v \
+	  --chain $(SCAN_BAD_CHAIN) --position $(SCAN_BAD_POSITION)
+	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_WORK)/scan_bad_input/good.args > /dev/null
+	@SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan_bad/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
+	  sh tests/scan/run_scan.sh $(CHECKS_WORK)/scan_bad_input/netlist.v $(CHECKS_WORK)/scan_bad \
+	  "" $(CHECKS_WORK)/scan_bad_input/good.args > $(CHECKS_WORK)/scan_bad_input/run.log; \
+	  status=$$?; cat $(CHECKS_WORK)/scan_bad_input/run.log; \
+	  failed=$$(grep -c "^FAIL  \(trace\|shift\) chain" $(CHECKS_WORK)/scan_bad_input/run.log); \
+	  if [ $$status -ne 0 ] && [ $$failed -eq 2 ] \
+	     && grep -q "^FAIL  trace chain $(SCAN_BAD_CHAIN):" $(CHECKS_WORK)/scan_bad_input/run.log \
+	     && grep -q "^FAIL  shift chain $(SCAN_BAD_CHAIN):" $(CHECKS_WORK)/scan_bad_input/run.log; then \
+	    echo "PASS  the scan check rejects chain $(SCAN_BAD_CHAIN) with a flop skipped"; \
+	  else \
+	    echo "FAIL  the scan check did not reject chain $(SCAN_BAD_CHAIN) alone"; exit 1; \
+	  fi
+
+check-xprop:
+	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/xprop/files.f,xprop_tb)" \
+	  sh tests/xprop/run_xprop.sh $(CHECKS_WORK)/xprop
+
+# Without the reset the ports must be found unknown.
+check-xprop-bad:
+	@mkdir -p $(CHECKS_WORK)
+	@SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/xprop_bad/files.f,xprop_tb)" \
+	  sh tests/xprop/run_xprop.sh $(CHECKS_WORK)/xprop_bad - +no_reset > $(CHECKS_WORK)/xprop_bad.log; \
+	  status=$$?; tail -3 $(CHECKS_WORK)/xprop_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "xprop: s_axis_tready is x" $(CHECKS_WORK)/xprop_bad.log; then \
+	    echo "PASS  the four-state check rejects a run without reset"; \
+	  else \
+	    echo "FAIL  the four-state check passed a run without reset"; exit 1; \
+	  fi
+
+check-xprop-netlist:
+	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/xprop_netlist/files.f,xprop_tb) $(FOURSTATE_SIM_NETLIST)" \
+	  sh tests/xprop/run_xprop.sh $(CHECKS_WORK)/xprop_netlist $(XPROP_NETLIST)
