@@ -102,8 +102,9 @@ These figures are the package constants ``LANE_LATENCY = 5`` and
 ``BEST_LATENCY = 3``, and ``lce_search`` schedules by them.
 
 In the bidirectional pass each window reads 9 rows. A window whose phase is
-integer starts one row early (``row - 1``, modulo 64) and ignores that row, so
-that both references deliver their first sample row at E5.
+integer reads its top row twice and the interpolator ignores the first read,
+so that both references deliver their first sample row at E5 and the issue
+path needs no decrement.
 
 Window
 ======
@@ -124,14 +125,35 @@ wr_data             64    8 pixels
 wr_ready            1     the beat is written at this edge; low while a pass reads the pair
 =================== ===== ============================================================
 
-``wr_ready`` is a function of the window's own read state only, never of
-``wr_valid``.
+``wr_ready`` is a function of the window's own registered state only, never
+of ``wr_valid``. A beat taken in the issue cycle of a read waits in a one-entry
+holding register and is written in the first cycle without a read.
+``lce_search`` also sees each window's ``wr_valid``, so that it can prefer
+passes on the pair that the stream is not waiting to write.
+
+Samples and lanes
+=================
+
+Each ``lce_interp`` gives only its 31 samples (a 248-bit bus). The lane feed
+selects the bidirectional lane's samples at ``iss_bq`` from both buses, and
+lane 0 (built with ``BIDIR = 1``) forms the average ``(f + b + 1) >> 1`` in its
+difference stage, which keeps the sample path from the interpolator register
+to the lanes at two levels of AND-OR logic. Stride 2 is used only with base
+0. At 7 lanes an integer refinement row takes two passes, the second being
+offset 7 alone (stride 1, base 9, lane 5), and a half-pel centre at
+``q = 15`` takes an extra pass in the next span.
+
+``lce_intra_pred`` takes the top row, the left column (from ``lce_cur_block``,
+the last column of the buffer other than the pass's) and their availability
+in the issue cycle of the intra pass, and substitutes 128 itself.
 
 Results
 =======
 
 ``lce_best`` gives a pass result at ``+8``, and keeps the running best of each
-reference.
+reference. A pass with no candidate gives ``res_any = 0`` with cost 65535,
+index 63 and vector 0, which never wins against a real candidate. Intra and
+bidirectional passes never change the running best.
 
 =================== ======= ==============================================================
 signal              width   meaning
@@ -199,8 +221,15 @@ blk_res_*                 intra cost and mode, forward cost and vector, backward
 =================== ===== ===========================================================
 
 ``lce_out_stream`` sums the frame, forms the summary beat with the scene-cut
-flag from the latched ``SCENE_THRESH``, and pulses ``frame_done`` with the
-sums and the flag when the summary beat has been accepted at the port.
+flag, and pulses ``frame_done`` with the sums and the flag one cycle after the
+summary beat has been accepted at the port. It keeps ``SCENE_THRESH`` for
+each started frame in a two-entry queue, filled at ``frame_start``, because
+the next frame can start before the summary is formed. It also gives
+``busy`` and ``blk_done`` to the counters.
+
+``cols_done`` is raised only once the window has written the record's last
+beat, and a new frame's first beat waits until the previous frame has left
+the search, so the latched settings never change under a block in flight.
 
 ``lce_regs`` has a clk_cfg part (AXI4-Lite, registers, interrupt) and a
 clk_core part (counters, the core side of the command handshake). The core

@@ -406,9 +406,32 @@ south-west corner beside the search logic. The register file and the AXI4-Lite
 pins are on the south edge, the output logic and its pins on the east edge,
 and clocks, resets and scan on the west edge.
 
-The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the width
-and 40% of the height. It has a hard placement blockage, no rows and routing
-blockages on M1 to M4, and the straps on M5 and above cross it. The floorplan
-script derives its place from the outline by query. It falls inside the lane
-band under the window pairs, so the placer spreads the lanes on both sides of
-it and the sample bus crosses it above M4.
+The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the die's
+width and 40% of its height from the south-west corner, which puts it at
+x = 99.58 to 113.62 um and y = 52.38 to 66.69 um once its edges are snapped
+outwards to the sites and rows. It has a hard placement blockage, no rows and
+routing blockages on M1 to M4, and the straps on M5 and above cross it. The
+floorplan script derives its place from the outline by query. It falls inside
+the lane band under the window pairs, so the placer spreads the lanes on both
+sides of it and the sample bus crosses it above M4.
+
+RTL freeze
+----------
+
+The RTL and the outline are frozen (the README gives the commit). The core is
+173.34 x 144.45 um (25,039 um2) inside a 2.16 um margin, so the die is
+177.66 x 148.77 um (26,430 um2). The synthesized cells and SRAMs
+(13,517 um2) fill it to 54.0%. Later RTL changes need a reason from a report,
+a review finding or a failing test, and the floorplan script stops if a
+netlist no longer fits the frozen outline.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um (M5 at 2.16 um over
+the SRAMs, whose supply pins are M4 stripes), M7 straps at 10.8 um, and M8 and
+M9 straps at 21.6 um. The M8 and M9 straps are the block's supply pins. The
+top's grid continues them over the block, so the block is fed along its M9
+pins, and the 2% limit per rail is the block's own share: the drop in the
+top's grid up to those pins adds to it and is budgeted at the top. Each SRAM
+is modelled as 3 mW spread over its footprint.

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Their clock pins leave the clock for the build and
-# join the nearest leaf of the register tree afterwards.
+# are hung on the register tree afterwards.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -119,32 +119,36 @@ foreach net $clock_nets {
 }
 
 # Clock balance
-# Paths between the clocks are timed at one core period, so the earlier
-# tree is delayed at its root until the mean arrivals at the registers agree
-# to half the allowed difference.
+# Paths between the clocks are timed at one core period, so the earlier tree
+# is delayed at its root until the mean arrivals at the registers agree to
+# half the allowed difference, or until one more buffer would overshoot.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 proc mean_arrivals {} {
-  lmap clock {clk_core clk_cfg} { mean_clock_arrival $clock ss }
+  lmap clock {clk_core clk_cfg} { mean_clock_arrival $clock [lindex $::corners 0] }
 }
-for {set step 0} {$step < 12} {incr step} {
-  lassign [mean_arrivals] core_mean cfg_mean
-  set gap [expr {$core_mean - $cfg_mean}]
+lassign [mean_arrivals] core_mean cfg_mean
+set early [expr {$core_mean < $cfg_mean ? "clk_core" : "clk_cfg"}]
+set step_delay 0.0
+for {set step 0} {$step < 20} {incr step} {
+  set gap [expr {$early eq "clk_cfg" ? $core_mean - $cfg_mean : $cfg_mean - $core_mean}]
   puts [format "cts: mean arrival clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
-  if {abs($gap) <= $clock_balance / 2.0} break
-  set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+  if {$gap <= $clock_balance / 2.0 || $gap < $step_delay / 2.0} break
   set root [[$block findBTerm $early] getNet]
   insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer \
     -buffer_name ${early}_delay$step -net_name ${early}_delay$step
   estimate_parasitics -placement
+  lassign [mean_arrivals] core_next cfg_next
+  set step_delay [expr {abs(($core_next - $cfg_next) - ($core_mean - $cfg_mean))}]
+  set core_mean $core_next
+  set cfg_mean $cfg_next
 }
 
 # Timing repair
 # The SDC is read again now that the tree exists, so that the port budgets
-# count from the registers' mean arrival. scan_en is left free, so that hold
-# repair also covers the shift paths.
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
+# count from the registers' mean arrival, and the shift mode joins it.
+read_sdc -mode func $::env(SDC_FILE)
+read_shift_mode
 unset_dont_use $dont_use_before_tree
 estimate_parasitics -placement
 repair_design
@@ -153,8 +157,33 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Scan enable tree
+# Repair must not have folded the tree that placement built, or the port
+# would drive every SE pin itself.
+set queue [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set widest 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      incr buffers
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "cts: scan_en tree of $buffers buffers and inverters, largest fanout $widest"
+if {$widest > $scan_enable_max_fanout} {
+  error "cts: scan_en drives $widest loads from one net, more than $scan_enable_max_fanout"
+}
+
 # Reports
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_cts -out_file $reports/4_cts_tree.rpt
 stage_report 4_cts

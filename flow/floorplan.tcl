@@ -30,6 +30,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {$design_area * 100.0 / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width ceil]
 set core_height [snap [expr {$core_width / $core_aspect}] $row_height ceil]
+
+# Since RTL freeze the outline is fixed, and a netlist that no longer fits it
+# at the starting utilization stops here rather than moving it.
+if {[llength $core_size]} {
+  set derived [list $core_width $core_height]
+  lassign $core_size core_width core_height
+  if {abs([lindex $derived 0] - $core_width) > 2 * $row_height} {
+    error "floorplan: the netlist asks for a core of $derived um, frozen at $core_size"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -84,12 +94,19 @@ place_sram $east [expr {$core_x0 + $line_width + $line_channel}] $core_y0 $east_
 # Keep-out
 # A hard placement blockage, no rows, and routing blockages on the lower
 # layers. Straps above them still cross it.
+# Its centre is given as a fraction of the die, from the south-west corner,
+# and its edges are snapped outwards to the sites and rows.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 set half [expr {$keepout_size / 2}]
 lassign $keepout_centre keepout_fx keepout_fy
-set keepout_x0 [expr {$core_x0 + [snap [expr {$keepout_fx * $core_width - $half}] $site_width floor]}]
-set keepout_x1 [expr {$core_x0 + [snap [expr {$keepout_fx * $core_width + $half}] $site_width ceil]}]
-set keepout_y0 [expr {$core_y0 + [snap [expr {$keepout_fy * $core_height - $half}] $row_height floor]}]
-set keepout_y1 [expr {$core_y0 + [snap [expr {$keepout_fy * $core_height + $half}] $row_height ceil]}]
+set keepout_cx [expr {$keepout_fx * $die_width - $core_x0}]
+set keepout_cy [expr {$keepout_fy * $die_height - $core_y0}]
+set keepout_x0 [expr {$core_x0 + [snap [expr {$keepout_cx - $half}] $site_width floor]}]
+set keepout_x1 [expr {$core_x0 + [snap [expr {$keepout_cx + $half}] $site_width ceil]}]
+set keepout_y0 [expr {$core_y0 + [snap [expr {$keepout_cy - $half}] $row_height floor]}]
+set keepout_y1 [expr {$core_y0 + [snap [expr {$keepout_cy + $half}] $row_height ceil]}]
 set keepout [list [to_dbu $keepout_x0] [to_dbu $keepout_y0] [to_dbu $keepout_x1] [to_dbu $keepout_y1]]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer $keepout_layers {

@@ -2,21 +2,30 @@
 
 DESIGN ?= yecla_lce
 BUILD ?= build/$(DESIGN)
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+UTILIZATION_LIMIT ?= 70
 
-LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
-LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC)
+LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
+.PHONY: clock-report vt-report utilization flow-checks signoff-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+views: $(foreach corner,ss ff,$(BUILD)/views/$(DESIGN)_$(corner).lib) $(BUILD)/views/$(DESIGN).lef
 
 # A stage runs again when the content of one of its inputs changes. Its sum
 # file is rewritten only then, so that the file's date moves only then.
@@ -25,10 +34,12 @@ $(BUILD)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Each stage's wall time and peak memory go to logs/STAGE.time.
 define layout_stage
 	@mkdir -p $(BUILD)/logs
 	@rm -f $@
-	$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1)
+	$(LAYOUT_ENV) $(3) /usr/bin/time -o $(BUILD)/logs/$(2).time -f "$(2) %e s %M kB" \
+	  $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1)
 endef
 
 $(BUILD)/floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON)
@@ -46,6 +57,65 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sum
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/3_place_picture.log 2>&1
+
+$(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum
+	$(call layout_stage,cts,4_cts)
+
+$(BUILD)/route.sum: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/5_route.odb: $(BUILD)/route.sum
+	$(call layout_stage,route,5_route)
+
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/5_eco.odb: $(BUILD)/eco.sum
+	$(call layout_stage,eco,5_eco)
+
+$(BUILD)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/6_final.odb: $(BUILD)/final.sum
+	$(call layout_stage,final,6_final)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN).lef: $(BUILD)/6_final.odb ;
+
+# GDS: the DEF streamed with the kit's cell layouts
+$(BUILD)/gds.sum: $(BUILD)/6_final.def scripts/merge_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/gds.sum
+	@rm -f $@
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/6_final.def --platform $(PLATFORM_DIR) \
+	  --out $@ > $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -30 $(BUILD)/logs/6_final_gds.log; exit 1)
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/6_final_picture.log 2>&1
+
+# Timing views and parasitics, one session a corner
+# The views are written from an SDC without set_driving_cell, whose cell
+# would otherwise be counted into every arc of the clock port.
+$(BUILD)/views/$(DESIGN)_view.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BUILD)/views/$(DESIGN)_view.sdc
+	$(call layout_stage,views,6_views_$*,SDC_FILE=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_CORNER=$*)
+
+# The project's own checks of the layout
+clock-report: $(BUILD)/6_final.odb
+	$(LAYOUT_ENV) STAGE_DB=$(BUILD)/6_final.odb $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; \
+	  status=$$?; grep -A8 '^clock ' $(BUILD)/logs/clock_report.log || tail -20 $(BUILD)/logs/clock_report.log; \
+	  exit $$status
+
+vt-report: $(BUILD)/6_final.def
+	python3 scripts/vt_breakdown.py $(BUILD)/6_final.def
+
+utilization: $(BUILD)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/utilization.py $(BUILD)/6_final.def --max-pct $(UTILIZATION_LIMIT)
+
+flow-checks:
+	@status=0; for check in clock-report vt-report utilization; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Synthesis to GDS and the hand-off views, then the checks above
+signoff-flow: final views
+	$(MAKE) --no-print-directory flow-checks
 
 check-floorplan: $(BUILD)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/$(DESIGN).cfg.tcl

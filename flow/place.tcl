@@ -61,10 +61,27 @@ scan_enable_tree
 global_placement -timing_driven -density $place_density
 
 # Buffers at the ports, and electrical repair
-# scan_mode is held by case analysis, which buffer_ports passes over.
+# buffer_ports passes over ports held by case analysis (scan_mode) and
+# outputs that are constant in this mode (the gated scan outputs). Each such
+# port gets a buffer of its own. Clock ports get their tree later, and
+# unread inputs need none.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell
-insert_buffer -net scan_mode -buffer_cell $buffer_cell -buffer_name scan_mode_buf -net_name scan_mode_buffered
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buf$index -net_name port_net$index
+  incr index
+}
+puts "place: $index ports buffered beside buffer_ports"
 repair_design
 
 # Legal placement

@@ -3,13 +3,14 @@
 proc stage_report {stage} {
   set reports $::reports
   set summary [open $reports/${stage}_summary.rpt w]
-  foreach corner $::corners {
-    set setup_wns [worst_slack -max -corner $corner]
-    set setup_tns [total_negative_slack -max -corner $corner]
-    set hold_wns [worst_slack -min -corner $corner]
-    set hold_tns [total_negative_slack -min -corner $corner]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set setup_wns [worst_slack -max -scene $name]
+    set setup_tns [total_negative_slack -max -scene $name]
+    set hold_wns [worst_slack -min -scene $name]
+    set hold_tns [total_negative_slack -min -scene $name]
     set line [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" \
-      $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+      $stage $name $setup_wns $setup_tns $hold_wns $hold_tns]
     puts $line
     puts $summary $line
   }
@@ -23,4 +24,13 @@ proc stage_report {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   report_clock_skew > $reports/${stage}_clocks.rpt
   report_clock_latency >> $reports/${stage}_clocks.rpt
+}
+
+# Entries of a report file of congestion or of the router's violations
+proc report_entries {path} {
+  if {![file exists $path]} { return 0 }
+  set handle [open $path]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
 }

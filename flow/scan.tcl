@@ -157,6 +157,8 @@ proc scan_stitch {} {
   }
 
   set lockup_master [$db findMaster $::scan_lockup]
+  set gate_master [$db findMaster $::scan_out_gate]
+  set scan_mode [[$block findBTerm scan_mode] getNet]
   set cfg_clock [$block findNet clk_cfg]
   set record [open $::build/scan_chains.txt w]
   set latches 0
@@ -189,8 +191,18 @@ proc scan_stitch {} {
       set from [scan_net_of $output "scan_chain_${chain}_[llength $names]"]
       lappend names [$inst getName]
     }
+    # The chain leaves through an AND with scan_mode, so that scan_out is 0 in
+    # functional mode, as in the RTL, and not the last flop's unreset state.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $from
+    [$gate findITerm B] connect $scan_mode
+    lassign [[lindex $order end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     scan_free_port $scan_out
+    set from [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$gate findITerm Y] connect $from
     $scan_out connect $from
     puts $record "chain $chain [llength $cfg] clk_cfg [llength $core] clk_core"
     foreach name $names { puts $record "  $name" }

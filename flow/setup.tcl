@@ -32,14 +32,18 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
 define_corners {*}$corners
 foreach corner $corners {
   set tag $corner_tag($corner)
+  set liberty($corner) {}
   foreach vt {RVT LVT SLVT} {
     foreach lib [list SEQ_${vt}_${tag}_nldm_220123.lib INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                       SIMPLE_${vt}_${tag}_nldm_211120.lib.gz AO_${vt}_${tag}_nldm_211120.lib.gz \
                       OA_${vt}_${tag}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+      lappend liberty($corner) $platform/lib/NLDM/asap7sc7p5t_$lib
     }
   }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  lappend liberty($corner) $platform/lib/NLDM/fakeram_256x64.lib
+  foreach file $liberty($corner) {
+    read_liberty -corner $corner $file
+  }
 }
 
 # Design, when no stage database was read
@@ -48,7 +52,7 @@ if {[ord::get_db_block] eq "NULL"} {
   link_design $design
 }
 
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -58,4 +62,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Shift mode
+# The repair stages after the tree time scan shift beside the functional
+# mode, in scenes of their own, so that hold repair also reaches the chains
+# and the scan ports. Commands go back to the functional mode.
+proc read_shift_mode {} {
+  read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty $::liberty($corner)
+  }
+  set_mode func
 }

@@ -19,11 +19,15 @@ set clock_layers {M4 M7}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 # Decap cells carry M1 shapes that can crowd the pin-access wires, and the
-# fill goes in after detailed routing, so plain fillers only.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill goes in after detailed routing, so plain fillers only. Every flavour
+# is listed, because a gap takes the implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Floorplan
 set core_utilization 54
+# Core width and height in um, fixed at RTL freeze; empty derives them
+set core_size {173.340 144.450}
 set core_aspect 1.2
 set core_margin 2.16
 set macro_halo 2.0
@@ -70,8 +74,11 @@ set scan_flops {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDF
 # Reset synchronizer stages have no scan twin and stay out of the chains
 set scan_exempt {u_rst_*.stage[12]* *.u_stage[12]}
 set scan_lockup DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 24
+# Largest fanout of a scan_en net once repair has rebuffered the tree
+set scan_enable_max_fanout 64
 
 # Placement
 set place_density 0.62
@@ -93,5 +100,9 @@ set clock_insertion_limit 300
 set clock_balance 20
 set sram_clock_pin clk
 set small_clock_sinks 10
-set hold_margin 5
+
+# Timing repair, from the tree on
+# Hold margin of the repairs. Sign-off's extraction read shift hold at the
+# scan inputs 6 ps worse than the flow's.
+set hold_margin 10
 set setup_margin 0

@@ -236,19 +236,22 @@ class Def:
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # Boxes that only abut do not overlap, whatever the rounding of their sums.
+    eps = 1e-6
+    return a[0] < b[2] - eps and b[0] < a[2] - eps and a[1] < b[3] - eps and b[1] < a[3] - eps
 
 
 def covers(outer, inner):
     return outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6 and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6
 
 
-def wanted_keepout(config, core):
-    """The keep-out that the settings ask for, before it is snapped to the grid."""
+def wanted_keepout(config, die):
+    """The keep-out that the settings ask for, before it is snapped to the grid.
+    Its centre is a fraction of the die from the south-west corner."""
     size = float(config["keepout_size"])
     fx, fy = (float(value) for value in tcl_list(config["keepout_centre"]))
-    x = core[0] + fx * (core[2] - core[0])
-    y = core[1] + fy * (core[3] - core[1])
+    x = die[0] + fx * (die[2] - die[0])
+    y = die[1] + fy * (die[3] - die[1])
     return (x - size / 2, y - size / 2, x + size / 2, y + size / 2)
 
 
@@ -281,7 +284,7 @@ def check_utilization(report, config, design, synth, sizes, core):
 def check_keepout(report, config, design, core, sizes):
     # The floorplan snaps the keep-out outwards to sites and rows, so its
     # placement blockage may be up to a row larger than asked for.
-    wanted = wanted_keepout(config, core)
+    wanted = wanted_keepout(config, design.die)
     found = [rect for kind, rect in design.blockages if kind == "placement" and covers(rect, wanted)
              and all(abs(a - b) <= KEEPOUT_SNAP for a, b in zip(rect, wanted))]
     text = f"({wanted[0]:.2f} {wanted[1]:.2f}) ({wanted[2]:.2f} {wanted[3]:.2f})"
@@ -438,7 +441,7 @@ def check_chains(report, config, design):
                     return (instance, "QN")
                 elif master.startswith("DLL") and pin == "D":
                     return (instance, "Q")
-                elif master.startswith(PASS_THROUGH) and pin == "A":
+                elif (master.startswith(PASS_THROUGH) or plain(instance).startswith("scan_out_gate_")) and pin == "A":
                     out = net_of.get((instance, "Y"))
                     if out:
                         stack.append(out)

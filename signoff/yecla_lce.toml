@@ -3,10 +3,14 @@ include = "signoff/yecla_lce.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# the flow's build folder; -D build=... judges another run of it
+[vars]
+build = "build/yecla_lce"
+
 [files]
-synth = "build/yecla_lce/1_synth.v"
-def = "build/yecla_lce/6_final.def"
-gds = "build/yecla_lce/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

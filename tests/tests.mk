@@ -2,9 +2,10 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-model test-sram test-function test-flow test-early cases
+.PHONY: test test-model test-sram test-function test-flow test-early cases signoff
 
 test: test-model test-sram test-function test-flow test-early
 	@echo "make test: every step passed"
@@ -31,3 +32,11 @@ test-flow: place check-floorplan check-floorplan-bad equiv-place
 # Constraints and taps on the placed design
 test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
+
+# Everything from synthesis to GDS, the project's own checks, and the whole
+# sign-off run. Every step runs even when an earlier one fails.
+signoff: final views
+	status=0; \
+	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

@@ -7,6 +7,8 @@ import sys
 
 PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 INVERTING = ("INV", "CKINV")
+# The AND with scan_mode in front of each scan_out, open in shift mode
+OUTPUT_GATE = "scan_out_gate_"
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
@@ -129,7 +131,7 @@ def scan_elements(netlist, net):
                 found.append((instance, "QN", inversions))
             elif kind.startswith("DLL") and pin == "D":
                 found.append((instance, "Q", inversions))
-            elif kind.startswith(PASS_THROUGH) and pin == "A":
+            elif (kind.startswith(PASS_THROUGH) or instance.startswith(OUTPUT_GATE)) and pin == "A":
                 output = netlist.pins[instance].get("Y")
                 if output:
                     stack.append((output, inversions + kind.startswith(INVERTING)))
