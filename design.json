@@ -47,6 +47,8 @@
   "bench": {
     "top": "yecla_lce_tb",
     "files": [
+      "tb/models/INVx1_ASAP7_75t_R.v",
+      "tb/models/AO22x1_ASAP7_75t_R.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/yecla_lce_tb.sv"
     ],

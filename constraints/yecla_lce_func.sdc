@@ -64,8 +64,7 @@ set_output_delay {*}$cfg_outside -min 0 $axil_out
 set_max_delay 841.7 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No hold check on scan inputs, which are idle in this mode.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# Scan outputs that nobody samples in this mode, bounded to one core period.
-set_max_delay 841.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Scan outputs need no constraint here: scan_mode at 0 holds them at 0.
 
 # Resets (west)
 # rst_core_n is asserted asynchronously into its two-stage synchronizer, and

@@ -13,4 +13,6 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would hide the cells.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

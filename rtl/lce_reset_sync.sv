@@ -21,8 +21,24 @@ module lce_reset_sync (
     end
   end
 
-  // In scan shift the pin drives the domain reset directly.
-  assign rst_n = scan_mode ? rst_async_n : stage2;
+  // In scan shift the pin drives the domain reset directly. The bypass is
+  // built from kit cells, because the glitch-free mux that synthesis infers
+  // keeps a consensus term from the pin to the whole domain, which case
+  // analysis on scan_mode cannot cut.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_async_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
   // Port gating takes the flop itself. Through the scan mux the pin would
   // reach the ports by the mux's consensus term, whatever scan_mode holds.

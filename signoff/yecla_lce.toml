@@ -30,3 +30,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in scan shift scan_mode bypasses both synchronizers and each pin drives its domain's reset directly"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the DLLx1 lockup latch between the clk_cfg and clk_core parts of a scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[3]"]
+reason = "no register has bits in bytes 1 and 3 of the write data (interface, Registers), so those bytes and their strobes are not read"

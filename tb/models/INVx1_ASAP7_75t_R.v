@@ -1,0 +1,10 @@
+// Simulation model of the kit's inverter INVx1_ASAP7_75t_R
+
+module INVx1_ASAP7_75t_R (
+  output Y,
+  input  A
+);
+
+  assign Y = ~A;
+
+endmodule
