@@ -12,6 +12,7 @@ run             reached   RTL          WNS (ps)  TNS (ps)   hold (ps)  overflow 
 synth-1         synthesis 2c49ab2      -279      -          -          -         -               9,422 (7 lanes)
 place-1         placement draft, 8     -117      -243       -4.6       -         -               11,815
 route-1         GDS       f0e83fa+     +29.3     0          -1.6       0         0               10,636
+signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0         0               10,807
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -21,3 +22,7 @@ route-1         GDS       f0e83fa+     +29.3     0          -1.6       0        
   corner with ideal clocks.
 * route-1 (``first-route.rst``): the first layout to GDS at 7 lanes, judged by
   the sign-off command's layout and timing checks with extracted parasitics.
+* signoff-1 (``signoff-1.rst``): ``make signoff`` from a clean clone, the whole
+  sign-off run. Timing, layout, DRC, LVS, IR drop and the gate-level runs
+  pass; structure, crossings and exceptions failed and were fixed in
+  819a3c6.
