@@ -155,19 +155,19 @@ reference. A pass with no candidate gives ``res_any = 0`` with cost 65535,
 index 63 and vector 0, which never wins against a real candidate. Intra and
 bidirectional passes never change the running best.
 
-=================== ======= ==============================================================
-signal              width   meaning
-=================== ======= ==============================================================
-res_valid           1       a pass has finished (pulse)
-res_kind, res_ref   2, 1    as issued
-res_last            1       as issued (``iss_last``)
-res_any             1       the pass had a candidate
-res_cost, res_idx   16, 6   the pass minimum (cost, then index)
-res_vx, res_vy      8, 8    its vector (intra: mode in res_idx; bidirectional: lane 0)
-best_cost[r]        16      running best of reference ``r``, updated at the same edge
-best_idx[r]         6
+=========================== ===== ==========================================================
+signal                      width meaning
+=========================== ===== ==========================================================
+res_valid                   1     a pass has finished (pulse)
+res_kind, res_ref           2, 1  as issued
+res_last                    1     as issued (``iss_last``)
+res_any                     1     the pass had a candidate
+res_cost, res_idx           16, 6 the pass minimum (cost, then index)
+res_vx, res_vy              8, 8  its vector (intra: mode in res_idx; bidirectional: lane 0)
+best_cost[r]                16    running best of reference ``r``, updated at the same edge
+best_idx[r]                 6
 best_vx[r], best_vy[r] 8, 8
-=================== ======= ==============================================================
+=========================== ===== ==========================================================
 
 Current block, intra and line store
 ===================================

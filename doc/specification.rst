@@ -105,14 +105,14 @@ column to the left, ``L(j) = C(8n-1, 8m+j)``. ``T`` is 128 in the first block
 row and ``L`` is 128 in the first block column. The four modes, in their
 order, are:
 
-===== ======== ====== ==========================================================
-mode  name     bits   ``P(i, j)``
-===== ======== ====== ==========================================================
-0     DC       1      ``(sum T + sum L + 8) >> 4``
-1     vertical 3      ``T(i)``
-2     horizontal 3    ``L(j)``
-3     planar   3      ``((7-i) L(j) + (i+1) T(7) + (7-j) T(i) + (j+1) L(7) + 8) >> 4``
-===== ======== ====== ==========================================================
+===== ========== ====== ==========================================================
+mode  name       bits   ``P(i, j)``
+===== ========== ====== ==========================================================
+0     DC         1      ``(sum T + sum L + 8) >> 4``
+1     vertical   3      ``T(i)``
+2     horizontal 3      ``L(j)``
+3     planar     3      ``((7-i) L(j) + (i+1) T(7) + (7-j) T(i) + (j+1) L(7) + 8) >> 4``
+===== ========== ====== ==========================================================
 
 The planar weights add up to 16, so the result stays within 0 to 255. The
 intra cost is ``min(65535, SATD + lambda * bits)`` and the best mode is the
@@ -250,15 +250,22 @@ Memories
 All six memories are 256 x 64 single-port SRAMs. Read data is valid in the
 cycle after a read and is registered there by its consumer.
 
-================= ================================ ==================================
-memory            contents                         word
-================= ================================ ==================================
-window pairs (4)  64 rows x 8 slots of 8 pixels    ``4k + slot / 2``; pixel 0 in bits 7:0
-line pixels       last row of each block above     block column ``n``
-line vectors      final results of each block above block column ``n``; forward vx, vy,
-                                                   backward vx, vy (8 bits each), then
-                                                   forward and backward cost (16 bits each)
-================= ================================ ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - contents
+     - word
+   * - window pairs (4)
+     - 64 rows x 8 slots of 8 pixels
+     - ``4k + slot / 2``, pixel 0 in bits 7:0
+   * - line pixels
+     - last row of each block above
+     - block column ``n``
+   * - line vectors
+     - final results of each block above
+     - block column ``n``: forward vx, vy and backward vx, vy (8 bits each),
+       then forward and backward cost (16 bits each)
 
 Block ``n`` reads line word ``n`` (top) and ``n+1`` (top-right) before it
 writes word ``n`` with its own results, and reads line pixel word ``n`` before
