@@ -130,18 +130,39 @@ proc mean_arrivals {} {
 lassign [mean_arrivals] core_mean cfg_mean
 set early [expr {$core_mean < $cfg_mean ? "clk_core" : "clk_cfg"}]
 set step_delay 0.0
+set last ""
 for {set step 0} {$step < 20} {incr step} {
   set gap [expr {$early eq "clk_cfg" ? $core_mean - $cfg_mean : $cfg_mean - $core_mean}]
   puts [format "cts: mean arrival clk_core %.1f ps, clk_cfg %.1f ps" $core_mean $cfg_mean]
   if {$gap <= $clock_balance / 2.0 || $gap < $step_delay / 2.0} break
   set root [[$block findBTerm $early] getNet]
-  insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer \
-    -buffer_name ${early}_delay$step -net_name ${early}_delay$step
+  set buffer [insert_buffer -net [$root getName] -buffer_cell [lindex $clock_delay_buffers 0] \
+    -buffer_name ${early}_delay$step -net_name ${early}_delay$step]
+  set last [$buffer getName]
   estimate_parasitics -placement
   lassign [mean_arrivals] core_next cfg_next
   set step_delay [expr {abs(($core_next - $cfg_next) - ($core_mean - $cfg_mean))}]
   set core_mean $core_next
   set cfg_mean $cfg_next
+}
+
+# A step is about 24 ps, so the last delay buffer is then sized for the
+# smallest difference that is left.
+if {$last ne ""} {
+  set best [get_property [get_cells $last] ref_name]
+  set best_gap [expr {abs($core_mean - $cfg_mean)}]
+  foreach master [lrange $clock_delay_buffers 1 end] {
+    replace_cell $last $master
+    estimate_parasitics -placement
+    lassign [mean_arrivals] core_next cfg_next
+    if {abs($core_next - $cfg_next) < $best_gap} {
+      set best $master
+      set best_gap [expr {abs($core_next - $cfg_next)}]
+    }
+  }
+  replace_cell $last $best
+  estimate_parasitics -placement
+  puts [format "cts: last delay buffer %s, clocks %.1f ps apart" $best $best_gap]
 }
 
 # Timing repair
@@ -150,6 +171,7 @@ for {set step 0} {$step < 20} {incr step} {
 read_sdc -mode func $::env(SDC_FILE)
 read_shift_mode
 unset_dont_use $dont_use_before_tree
+set_dont_use $dont_use
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

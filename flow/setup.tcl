@@ -54,12 +54,14 @@ if {[ord::get_db_block] eq "NULL"} {
 
 read_sdc -mode func $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_dont_use $dont_use
+# unset_dont_use frees every cell that it matches, so the general bar is set
+# after it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   unset_dont_use $dont_use_before_tree
 } else {
   set_dont_use $dont_use_before_tree
 }
+set_dont_use $dont_use
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }

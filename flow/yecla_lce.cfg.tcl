@@ -89,7 +89,10 @@ set place_density 0.62
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Delay buffers at the root of the earlier clock: the first is the step, the
+# others are tried for the last one.
+set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                         BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL}
 # Skew bound given to the tree builder, below the 40 ps of the tree report so
 # that routing has some room.
 set clock_max_skew 30
