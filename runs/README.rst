@@ -13,6 +13,7 @@ synth-1         synthesis 2c49ab2      -279      -          -          -        
 place-1         placement draft, 8     -117      -243       -4.6       -         -               11,815
 route-1         GDS       f0e83fa+     +29.3     0          -1.6       0         0               10,636
 signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0         0               10,807
+signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0         0               10,812
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -26,3 +27,5 @@ signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0        
   sign-off run. Timing, layout, DRC, LVS, IR drop and the gate-level runs
   pass; structure, crossings and exceptions failed and were fixed in
   819a3c6.
+* signoff-2 (``signoff-2.rst``): the same on 819a3c6. 28 checks pass and
+  only ``record`` fails, for want of a recorded row.
