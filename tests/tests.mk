@@ -4,6 +4,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
+# make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 .PHONY: test test-model test-sram test-function test-flow test-early cases signoff
 
@@ -38,5 +40,5 @@ test-early: $(BUILD)/3_place.def
 signoff: final views
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
