@@ -5,6 +5,14 @@ create_clock -name clk_core -period 841.7 [get_ports clk_core]
 create_clock -name clk_cfg -period 1683.4 -waveform {0 841.7} [get_ports clk_cfg]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The chip may deliver either clock pin up to 30 ps ahead of the other
+# (Yecla-LCE interface, Integration), so paths between the clocks carry that
+# skew on top of their own uncertainty.
+set pin_skew 30
+foreach {launch capture} {clk_core clk_cfg clk_cfg clk_core} {
+  set_clock_uncertainty -setup [expr {25 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -181,3 +181,14 @@ IRQ_STATUS write-one-to-clear and a new      the new event wins, and the bit sta
 event in the same cycle
 counters read during the core reset          read as 0
 ============================================ ===============================================================
+
+Integration
+===========
+
+clk_core and clk_cfg enter on their own pins and drive their own trees, and
+registers of the two domains exchange data directly, timed at one core period.
+The block is timed with either pin allowed to see its edge up to 30 ps ahead
+of the other, at the slow and at the fast corner, on top of the usual clock
+uncertainty. The chip must keep the skew between the two pins within 30 ps at
+both corners and check it in its own timing, because the block's timing views
+describe the ports only and leave these internal paths out.
