@@ -14,6 +14,7 @@ place-1         placement draft, 8     -117      -243       -4.6       -        
 route-1         GDS       f0e83fa+     +29.3     0          -1.6       0         0               10,636
 signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0         0               10,807
 signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0         0               10,812
+signoff-3       sign-off  0632b66      +24.7     0          +11.4      0         0               11,030
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -29,3 +30,6 @@ signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0        
   819a3c6.
 * signoff-2 (``signoff-2.rst``): the same on 819a3c6. 28 checks pass and
   only ``record`` fails, for want of a recorded row.
+* signoff-3 (``signoff-3.rst``): the same on 0632b66, with ``--record``. The
+  run wrote ``runs/signoff.csv``; its area is sign-off's cell area, which
+  counts the clock tree and repair buffers.
