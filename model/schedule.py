@@ -27,6 +27,11 @@ BIDIR_SETUP = 5
 
 # a column record ends one edge after its last beat, once the window has written it
 DRAIN = 1
+
+# A block's last row beat taken at the port at edge t leaves the skid buffer at t+1,
+# with the rows flag registered there, and makes its context active at t+2.
+ROWS_LATENCY = 2
+
 FORWARD = 0
 BACKWARD = 1
 
@@ -90,6 +95,8 @@ class Block:
         self.finish = None
         self.rows_flag = None
         self.rows_open = 0
+        self.rows_offered = None
+        self.rows_held = set()
         self.left = None
         self.right = None
 
@@ -193,9 +200,18 @@ class Schedule:
         return after.left is None or (after.intra is not None and after.intra < t)
 
     def stream_step(self, t):
-        if self.record >= len(self.records) or t <= self.drain_until:
+        if self.record >= len(self.records):
             return
         kind, order, _ = self.records[self.record]
+
+        # the source offers every beat at once, so a beat of the rows that waits is held by us
+        if kind == "rows":
+            if not self.blocks[order].rows_open and t <= self.drain_until:
+                self.blocks[order].rows_held.add(t)
+            if self.left == 1 and self.blocks[order].rows_offered is None:
+                self.blocks[order].rows_offered = t
+        if t <= self.drain_until:
+            return
         if kind == "prefill":
             ref = FORWARD if self.left > PREFILL_BEATS // 2 else BACKWARD
             ok = self.released(order - 1, t) and self.pair_busy[ref] < t
@@ -209,12 +225,14 @@ class Schedule:
             ok = (first or self.released(order - 1, t)) and self.pair_busy[ref] < t
         if not ok:
             self.stats["stall"] += 1
+            if kind == "rows":
+                self.blocks[order].rows_held.add(t)
             return
         self.left -= 1
         if self.left:
             return
         if kind == "rows":
-            self.blocks[order].rows_flag = t + 1
+            self.blocks[order].rows_flag = t + ROWS_LATENCY
         self.record += 1
         if self.record < len(self.records):
             self.left = self.records[self.record][2]
@@ -246,7 +264,7 @@ class Schedule:
         if successor.rows_flag is not None:
             complete = successor.rows_flag
         else:
-            complete = t + ROW_BEATS - successor.rows_open
+            complete = t + ROW_BEATS - successor.rows_open + ROWS_LATENCY - 1
         return max(final, complete) + 1
 
     def armed(self, t):
@@ -323,6 +341,13 @@ class Schedule:
                     return False
         return True
 
+    def turnaround(self, block, e0, capture):
+        """Edges after E0 up to the capture of seed 0. An edge that ends the cycle in which
+        the source first offered the block's last row beat, or an earlier one, is left out
+        unless we held one of the block's first nine beats in that cycle."""
+        return sum(1 for edge in range(e0 + 1, capture + 1)
+                   if block.rows_offered < edge or edge in block.rows_held)
+
     def issue_step(self, t):
         if t < self.slot_free:
             return
@@ -351,8 +376,8 @@ class Schedule:
             if pss.seed0:
                 chain.seed0_issue = t
                 if block.left is not None:
-                    start = max(block.left.chains[ref].final, block.rows_flag)
-                    self.turnarounds.append(t + pss.capture - start)
+                    self.turnarounds.append(self.turnaround(block, block.left.chains[ref].final,
+                                                            t + pss.capture))
             chain.issued(pss, t)
 
     def run(self):
