@@ -301,10 +301,17 @@ Blocks in one row depend on their left neighbour through the median. The
 turnaround is counted from the edge at which the running best takes the last
 candidate of block ``n`` for one reference (E0) to the edge at which the
 first row of block ``n+1``'s seed 0 pass for that reference is captured at
-the lanes' input. Cycles in which block ``n+1``'s record is not complete, or in
-which the output has no space for block ``n``'s results, are not counted.
-Between the last block of a row and the first of the next there is no
-dependency and nothing is counted.
+the lanes' input.
+
+Two kinds of cycle are left out. The first are the cycles up to and including
+the one in which the source first offers the last of block ``n+1``'s first
+nine beats (its co-located beat and eight rows), except a cycle in which one
+of these nine beats is offered and ``s_axis_tready`` is low. The second are
+the cycles in which the output is full, with ``m_axis_tvalid`` high and
+``m_axis_tready`` low or no space in the output buffer for a block. Every other
+cycle counts, including those in which the engine holds back earlier beats of
+the stream or moves the rows into a block buffer. Between the last block of a
+row and the first of the next there is no dependency and nothing is counted.
 
 ====== ===============================================================
 edge   what is registered
@@ -319,9 +326,10 @@ E4     the lane feed selects each lane's samples, captured at the lanes'
 E5     as E4, for a seed on a half-pel row, which needs a second row
 ====== ===============================================================
 
-The turnaround is therefore 4 cycles, or 5 on a half-pel row, against the
-limit of 6. The minimum over the lanes is pipelined in two stages, and only
-the comparison with the running best and its update sit in one cycle. The
+With block ``n+1``'s rows already in at E0, the turnaround is therefore 4
+cycles, or 5 on a half-pel row, against the limit of 6. The minimum over the
+lanes is pipelined in two stages, and only the comparison with the running
+best and its update sit in one cycle. The
 scheduler keeps the lanes free for the seed 0 pass in the cycle after E0.
 ``MAX_TURNAROUND`` holds the largest turnaround since reset or the last
 counter clear, and an assertion checks every pair of left neighbours.
@@ -375,8 +383,8 @@ the slow corner with registers kept by name:
 ====== ======== ========= ============= =============================== ==========
 lanes  cells    registers area (um2)    schedule model, plain / dense   budget
 ====== ======== ========= ============= =============================== ==========
-8      67,844   14,240    14,479        220.5 / 245.8 cycles            256
-7      61,933   13,344    13,635        235.1 / 281.2 cycles            292
+8      67,844   14,240    14,479        221.4 / 246.7 cycles            256
+7      61,933   13,344    13,635        235.9 / 281.2 cycles            292
 ====== ======== ========= ============= =============================== ==========
 
 Seven lanes is the count nearest the estimate of 50,000 cells whose schedule
