@@ -215,6 +215,44 @@ def test_prediction_matches_formula():
                 assert (modelled == literal_prediction(reference, n, m, vector)).all()
 
 
+def test_diagonal_half_pel_vertical_first():
+    # Upper pair 0, 0 and lower pair 1, 3: vertical averages 1 and 2, so the sample is 2.
+    # Horizontal first, or the four pixels rounded together, would give 1.
+    win = np.zeros((lce.WINDOW_ROWS, lce.WINDOW_PIXELS), dtype=np.int32)
+    top = left = lce.WINDOW_ORIGIN
+    win[top + 1, left:left + 2] = (1, 3)
+    assert lce.predict(win, (1, 1))[0, 0] == 2
+    assert ((0 + 0 + 1) >> 1) + ((1 + 3 + 1) >> 1) + 1 >> 1 == 1
+    assert (0 + 0 + 1 + 3 + 2) >> 2 == 1
+
+
+def test_bidirectional_uses_the_same_samples():
+    wb, hb = 4, 2
+    rng = np.random.default_rng(43)
+    forward = textured_frame(41, wb, hb)
+    backward = textured_frame(42, wb, hb)
+    # Each block is the average of both references at a diagonal half-pel vector
+    current = np.zeros((8 * hb, 8 * wb), dtype=np.int64)
+    for m in range(hb):
+        for n in range(wb):
+            current[8 * m:8 * m + 8, 8 * n:8 * n + 8] = (
+                literal_prediction(forward, n, m, (1, 1))
+                + literal_prediction(backward, n, m, (-1, 1)) + 1) >> 1
+    current = np.clip(current + rng.integers(-1, 2, current.shape), 0, 255).astype(np.uint8)
+    frame = lce.run_frame(current, forward, backward, colocated_field(44, wb, hb, 4), 2, 12, 1)
+    diagonal = 0
+    for block in frame.blocks:
+        vf, vb = block.forward.vector, block.backward.vector
+        diagonal += all((v[0] & 1) and (v[1] & 1) for v in (vf, vb))
+        average = (literal_prediction(forward, block.n, block.m, vf)
+                   + literal_prediction(backward, block.n, block.m, vb) + 1) >> 1
+        bits = (lce.vector_bits(vf, block.forward.predictor)
+                + lce.vector_bits(vb, block.backward.predictor))
+        own = current[8 * block.m:8 * block.m + 8, 8 * block.n:8 * block.n + 8].astype(np.int64)
+        assert block.bi_cost == lce.cost(lce.satd(own - average), 2, bits)
+    assert diagonal > 0
+
+
 def test_candidates_stay_in_their_span():
     for vx in range(lce.VX_MIN, lce.VX_MAX + 1):
         for vy in range(lce.VY_MIN, lce.VY_MAX + 1):

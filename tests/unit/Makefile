@@ -1,7 +1,7 @@
 # Unit tests of the datapath units, in Verilator
 #   make            lint and all tests
-#   make lane       one target: lint, lane, feed, best, window or datapath, and
-#                   feed7, best7 or datapath7 at LANES = 7
+#   make lane       one target: lint, lane, feed, best, window, datapath or
+#                   diagonal, and feed7, best7 or datapath7 at LANES = 7
 # MODELS names the folder with the simulation models of the SRAM macro and the
 # clock gate cell.
 
@@ -22,7 +22,7 @@ RTL := $(ROOT)/rtl/lce_pkg.sv $(ROOT)/rtl/lce_clock_gate.sv $(ROOT)/rtl/lce_sram
 
 UNITS := lce_window lce_interp lce_lane_feed lce_intra_pred lce_cur_block lce_lane lce_best
 
-TESTS := lane feed feed7 best best7 window datapath datapath7
+TESTS := lane feed feed7 best best7 window datapath datapath7 diagonal
 
 .PHONY: all lint $(TESTS)
 
@@ -85,3 +85,9 @@ datapath7:
 		$(ROOT)/rtl/lce_intra_pred.sv $(ROOT)/rtl/lce_cur_block.sv $(ROOT)/rtl/lce_lane.sv \
 		$(ROOT)/rtl/lce_best.sv $(HERE)tb_datapath.sv
 	$(BUILD)/datapath7/Vtb_datapath $(RUN_FLAGS)
+
+diagonal:
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/diagonal --top-module tb_diagonal \
+		$(RTL) $(ROOT)/rtl/lce_window.sv $(ROOT)/rtl/lce_interp.sv $(ROOT)/rtl/lce_lane_feed.sv \
+		$(ROOT)/rtl/lce_lane.sv $(HERE)tb_diagonal.sv
+	$(BUILD)/diagonal/Vtb_diagonal $(RUN_FLAGS)
