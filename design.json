@@ -50,8 +50,7 @@
       "tb/models/INVx1_ASAP7_75t_R.v",
       "tb/models/AO22x1_ASAP7_75t_R.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",
-      "tb/yecla_lce_tb.sv",
-      "tb/lce_turnaround_monitor.sv"
+      "tb/yecla_lce_tb.sv"
     ],
     "inc": [],
     "data": [

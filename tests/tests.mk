@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: test test-model test-sram test-function test-flow test-early cases signoff
+.PHONY: test test-model test-sram test-function test-flow test-early cases signoff check-turnaround
 
 test: test-model test-sram test-function test-flow test-early
 	@echo "make test: every step passed"
@@ -23,6 +23,10 @@ cases:
 test-sram:
 	$(MAKE) -C tests/sram test
 	$(MAKE) -C tests/sram or-model
+
+# Vector turnaround of every bench run, measured apart from the RTL counter
+check-turnaround:
+	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround
 
 # Sign-off of the RTL and bench
 test-function:

@@ -92,6 +92,7 @@ module lce_turnaround_monitor #(
   int rtl_lower = 0;
   int rtl_higher = 0;
   int errors = 0;
+  int over = 0;
   bit verbose = 1'b0;
 
   initial begin
@@ -264,6 +265,7 @@ module lce_turnaround_monitor #(
               end
             end
             if (counted[r] > LIMIT) begin
+              over++;
               complain($sformatf("reference %0d, blocks %0d and %0d: turnaround of %0d cycles (E0 at edge %0d, capture at %0d)",
                                  r, p.block - 1, p.block, counted[r], e0[r], edge_now));
             end
@@ -350,6 +352,7 @@ module lce_turnaround_monitor #(
   final begin
     $display("turnaround monitor: %0d left pairs, largest %0d cycles (forward %0d, backward %0d), %0d with stalls of earlier beats counted",
              pairs, largest, largest_ref[0], largest_ref[1], largest_strict);
+    $display("turnaround monitor: %0d pairs above %0d cycles", over, LIMIT);
     $display("turnaround monitor: %0d pairs with the next block's first nine beats offered before E0, largest %0d cycles",
              early_pairs, largest_early);
     $display("turnaround monitor: RTL counter %0d reports, largest %0d; %0d equal, %0d lower, %0d higher than measured",
