@@ -64,13 +64,13 @@
       "+test=clamp +case=clamp",
       "+test=halfpel +case=halfpel",
       "+test=narrow +case=narrow",
-      "+test=tiny +case=tiny",
       "+test=backpressure +case=small",
       "+test=backpressure +case=narrow +seed=2",
       "+test=reset_core +case=small",
       "+test=reset_cfg +case=small",
       "+test=axil +case=tiny",
-      "+test=tall +case=tall"
+      "+test=tall +case=tall",
+      "+test=edges +case=edges"
     ]
   },
   "spec": "doc/specification.rst",

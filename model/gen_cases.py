@@ -419,6 +419,56 @@ def check_tall(results):
     assert turnaround_last(second) == 4
 
 
+EDGE_DARK = 16
+
+
+def edges(rng):
+    """Two frames of 6 x 3 blocks for the frame's edges.
+
+    The first frame's last block row moves far in both references and ends on a dark
+    pixel row, so the line memories close it holding long vectors, high costs and
+    pixels far from 128. The second frame's first row moves by one pixel, and its
+    first column below moves by (3, 1) pixels from still blocks above, which only the
+    integer refinement finds once the seed at the neighbours' vector costs more than
+    they do.
+    """
+    wb, hb = 6, 3
+    regions = np.zeros((hb, wb), dtype=int)
+    regions[hb - 1, :wb // 2] = 1
+    regions[hb - 1, wb // 2:] = 2
+    entries = [pair_motion(rng, (0, 0)), pair_motion(rng, (-30, 14)), pair_motion(rng, (28, -12))]
+    picture = scene(rng, 8 * hb, 8 * wb, objects=4)
+    forward, current, backward = pictures(picture, block_motion(regions, entries), rng, 2.0)
+    current[8 * hb - 1, :] = EDGE_DARK
+    first = (current, forward, backward, colocated(rng, block_motion(regions, entries)))
+
+    regions = np.zeros((hb, wb), dtype=int)
+    regions[0, :] = 1
+    regions[1:, 0] = 2
+    entries = [(np.zeros(2, dtype=int), np.zeros(2, dtype=int), np.zeros(2, dtype=int)),
+               (np.zeros(2, dtype=int), np.array([2, 0]), np.array([-2, 0])),
+               (np.zeros(2, dtype=int), np.array([6, 2]), np.array([-6, -2]))]
+    motion = block_motion(regions, entries)
+    picture = scene(rng, 8 * hb, 8 * wb, objects=6)
+    forward, current, backward = pictures(picture, motion, rng, 0.5)
+    still = colocated(rng, motion, exact=0.0, near=0.0, zero=1.0, wild=0.0)
+    second = (current, forward, backward, still)
+    return dict(frames=[first, second], ctrl=[3, 3], lam=4, thresh=12, check=check_edges)
+
+
+def check_edges(results):
+    """The first frame ends on long vectors, and the second frame's first column does
+    not skip below the first row, where block (0, 1) needs the integer refinement."""
+    first, second = results
+    wb = second.blocks[-1].n + 1
+    assert all(block.forward.vector != (0, 0) for block in first.blocks[-wb:-2])
+    for m in (1, 2):
+        for result in (second.blocks[m * wb].forward, second.blocks[m * wb].backward):
+            assert not result.skipped
+    assert 6 <= second.blocks[wb].forward.index < 30
+    assert 6 <= second.blocks[wb].backward.index < 30
+
+
 # Vector turnaround
 
 def turnaround_pairs(frame):
@@ -548,7 +598,7 @@ def main(directory=CASES):
 
 CASE_LIST = [("workload", workload), ("static", static), ("clamp", clamp),
              ("halfpel", halfpel), ("narrow", narrow), ("tiny", tiny), ("small", small),
-             ("tall", tall)]
+             ("tall", tall), ("edges", edges)]
 
 
 if __name__ == "__main__":

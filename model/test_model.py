@@ -343,6 +343,141 @@ def test_output_records():
     assert summary >> 32 == frame.inter_sum
 
 
+# Frame edges
+
+def frame_with(current, forward, backward, colocated, lam, outside_cost=0, above=None):
+    """Output beats of a frame with other edge rules, for showing that a case sees them.
+
+    Neighbours outside the frame cost outside_cost. With above given as (blocks,
+    pixels) from a previous frame's last row, the first row reads them as line
+    memories that still hold that row would give them.
+    """
+    current = np.asarray(current, dtype=np.int32)
+    hb, wb = current.shape[0] // 8, current.shape[1] // 8
+    references = (lce.pad(forward), lce.pad(backward))
+    results = {}
+    beats = []
+
+    def neighbour(n, m, ref):
+        if not 0 <= n < wb:
+            return lce.ZERO, outside_cost
+        if m < 0 and above is not None:
+            found = above[0][n]
+        elif m < 0:
+            return lce.ZERO, outside_cost
+        else:
+            found = results[n, m]
+        found = (found.forward, found.backward)[ref]
+        return found.vector, found.cost
+
+    for m in range(hb):
+        for n in range(wb):
+            block = current[8 * m:8 * m + 8, 8 * n:8 * n + 8]
+            if m == 0 and above is not None:
+                stacked = np.vstack([np.asarray(above[1], dtype=np.int32)[None, :], current])
+                stacked = np.vstack([np.zeros((7, current.shape[1]), dtype=np.int32), stacked])
+                intra_cost, intra_mode = lce.intra(stacked, n, 1, lam)
+            else:
+                intra_cost, intra_mode = lce.intra(current, n, m, lam)
+            searches = []
+            windows = []
+            for ref in (0, 1):
+                neighbours = [neighbour(n - 1, m, ref), neighbour(n, m - 1, ref),
+                              neighbour(n + 1, m - 1, ref)]
+                win = lce.window(references[ref], n, m)
+                windows.append(win)
+                searches.append(lce.search(block, win, neighbours, tuple(colocated[m][n][ref]),
+                                           lam))
+            fwd, bwd = searches
+            average = (lce.predict(windows[0], fwd.vector) + lce.predict(windows[1], bwd.vector)
+                       + 1) >> 1
+            bi_bits = (lce.vector_bits(fwd.vector, fwd.predictor)
+                       + lce.vector_bits(bwd.vector, bwd.predictor))
+            bi_cost = lce.cost(lce.satd(block - average), lam, bi_bits)
+            results[n, m] = lce.Block(n, m, intra_cost, intra_mode, fwd, bwd, bi_cost)
+            beats += lce.block_beats(results[n, m], m * wb + n)
+    return beats, results
+
+
+def edge_case():
+    import gen_cases
+    case = gen_cases.edges(np.random.default_rng(dict((name, seed) for seed, (name, _) in
+                                                      enumerate(gen_cases.CASE_LIST, 1))["edges"]))
+    frames = [lce.run_frame(*frame, case["lam"], case["thresh"], 1) for frame in case["frames"]]
+    return case, frames
+
+
+def test_outside_neighbours_count_zero():
+    current = textured_frame(51, 3, 3)
+    win = lce.window(lce.pad(current), 0, 0)
+    block = current[0:8, 0:8].astype(np.int32)
+
+    # Block (0, 0): every neighbour outside, so seed 0 is (0, 0) and nothing skips
+    corner = lce.search(block, win, [(lce.ZERO, 0)] * 3, (0, 0), 4)
+    assert corner.predictor == (0, 0) and not corner.skipped
+
+    # Outside neighbours take part in the median as (0, 0)
+    result = lce.search(block, win, [((10, 6), 500), (lce.ZERO, 0), (lce.ZERO, 0)], (0, 0), 4)
+    assert result.predictor == (0, 0)
+    result = lce.search(block, win, [(lce.ZERO, 0), ((10, 6), 500), ((12, -4), 300)], (0, 0), 4)
+    assert result.predictor == (10, 0)
+
+
+def test_frame_edges_in_the_model():
+    case, frames = edge_case()
+    for frame, (current, forward, backward, colocated) in zip(frames, case["frames"]):
+        wb = np.shape(current)[1] // 8
+        beats, results = frame_with(current, forward, backward, colocated, case["lam"])
+        assert beats == frame.beats[:-1]
+        for block in frame.blocks:
+            predictions = lce.intra_predictions(np.asarray(current, dtype=np.int32), block.n,
+                                                block.m)
+            if block.m == 0:
+                assert (predictions[1] == 128).all()
+            if block.n == 0:
+                assert (predictions[2] == 128).all()
+            for result in (block.forward, block.backward):
+                left = results[block.n - 1, block.m] if block.n else None
+                top = results[block.n, block.m - 1] if block.m else None
+                right = results[block.n + 1, block.m - 1] if block.m and block.n < wb - 1 else None
+                ref = 0 if result is block.forward else 1
+                found = [(getattr(b, ("forward", "backward")[ref]).vector,
+                          getattr(b, ("forward", "backward")[ref]).cost) if b else (lce.ZERO, 0)
+                         for b in (left, top, right)]
+                expected = lce.clamp(tuple(lce.median3(*(v[k] for v, _ in found))
+                                           for k in (0, 1)))
+                assert result.predictor == expected
+                seed0 = next(c for index, _, c in result.candidates if index == 0)
+                assert result.skipped == (seed0 < max(c for _, c in found))
+
+
+def test_edge_case_sees_outside_costs():
+    # Outside neighbours at the largest cost make the first column skip and miss
+    case, frames = edge_case()
+    current, forward, backward, colocated = case["frames"][1]
+    beats, _ = frame_with(current, forward, backward, colocated, case["lam"],
+                          outside_cost=lce.COST_MAX)
+    wb = np.shape(current)[1] // 8
+    changed = {k // 2 for k, (a, b) in enumerate(zip(beats, frames[1].beats)) if a != b}
+    assert wb in changed
+
+
+def test_edge_case_sees_stale_line_memories():
+    # The second frame's first row would differ if it read the first frame's last row
+    case, frames = edge_case()
+    previous = case["frames"][0][0]
+    wb = np.shape(previous)[1] // 8
+    above = ([frames[0].blocks[-wb + n] for n in range(wb)], np.asarray(previous)[-1])
+    current, forward, backward, colocated = case["frames"][1]
+    beats, _ = frame_with(current, forward, backward, colocated, case["lam"], above=above)
+    changed = [k for k in range(2 * wb) if beats[k] != frames[1].beats[k]]
+    intra_changed = [k for k in changed if k % 2 == 0
+                     and beats[k][0] & 0x3FFFF != frames[1].beats[k][0] & 0x3FFFF]
+    vectors_changed = [k for k in changed if k % 2 == 0
+                       and beats[k][0] >> 32 != frames[1].beats[k][0] >> 32]
+    assert intra_changed and vectors_changed
+
+
 # Generated cases
 
 def test_cases_up_to_date():
