@@ -270,7 +270,11 @@ cycle after a read and is registered there by its consumer.
 Block ``n`` reads line word ``n`` (top) and ``n+1`` (top-right) before it
 writes word ``n`` with its own results, and reads line pixel word ``n`` before
 it writes its own last row there. In the first block row both line memories
-are written but not read.
+are written but not read. They are not cleared between frames, so the first
+row of every frame, a second one included, sees only the outside values, and
+nothing but the co-located vectors of its records comes from an earlier
+frame. The last column has no top-right neighbour, and word ``WB`` (240 at the
+largest width) is never read.
 
 Pass schedule and cycle budget
 ==============================
