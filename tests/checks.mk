@@ -18,7 +18,7 @@ SCAN_BAD_POSITION ?= 800
 four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$(CHECK_SEED)),$(error \
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate
 
 check-scan:
 	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
@@ -64,3 +64,18 @@ check-xprop-bad:
 check-xprop-netlist:
 	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/xprop_netlist/files.f,xprop_tb) $(FOURSTATE_SIM_NETLIST)" \
 	  sh tests/xprop/run_xprop.sh $(CHECKS_WORK)/xprop_netlist $(XPROP_NETLIST)
+
+# The widest case and the edges case of the bench in four states, where a line word
+# that no block wrote reads as unknown and the bench fails on an unknown output bit
+BENCH_FOURSTATE_RUNS = "+test=workload +case=workload" "+test=edges +case=edges"
+
+check-bench-fourstate:
+	@mkdir -p $(CHECKS_WORK)/bench4
+	{ sed "s|^|$(CURDIR)/|" rtl/files.f; ls $(CURDIR)/tb/models/*.v; echo $(CURDIR)/tb/yecla_lce_tb.sv; } \
+	  > $(CHECKS_WORK)/bench4/files.f
+	@status=0; for run in $(BENCH_FOURSTATE_RUNS); do \
+	  $(call four_state_sim,$(CHECKS_WORK)/bench4/files.f,yecla_lce_tb) $$run +period_ns=0.8417 \
+	    > $(CHECKS_WORK)/bench4/run.log 2>&1; \
+	  if tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $$run"; \
+	  else grep -E "ERROR|BENCH" $(CHECKS_WORK)/bench4/run.log | head -5; echo "FAIL  four-state $$run"; status=1; fi; \
+	done; exit $$status
