@@ -33,7 +33,7 @@ module yecla_lce_tb;
   localparam logic [31:0] FRAME_SIZE_MASK    = 32'h00FF_00FF;
   localparam logic [31:0] LAMBDA_MASK        = 32'h0000_00FF;
   localparam logic [31:0] SCENE_THRESH_MASK  = 32'h0000_001F;
-  localparam logic [31:0] IRQ_ENABLE_MASK    = 32'h0000_0007;
+  localparam logic [31:0] IRQ_ENABLE_MASK    = 32'h0000_000F;
 
   localparam logic [31:0] CMD_CLEAR_COUNTERS = 32'h1;
   localparam logic [31:0] CMD_CLEAR_ERRORS   = 32'h2;
@@ -268,6 +268,50 @@ module yecla_lce_tb;
     repeat (count) cfg_step();
   endtask
 
+  // Reset pins as the domains see them. A pin passes two flops of its
+  // domain's clock, so the ports follow it two edges late. The views below
+  // give, at each edge, the pin as it was two edges before.
+  realtime core_edge_time = 0.0;
+  realtime cfg_edge_time = 0.0;
+  logic core_pin_seen = 1'b1;
+  logic core_ports_n = 1'b1;
+  logic cfg_pin_seen = 1'b1;
+  logic cfg_ports_n = 1'b1;
+
+  always @(posedge clk_core) begin
+    logic pin;
+    core_edge_time = $realtime;
+    pin = rst_core_n;
+    #(settle_ns);
+    core_ports_n = core_pin_seen;
+    core_pin_seen = pin;
+  end
+
+  always @(posedge clk_cfg) begin
+    logic pin;
+    cfg_edge_time = $realtime;
+    pin = rst_cfg_n;
+    #(settle_ns);
+    cfg_ports_n = cfg_pin_seen;
+    cfg_pin_seen = pin;
+  end
+
+  // Ready, valid and irq outputs come from flops of their own clock, so they
+  // may change only at its rising edge, wherever the reset pins move.
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (checks_on && $realtime != core_edge_time) begin
+      fail($sformatf("s_axis_tready %b or m_axis_tvalid %b changed %0.3f ns after a clk_core edge (rst_core_n %b)",
+                     s_axis_tready, m_axis_tvalid, $realtime - core_edge_time, rst_core_n));
+    end
+  end
+
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_arready or s_axil_rvalid or irq) begin
+    if (checks_on && $realtime != cfg_edge_time) begin
+      fail($sformatf("AXI4-Lite ready, valid or irq changed %0.3f ns after a clk_cfg edge (rst_cfg_n %b, rst_core_n %b)",
+                     $realtime - cfg_edge_time, rst_cfg_n, rst_core_n));
+    end
+  end
+
   // watchdog
   always @(posedge clk_core) begin
     if (checks_on && core_cycle - progress_cycle > 60000) begin
@@ -351,7 +395,7 @@ module yecla_lce_tb;
 
   always @(posedge clk_core) begin
     if (checks_on) begin
-      if (!rst_core_n && s_axis_tready !== 1'b0) begin
+      if (!core_ports_n && s_axis_tready !== 1'b0) begin
         fail("s_axis_tready is not low during the core reset");
       end
       if (rst_core_n && $isunknown(s_axis_tready)) begin
@@ -444,7 +488,7 @@ module yecla_lce_tb;
 
   always @(posedge clk_core) begin
     if (checks_on) begin
-      if (!rst_core_n) begin
+      if (!core_ports_n) begin
         if (m_axis_tvalid !== 1'b0) begin
           fail("m_axis_tvalid is not low during the core reset");
         end
@@ -510,7 +554,7 @@ module yecla_lce_tb;
   logic [33:0] r_hold_value = '0;
 
   task automatic check_axil_edge(input bit aw_hs, input bit w_hs, input bit ar_hs);
-    if (!rst_cfg_n) begin
+    if (!cfg_ports_n) begin
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
           s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
         fail($sformatf("AXI4-Lite ready or valid high during the register reset (aw %b w %b ar %b b %b r %b)",
@@ -639,7 +683,7 @@ module yecla_lce_tb;
     b_hold_value = s_axil_bresp;
     r_hold = rst_cfg_n && s_axil_rvalid === 1'b1 && !s_axil_rready;
     r_hold_value = {s_axil_rresp, s_axil_rdata};
-    if (!rst_cfg_n) begin
+    if (!cfg_ports_n) begin
       write_open = 1'b0;
       read_open = 1'b0;
     end
@@ -1166,13 +1210,163 @@ module yecla_lce_tb;
     end
   endtask
 
+  // Reset pins move a few hundred ps before a rising edge of their clock.
+  function automatic real reset_lead_ns();
+    return 0.05 + 0.001 * real'(random_below(300));
+  endfunction
+
+  task automatic before_edge(input bit cfg_clock, input real lead_ns);
+    real period;
+    realtime at;
+    period = cfg_clock ? 2.0 * period_ns : period_ns;
+    at = (cfg_clock ? cfg_edge_time : core_edge_time) + period - lead_ns;
+    while (at <= $realtime) begin
+      at += period;
+    end
+    #(at - $realtime);
+  endtask
+
+  task automatic drive_core_reset(input logic value);
+    before_edge(1'b0, reset_lead_ns());
+    rst_core_n = value;
+  endtask
+
+  task automatic drive_cfg_reset(input logic value);
+    before_edge(1'b1, reset_lead_ns());
+    rst_cfg_n = value;
+  endtask
+
+  // The ports follow the pin two edges later, and the tasks return then.
   task automatic assert_core_reset();
-    rst_core_n = 1'b0;
-    #(0.001);
+    drive_core_reset(1'b0);
+    repeat (2) @(posedge clk_core);
+    #(settle_ns);
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
-      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b did not fall with rst_core_n",
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b not low two clk_core edges after rst_core_n fell",
                      s_axis_tready, m_axis_tvalid));
     end
+  endtask
+
+  task automatic assert_cfg_reset();
+    drive_cfg_reset(1'b0);
+    repeat (2) @(posedge clk_cfg);
+    #(settle_ns);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("AXI4-Lite outputs not low two clk_cfg edges after rst_cfg_n fell (aw %b w %b ar %b b %b r %b irq %b)",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq));
+    end
+  endtask
+
+  // The register file captures a STATUS read at the first clk_cfg edge after
+  // rst_core_n falls. The core domain's reset reaches it only through the
+  // synchronizer, two clk_core edges late, so CORE_RESET still reads 0.
+  task automatic assert_core_reset_under_read();
+    logic [31:0] status;
+    logic [1:0] resp;
+    int taken;
+    int start;
+    take_axil();
+    taken = ar_count;
+    start = cfg_cycle;
+    start_read(REG_STATUS);
+    while (ar_count == taken) begin
+      cfg_step();
+      if (cfg_cycle - start > 100) begin
+        fatal("STATUS read not taken");
+      end
+    end
+    before_edge(1'b1, reset_lead_ns());
+    rst_core_n = 1'b0;
+    finish_read(status, resp);
+    give_axil();
+    if (status[STATUS_CORE_RESET] !== 1'b0) begin
+      fail($sformatf("STATUS captured at the clk_cfg edge after rst_core_n fell reads %h: the core reset reached the register file ahead of its synchronizer",
+                     status));
+    end
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b not low after the core reset under a read",
+                     s_axis_tready, m_axis_tvalid));
+    end
+  endtask
+
+  // Core reset after beat 60 of a block record. The source is not reset, so
+  // it sends the rest of the record, then a new frame from its first beat,
+  // whose results must match. ABORTED is the only interrupt enabled.
+  task automatic abort_block_record();
+    int record;
+    write_ok(REG_IRQ_ENABLE, 32'h8);
+    stop_source();
+    restart_counts();
+    src_pos = 0;
+    src_stop_at = frame_in_start[1];
+    src_on = 1'b1;
+    record = frame_in_start[0] + 896 + 3 * 137;
+    wait_input(record + 61);
+    assert_core_reset();
+    $display("core reset after beat %0d of a block record, %0d output beats out", src_pos - record - 1, out_pos);
+    outputs_forbidden = 1'b1;
+    src_stop_at = record + 137;
+    core_wait(2);
+    drive_core_reset(1'b1);
+
+    // the new frame's first beat follows the record's last beat
+    wait_input(record + 137, 20000);
+    src_jump = frame_in_start[0];
+    src_stop_at = frame_in_start[1];
+    restart_counts();
+    out_stop = per_frame;
+    outputs_forbidden = 1'b0;
+
+    check_irq(1'b1, "after a core reset in mid-frame with ABORTED enabled");
+    read_expect(REG_IRQ_STATUS, 32'h8, "IRQ_STATUS after a core reset in mid-frame");
+    write_ok(REG_IRQ_STATUS, 32'h8);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing ABORTED");
+    check_irq(1'b0, "after clearing ABORTED");
+    wait_summaries(1);
+    wait_outputs(per_frame, 20000);
+    read_field(REG_IRQ_STATUS, 32'h9, 32'h1, "IRQ_STATUS after the frame that followed the core reset");
+    write_ok(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // A core reset while idle leaves ABORTED clear.
+  task automatic idle_core_reset();
+    stop_source();
+    core_wait(50);
+    assert_core_reset_under_read();
+    core_wait(10);
+    drive_core_reset(1'b1);
+    wait_status_idle("after a core reset while idle");
+    read_field(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS.ABORTED after a core reset while idle");
+    check_irq(1'b0, "after a core reset while idle, with ABORTED enabled");
+  endtask
+
+  // Core reset inside a register reset, in mid-frame. ABORTED is delivered
+  // after the register reset, unless both domains were in reset together for
+  // eight clk_core cycles or more, which the engine takes for power-on.
+  task automatic core_reset_in_register_reset(input int cycles, input bit expected);
+    configure(0);
+    stop_source();
+    restart_counts();
+    outputs_forbidden = 1'b0;
+    src_pos = 0;
+    src_stop_at = frame_in_start[1];
+    src_on = 1'b1;
+    wait_input(frame_in_start[0] + 1500);
+    assert_cfg_reset();
+    abort_axil();
+    assert_core_reset();
+    outputs_forbidden = 1'b1;
+    core_wait(cycles);
+    drive_core_reset(1'b1);
+    core_wait(20);
+    drive_cfg_reset(1'b1);
+    cfg_wait(4);
+    read_expect(REG_IRQ_STATUS, expected ? 32'h8 : 32'h0,
+                $sformatf("IRQ_STATUS after a core reset of %0d cycles inside a register reset", cycles + 2));
+    write_ok(REG_IRQ_STATUS, 32'hF);
+    configure(0);
+    stop_source();
   endtask
 
   // Tests, one process each
@@ -1331,15 +1525,7 @@ module yecla_lce_tb;
         fatal("read and write responses not both pending before the last frame ended");
       end
     end
-    @(posedge clk_cfg);
-    #(async_ns);
-    rst_cfg_n = 1'b0;
-    #(0.001);
-    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
-        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0) begin
-      fail($sformatf("AXI4-Lite outputs did not fall with rst_cfg_n (aw %b w %b ar %b b %b r %b irq %b)",
-                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq));
-    end
+    assert_cfg_reset();
     abort_axil();
 
     // requests offered through the reset, taken in the first cycle after it
@@ -1436,6 +1622,8 @@ module yecla_lce_tb;
     write_ok(REG_CMD, CMD_CLEAR_ERRORS);
     read_field(REG_STATUS, 32'h5, 32'h5, "STATUS after a second command during the core reset");
     read_expect(REG_CMD, 0, "CMD");
+    read_field(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS.ABORTED after a core reset in mid-frame");
+    write_ok(REG_IRQ_STATUS, 32'h8);
     core_wait(20);
 
     // restart from the first frame, offered at the first edge after release
@@ -1454,6 +1642,7 @@ module yecla_lce_tb;
     read_expect(REG_FRAME_COUNT, 0, "FRAME_COUNT after the core reset");
     read_expect(REG_BLOCK_COUNT, 0, "BLOCK_COUNT after the core reset");
     read_expect(REG_MAX_TURNAROUND, 0, "MAX_TURNAROUND after the core reset");
+    read_field(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS.ABORTED set again after clearing it in the core reset");
     for (int f = 1; f < frames; f++) begin
       if (needs_sync(f, 1'b0)) begin
         wait_summaries(f);
@@ -1500,10 +1689,14 @@ module yecla_lce_tb;
     core_wait(200);
     $display("%0d beats without a frame start offered after the second core reset", junk);
     outputs_forbidden = 1'b0;
+    read_field(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS.ABORTED after the second core reset");
+    write_ok(REG_IRQ_STATUS, 32'h8);
     restart_counts();
     src_pos = 0;
     run_stream(1'b0, 1'b0, 1'b0);
     check_frame(frames - 1, frames);
+    abort_block_record();
+    idle_core_reset();
     drain_check(200);
     finish_bench();
   end
@@ -1544,6 +1737,8 @@ module yecla_lce_tb;
     check_irq(1'b1, "with the delivered FRAME_DONE enabled");
     write_ok(REG_IRQ_STATUS, 32'h7);
     check_irq(1'b0, "after clearing IRQ_STATUS");
+    core_reset_in_register_reset(1, 1'b1);
+    core_reset_in_register_reset(16, 1'b0);
     drain_check(200);
     finish_bench();
   end

@@ -2,6 +2,8 @@
 """Trace the scan chains of a structural netlist for the shift simulation."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
@@ -11,6 +13,7 @@ INVERTING = ("INV", "CKINV")
 OUTPUT_GATE = "scan_out_gate_"
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+FLOW_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "yecla_lce.cfg.tcl")
 
 
 def plain(name):
@@ -184,6 +187,30 @@ def trace(netlist, index, limit):
             return chain
 
 
+def exempt_patterns(path):
+    """Instance patterns that the scan step leaves as plain flops (scan_exempt)."""
+    with open(path) as config:
+        match = re.search(r"^set scan_exempt \{([^}]*)\}", config.read(), re.M)
+    return match.group(1).split() if match else []
+
+
+def check_exempt(netlist, patterns, chained):
+    """Reset synchronizer stages stay plain flops, out of every chain."""
+    stages = [name for name, master in netlist.master.items()
+              if cell_type(master).startswith(("DFF", "SDF")) and any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+    if not stages:
+        print(f"FAIL  trace: no instance matches the scan exemptions {' '.join(patterns) or '(none)'}")
+        return 1
+    faults = [f"{name} ({netlist.master[name]})" for name in sorted(stages)
+              if cell_type(netlist.master[name]).startswith("SDFH") or name in chained]
+    if faults:
+        print(f"FAIL  trace: exempt flops swapped or chained: {', '.join(faults)}")
+        return 1
+    kinds = sorted({netlist.master[name] for name in stages})
+    print(f"PASS  trace: {len(stages)} exempt flops left out of the chains ({', '.join(kinds)})")
+    return 0
+
+
 def recorded_chains(path):
     chains = {}
     with open(path) as record:
@@ -201,6 +228,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--record", help="chain order written by the scan step")
     parser.add_argument("--plusargs", required=True, help="expected lengths and inversions for the testbench")
+    parser.add_argument("--config", default=FLOW_CONFIG, help="flow settings that give scan_exempt")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -213,10 +241,12 @@ def main():
 
     lines = [f"+chains={count}"]
     chained = 0
+    members = set()
     for index in range(count):
         chain = trace(netlist, index, flops + count)
         length = len(chain.members)
         chained += length
+        members.update(chain.members)
         if record is not None and not chain.faults:
             recorded = [name for name in record.get(index, []) if not name.startswith("scan_lockup")]
             if recorded != chain.members:
@@ -235,6 +265,7 @@ def main():
     if chained != flops and not failed:
         failed += 1
         print(f"FAIL  trace: {chained} of {flops} scan flops in a chain")
+    failed += check_exempt(netlist, exempt_patterns(arguments.config), members)
     with open(arguments.plusargs, "w") as output:
         output.write("\n".join(lines) + "\n")
     return 1 if failed else 0
