@@ -45,7 +45,8 @@ module lce_in_stream (
 
   // Events
   output logic        framing_error,
-  output logic        stall
+  output logic        stall,
+  output logic        frame_open
 );
 
   // Skid buffer
@@ -316,6 +317,11 @@ module lce_in_stream (
       blk_col_b <= head_data[31:16];
     end
   end
+
+  // A frame is open from the edge that takes its first beat at the port, so a
+  // frame start still waiting in the skid buffer counts.
+  assign frame_open = (state != IDLE) | ((count != 2'd0) & entry_user[read_ptr]) |
+                      ((count == 2'd2) & entry_user[~read_ptr]);
 
   // Framing checks on every beat that the parser takes
   logic taken;

@@ -57,7 +57,7 @@ module lce_lane
   end
 
   // Rows of a pass come back to back, starting at row 0
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    ~(in_load & (in_row != 3'd0)) | (load_q & (row_q == in_row - 3'd1)))
     else $error("lane row out of order");
 

@@ -189,9 +189,9 @@ module lce_lane_feed
   assign end_row = active & (active_row == 3'd7);
 
   // Passes must not overlap at the lanes, and stride 2 starts at q = 0
-  assert property (@(posedge clk) disable iff (!rst_n) ~start | ~active | end_row)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ~start | ~active | end_row)
     else $error("pass reaches the lanes before the previous one has left");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    ~(iss_valid & (iss_kind == KIND_INTER) & iss_stride2) | (iss_base == 4'd0))
     else $error("stride 2 with a base other than 0");
 

@@ -42,7 +42,8 @@ module lce_out_stream (
   output logic [31:0] frame_intra_sum,
   output logic [30:0] frame_inter_sum,
   output logic        frame_scene_cut,
-  output logic        busy
+  output logic        busy,
+  output logic        frame_open
 );
 
   localparam int DEPTH = 16;
@@ -279,6 +280,10 @@ module lce_out_stream (
   // handshake, so that m_axis_tready reaches no adder.
   assign busy = (frames_open != 4'd0) | frame_start;
 
+  // Frames whose summary beat has not left. frames_open still counts a frame
+  // for one edge after its summary.
+  assign frame_open = frames_open != {3'd0, frame_done};
+
   // The summary stays in the output register until it leaves, and the next
   // one comes two beats later at the earliest, so it is held from there.
   always_ff @(posedge clk) begin
@@ -290,9 +295,9 @@ module lce_out_stream (
   end
 
   // Frame bookkeeping
-  thresh_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  thresh_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(frame_start && !thresh_pop && thresh_count == 2'd2));
-  frames_open_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  frames_open_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(frame_start && !frame_done && frames_open == 4'hF));
 
 endmodule

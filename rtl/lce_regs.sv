@@ -50,6 +50,7 @@ module lce_regs #(
   input  logic [30:0] frame_inter_sum,
   input  logic        frame_scene_cut,
   input  logic        busy,
+  input  logic        frame_open,
   input  logic        stall,
   input  logic        framing_error,
   input  logic        ta_valid,
@@ -84,6 +85,7 @@ module lce_regs #(
   localparam int EVENT_FRAME_DONE = 0;
   localparam int EVENT_SCENE_CUT = 1;
   localparam int EVENT_ERROR = 2;
+  localparam int EVENT_ABORTED = 3;
 
   // ---------------------------------------------------------------- clk_cfg
 
@@ -160,7 +162,7 @@ module lce_regs #(
   assign cfg_write_irq_enable = cfg_write_low & (cfg_write_addr == ADDR_IRQ_ENABLE);
 
   // Settings
-  logic [2:0] cfg_irq_enable;
+  logic [3:0] cfg_irq_enable;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -189,7 +191,7 @@ module lce_regs #(
         cfg_scene_thresh <= cfg_write_byte0[4:0];
       end
       if (cfg_write_irq_enable) begin
-        cfg_irq_enable <= cfg_write_byte0[2:0];
+        cfg_irq_enable <= cfg_write_byte0[3:0];
       end
     end
   end
@@ -215,15 +217,18 @@ module lce_regs #(
   end
 
   // Events: a new one sets its status bit, even under a clear in the same cycle
-  logic [2:0] cfg_irq_status;
-  logic [2:0] cfg_event_ack;
-  logic [2:0] cfg_event_new;
-  logic [2:0] cfg_irq_clear;
+  logic [3:0] cfg_irq_status;
+  logic [3:0] cfg_event_ack;
+  logic [3:0] cfg_event_new;
+  logic [3:0] cfg_irq_clear;
   logic [2:0] core_event_req;
+  logic       core_abort_req;
+  logic [3:0] core_requests;
   logic       cfg_irq;
 
-  assign cfg_event_new = core_event_req & ~cfg_event_ack;
-  assign cfg_irq_clear = cfg_write_irq_status ? cfg_write_byte0[2:0] : 3'b000;
+  assign core_requests = {core_abort_req, core_event_req};
+  assign cfg_event_new = core_requests & ~cfg_event_ack;
+  assign cfg_irq_clear = cfg_write_irq_status ? cfg_write_byte0[3:0] : 4'b0000;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -231,7 +236,7 @@ module lce_regs #(
       cfg_irq_status <= '0;
       cfg_irq <= 1'b0;
     end else begin
-      cfg_event_ack <= core_event_req;
+      cfg_event_ack <= core_requests;
       cfg_irq_status <= (cfg_irq_status & ~cfg_irq_clear) | cfg_event_new;
       cfg_irq <= |(cfg_irq_status & cfg_irq_enable);
     end
@@ -313,8 +318,8 @@ module lce_regs #(
       ADDR_LAMBDA:       cfg_read_value = {24'd0, cfg_lambda};
       ADDR_SCENE_THRESH: cfg_read_value = {27'd0, cfg_scene_thresh};
       ADDR_STATUS:       cfg_read_value = cfg_status;
-      ADDR_IRQ_STATUS:   cfg_read_value = {29'd0, cfg_irq_status};
-      ADDR_IRQ_ENABLE:   cfg_read_value = {29'd0, cfg_irq_enable};
+      ADDR_IRQ_STATUS:   cfg_read_value = {28'd0, cfg_irq_status};
+      ADDR_IRQ_ENABLE:   cfg_read_value = {28'd0, cfg_irq_enable};
       default:           cfg_read_value = core_rst_n ? cfg_core_value : 32'd0;
     endcase
   end
@@ -373,6 +378,26 @@ module lce_regs #(
           core_event_more[i] <= core_event_req[i] & core_event_more[i];
         end
       end
+    end
+  end
+
+  // Aborted frame. The core reset raises this request itself, at its first
+  // edge, while the flops behind frame_open still hold the state from before
+  // the reset, so the request has no core reset of its own and waits for
+  // clk_cfg like the other events. At power-on it starts at random, and
+  // nothing tells that from a core reset inside a register reset. Power-on
+  // holds both resets together, so eight core edges with both domains in
+  // reset drop the request.
+  logic [7:0] core_both_reset;
+
+  always_ff @(posedge clk_core) begin
+    core_both_reset <= {core_both_reset[6:0], ~core_rst_n & ~cfg_rst_n};
+    if (&core_both_reset) begin
+      core_abort_req <= 1'b0;
+    end else if (!core_rst_n && frame_open) begin
+      core_abort_req <= 1'b1;
+    end else if (cfg_event_ack[EVENT_ABORTED]) begin
+      core_abort_req <= 1'b0;
     end
   end
 

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserted at once, released on the second clock edge
+// Reset synchronizer: both edges of the pin reach the domain two clock edges later
 
 module lce_reset_sync (
   input  logic clk,
@@ -11,14 +11,12 @@ module lce_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The pin is sampled like any other asynchronous input, assertion included.
+  // An asynchronous clear here would let the pin reach the ports, the clock
+  // gate enables and flop inputs of both domains between clock edges.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_async_n;
+    stage2 <= stage1;
   end
 
   // In scan shift the pin drives the domain reset directly. The bypass is

@@ -71,7 +71,7 @@ module lce_window
   assign iss_even_word = iss_col[2:1] + {1'b0, iss_col[0]};
 
   // A pass must not be issued to this pair while it still reads
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_now & rows_pending))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now & rows_pending))
     else $error("pass issued while the window still reads");
 
   always_ff @(posedge clk) begin

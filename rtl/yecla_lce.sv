@@ -3,8 +3,8 @@
 // windows, interpolators, lane feed and cost lanes into the minimum tree, and
 // the finished blocks leave through the result stream. The register file sits
 // on clk_cfg. Each clock domain has its own reset synchronizer, whose output
-// also gates the domain's ready and valid ports so that they fall as soon as
-// the reset pin is asserted.
+// also gates the domain's ready and valid ports, so that they fall one edge
+// before the flops behind them clear.
 
 module yecla_lce #(
   parameter int LANES = 7
@@ -104,6 +104,7 @@ module yecla_lce #(
   logic [63:0] cur_wr_data;
   logic        framing_error;
   logic        stall;
+  logic        in_frame_open;
 
   lce_in_stream u_in (
     .clk           (clk_core),
@@ -134,7 +135,8 @@ module yecla_lce #(
     .cur_wr_row    (cur_wr_row),
     .cur_wr_data   (cur_wr_data),
     .framing_error (framing_error),
-    .stall         (stall)
+    .stall         (stall),
+    .frame_open    (in_frame_open)
   );
 
   // Pass issue
@@ -564,6 +566,7 @@ module yecla_lce #(
   logic [30:0] frame_inter_sum;
   logic        frame_scene_cut;
   logic        busy;
+  logic        out_frame_open;
 
   lce_out_stream u_out (
     .clk                (clk_core),
@@ -594,7 +597,8 @@ module yecla_lce #(
     .frame_intra_sum    (frame_intra_sum),
     .frame_inter_sum    (frame_inter_sum),
     .frame_scene_cut    (frame_scene_cut),
-    .busy               (busy)
+    .busy               (busy),
+    .frame_open         (out_frame_open)
   );
 
   // Register file
@@ -643,13 +647,14 @@ module yecla_lce #(
     .frame_inter_sum  (frame_inter_sum),
     .frame_scene_cut  (frame_scene_cut),
     .busy             (busy),
+    .frame_open       (in_frame_open | out_frame_open),
     .stall            (stall),
     .framing_error    (framing_error),
     .ta_valid         (ta_valid),
     .ta_cycles        (ta_cycles)
   );
 
-  // Ready and valid ports fall with the reset pin, ahead of the flops behind them.
+  // Ready and valid ports fall with the domain reset, an edge ahead of the flops behind them.
   assign s_axis_tready = in_tready & core_sync_n;
   assign m_axis_tvalid = out_tvalid & core_sync_n;
   assign s_axil_awready = regs_awready & cfg_sync_n;
