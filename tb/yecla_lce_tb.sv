@@ -270,13 +270,15 @@ module yecla_lce_tb;
 
   // Reset pins as the domains see them. A pin passes two flops of its
   // domain's clock, so the ports follow it two edges late. The views below
-  // give, at each edge, the pin as it was two edges before.
+  // give, at each edge, the pin as it was two edges before. They start in
+  // reset, because from a random start the ports mean nothing until the
+  // reset has reached them.
   realtime core_edge_time = 0.0;
   realtime cfg_edge_time = 0.0;
-  logic core_pin_seen = 1'b1;
-  logic core_ports_n = 1'b1;
-  logic cfg_pin_seen = 1'b1;
-  logic cfg_ports_n = 1'b1;
+  logic core_pin_seen = 1'b0;
+  logic core_ports_n = 1'b0;
+  logic cfg_pin_seen = 1'b0;
+  logic cfg_ports_n = 1'b0;
 
   always @(posedge clk_core) begin
     logic pin;
@@ -504,7 +506,7 @@ module yecla_lce_tb;
     end
     hold_check = rst_core_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
     hold_beat = {m_axis_tlast, m_axis_tdata};
-    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready && core_ports_n) begin
       take_output();
     end
     #(drive_ns);
