@@ -8,6 +8,10 @@ proc scan_swap {} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $::scan_flops $master]} continue
+    # Reset synchronizer stages stay plain flops. A scan mux ahead of the
+    # first stage eats into its settling time, and in a chain each stage
+    # would drive a flop other than the next stage.
+    if {[scan_exempt $inst]} continue
     set name [$inst getName]
     set nets {}
     foreach pin {CLK D QN} {
@@ -22,8 +26,7 @@ proc scan_swap {} {
     incr swapped
   }
 
-  # SDFH has no asynchronous reset, so the reset synchronizers' stages stay
-  # plain flops. Any other flop left over has no scan twin.
+  # Any flop left over, the synchronizer stages aside, has no scan twin.
   set plain {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -71,7 +71,7 @@ set cut_pitch {M6-M7 0.078 M7-M8 0.078 M8-M9 0.114}
 set scan_chains 8
 set scan_flops {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
                 DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L}
-# Reset synchronizer stages have no scan twin and stay out of the chains
+# Reset synchronizer stages stay plain flops, out of the chains
 set scan_exempt {u_rst_*.stage[12]* *.u_stage[12]}
 set scan_lockup DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
