@@ -24,7 +24,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 
 # Plain flops map to DFFHQN x1 and x2 only, which have an SDFH twin for the
 # scan swap in layout. DFFHQx4, negative-edge flops and latches stay out.
-# DFFASRHQNx1 serves the reset synchronizers, which are never scanned.
+# The reset synchronizers' stages are plain flops too, and the scan swap
+# leaves them as they are.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx3* DFFLQ* DHL* DLL* ICG*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
