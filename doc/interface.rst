@@ -8,13 +8,13 @@ This document gives what is seen at the ports and registers of
 Ports
 =====
 
-=================== ===== ====== ========= ====== ===============================================
+=================== ===== ====== ========= ====== =================================================
 port                dir   width  clock     edge   notes
-=================== ===== ====== ========= ====== ===============================================
+=================== ===== ====== ========= ====== =================================================
 clk_core            in    1                west   1.188 GHz
 clk_cfg             in    1                west   594 MHz, same source, edges aligned
-rst_core_n          in    1      async     west   active low, core domain
-rst_cfg_n           in    1      async     west   active low, register file
+rst_core_n          in    1      async     west   active low, core domain, synchronized to clk_core
+rst_cfg_n           in    1      async     west   active low, register file, synchronized to clk_cfg
 s_axis_tdata        in    64     clk_core  north  input records
 s_axis_tvalid       in    1      clk_core  north
 s_axis_tready       out   1      clk_core  north  from a flop, gated by the core reset
@@ -34,7 +34,7 @@ scan_en             in    1                west   1 in shift mode
 scan_mode           in    1                west   1 in shift mode; bypasses the reset synchronizers
 scan_in             in    8                west   chain inputs
 scan_out            out   8                west   chain outputs (low in the RTL, stitched in layout)
-=================== ===== ====== ========= ====== ===============================================
+=================== ===== ====== ========= ====== =================================================
 
 Every input and output of the two streams and of AXI4-Lite is registered
 inside the block. Both streams use the AXI4-Stream handshake: a beat moves in
@@ -115,6 +115,18 @@ The output holds 16 beats. While it is full the engine finishes no block, so
 ``m_axis_tready`` low for a long time stops the input stream after a few
 blocks and loses nothing.
 
+After a core reset
+------------------
+
+A core reset drops the frame in progress. The results of that frame that
+left before ``m_axis_tvalid`` fell stay sent, nothing more of the frame is
+sent, and its summary beat never comes. The next frame's results start with
+the two beats of block 0, and beat 1 of them carries block number 0, which
+marks the start of a frame in the result stream. The result DMA must be
+restarted after a core reset and before the next frame's results, because it
+would otherwise wait for the rest of the aborted frame. ``IRQ_STATUS.ABORTED``
+tells software that the frame was dropped.
+
 Registers
 =========
 
@@ -133,8 +145,8 @@ address name              type reset      fields
 0x014   SCENE_THRESH      RW   12         4:0 threshold in sixteenths
 0x018   CMD               WO   0          0 CLEAR_COUNTERS, 1 CLEAR_ERRORS; reads 0
 0x01C   STATUS            RO   0          0 CORE_RESET, 1 BUSY, 2 CMD_PENDING, 8 ERR_FRAMING
-0x020   IRQ_STATUS        W1C  0          0 FRAME_DONE, 1 SCENE_CUT, 2 ERROR
-0x024   IRQ_ENABLE        RW   0          2:0 enables for IRQ_STATUS
+0x020   IRQ_STATUS        W1C  0          0 FRAME_DONE, 1 SCENE_CUT, 2 ERROR, 3 ABORTED
+0x024   IRQ_ENABLE        RW   0          3:0 enables for IRQ_STATUS
 0x028   FRAME_COUNT       RO   0          frames finished
 0x02C   LAST_INTRA_SUM    RO   0          intra sum of the last frame
 0x030   LAST_INTER_SUM    RO   0          inter sum of the last frame
@@ -144,7 +156,11 @@ address name              type reset      fields
 0x040   STALL_CYCLES      RO   0          clk_core cycles with s_axis_tvalid high and tready low
 ======= ================= ==== ========== ==========================================================
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. FRAME_COUNT, BLOCK_COUNT,
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ABORTED is set once by a
+core reset that drops a frame in progress, and not by a core reset while the
+engine is idle. The specification (*Clocks, resets and modes*) gives when a
+frame is in progress and how a core reset inside a register reset is
+reported. FRAME_COUNT, BLOCK_COUNT,
 BUSY_CYCLES, MAX_TURNAROUND and STALL_CYCLES count in the core domain, clear on
 the core reset and on CLEAR_COUNTERS, and saturate. LAST_INTRA_SUM and
 LAST_INTER_SUM keep the last frame's summary and clear on the core reset only.
@@ -177,7 +193,14 @@ two outstanding writes or reads              not possible: one write and one rea
                                              the next is taken after the response is accepted
 CMD while a command is pending               the write is answered OKAY and dropped; CMD_PENDING shows it
 CMD during the core reset                    held pending, carried out once after the reset
-IRQ_STATUS write-one-to-clear and a new      the new event wins, and the bit stays set
-event in the same cycle
+IRQ_STATUS write-one-to-clear and a new      the new event wins and the bit stays set, for ABORTED as for
+event in the same cycle                      the others
 counters read during the core reset          read as 0
+a transfer at one of the two clock edges     it takes place. An input beat or an AXI4-Lite request taken
+after a reset pin falls                      there is then dropped by the reset, and a result beat stays sent
+core reset and a frame's summary beat        the frame has finished and ABORTED stays clear, but its
+leaving in the two clk_core cycles before    FRAME_DONE can be lost with the core reset
+the core's flops clear
+core reset during the register reset         ABORTED is reported after the register reset, unless the two
+                                             overlap for eight clk_core cycles or more
 ============================================ ===============================================================

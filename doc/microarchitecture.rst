@@ -239,3 +239,12 @@ each left-neighbour pair (``ta_valid``, ``ta_cycles``), and gives the core
 ``clear_counters`` and ``clear_errors`` pulses. The configuration registers
 are flops on clk_cfg that the core reads directly (a path timed at one core
 period) at ``frame_start``.
+
+``lce_in_stream`` and ``lce_out_stream`` each give ``frame_open``. The input
+side holds it from the edge that takes a frame's first beat at the port (a
+``tuser`` beat in the skid buffer counts) until the parser is idle again, and
+the output side from ``frame_start`` until the summary beat has left. At the
+first core edge of a core reset these still hold their state from before the
+reset, and ``lce_regs`` raises the ABORTED request from their OR. That
+request flop has no reset of its own, so the core reset does not clear it. An
+eight-stage shift register of "both domains in reset" drops it at power-on.

@@ -340,31 +340,64 @@ clk_cfg     1683.4 ps    AXI4-Lite register file and interrupt; same source,
 clk_cfg is timed as a synchronous clock, so every path between the domains is
 timed at one core period. A request from clk_cfg to clk_core (a command) is a
 level that clk_core acknowledges, so it is taken exactly once. An event from
-clk_core to clk_cfg (frame done, error) is held until clk_cfg has seen it.
-Configuration registers are read by clk_core only at the start of a frame.
+clk_core to clk_cfg (frame done, scene cut, error, aborted frame) is held until
+clk_cfg has seen it. Configuration registers are read by clk_core only at the
+start of a frame.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer, after which the domain's flops are reset synchronously, because
-ASAP7 has no scan flop with an asynchronous reset. The synchronizer's output
-falls as soon as the reset pin is asserted and gates the domain's ready and
-valid outputs, so no transfer is taken in the cycle before the flops have
-cleared. Clock gates are held open while their domain is in reset.
+Resets
+------
+
+Each reset pin is an asynchronous input to a two-stage synchronizer on its
+domain's clock, for assertion as well as release. The second stage resets the
+domain's flops synchronously (ASAP7 has no scan flop with an asynchronous
+reset), gates the domain's ready and valid outputs and holds its clock gates
+open. Nothing else sees the pin, so no port, clock gate enable or flop input
+of either domain moves between clock edges when a reset pin moves.
+
+Number the domain's clock edges from the first one after the pin falls. The
+first stage samples the pin at edge 1 and the second at edge 2. From edge 2
+the ready and valid outputs are low, and at edge 3 the domain's flops clear.
+Transfers at edges 1 and 2 take place as usual, and the reset then drops what
+they brought in. Release takes the same path, so the domain leaves reset at
+the second edge after the pin rises and its flops run from the third.
+
+A reset pulse must last at least three periods of its domain's clock, with the
+clock running, so that the first stage samples it low at two edges at least.
+At power-on both pins must be low together for at least 16 clk_core cycles
+with both clocks running. The ports are undefined until the second edge of
+their clock after power-up.
+
+A frame is in progress from the clk_core edge that takes its first beat (the
+one with ``tuser``) at ``s_axis`` until its summary beat leaves at
+``m_axis``.
 
 * ``rst_core_n`` alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low, the
   frame in progress and its buffered results are dropped, and the core counters
   clear. AXI4-Lite keeps answering. A command written during the core reset is
   held pending (``STATUS.CMD_PENDING``) and is carried out once, after the
   reset ends. After the reset the engine waits for a beat with ``tuser`` (the
-  start of a frame) and discards beats until then.
+  start of a frame) and discards beats until then. If a frame was in progress
+  when the core's flops cleared (edge 3), ``IRQ_STATUS.ABORTED`` is set once.
+  A core reset while no frame is in progress leaves it clear.
 * ``rst_cfg_n`` alone: the AXI4-Lite ready and valid outputs and ``irq`` are
   low and the registers return to their reset values. The core finishes the
   current frame with the settings it latched at its start. Events that the
   core raised during the reset are delivered after it.
+* ``rst_core_n`` during ``rst_cfg_n``: a frame aborted by the core reset is
+  reported as ``ABORTED`` after the register reset, like the other events. At
+  power-on the request behind ``ABORTED`` starts at random, and nothing tells
+  that apart from a core reset inside a register reset. The engine therefore
+  drops the request once both domains have been in reset together for eight
+  clk_core cycles, which power-on always gives. A core reset that overlaps the
+  register reset for that long is not reported.
+
+Scan shift
+----------
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
 open, the reset synchronizers are bypassed by ``scan_mode`` and both clocks
-run at 100 MHz. Every flop except the synchronizers' is a scan flop, in eight
-chains.
+run at 100 MHz. Every flop except the synchronizers' stages is a scan flop, in
+eight chains. The stages stay plain flops, outside the chains.
 
 Size and throughput
 ===================
