@@ -33,10 +33,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+reason = "each reset pin feeds only the first stage of its own two-stage synchronizer, for assertion and release alike; the domain reset, the port gating and the clock gate enables all take the second stage (specification, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "other"
