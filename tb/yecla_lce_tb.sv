@@ -76,8 +76,8 @@ module yecla_lce_tb;
   // clocks and resets
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  // Both resets start high and fall at time 0, so that the synchronizers see
-  // an edge even where every flop starts at a random value.
+  // Both resets fall at time 0 and reach their domains at the second edge of
+  // each clock.
   logic rst_core_n = 1'b1;
   logic rst_cfg_n = 1'b1;
   int core_cycle = 0;
@@ -1343,6 +1343,28 @@ module yecla_lce_tb;
     check_irq(1'b0, "after a core reset while idle, with ABORTED enabled");
   endtask
 
+  // With CTRL.ENABLE clear a frame start taken at the port waits in the skid
+  // buffer. Its frame is in progress, so a core reset sets ABORTED.
+  task automatic waiting_frame_reset();
+    write_ok(REG_CTRL, ctrl_of(0) & ~32'h1);
+    outputs_forbidden = 1'b1;
+    restart_counts();
+    src_pos = 0;
+    src_stop_at = frame_in_start[1];
+    src_on = 1'b1;
+    wait_input(2, 2000);
+    core_wait(4);
+    assert_core_reset();
+    src_on = 1'b0;
+    core_wait(2);
+    drive_core_reset(1'b1);
+    stop_source();
+    write_ok(REG_CTRL, ctrl_of(0));
+    wait_status_idle("after a core reset with a frame start waiting");
+    read_expect(REG_IRQ_STATUS, 32'h8, "IRQ_STATUS after a core reset with a frame start waiting in the skid buffer");
+    write_ok(REG_IRQ_STATUS, 32'h8);
+  endtask
+
   // Core reset inside a register reset, in mid-frame. ABORTED is delivered
   // after the register reset, unless both domains were in reset together for
   // eight clk_core cycles or more, which the engine takes for power-on.
@@ -1699,6 +1721,7 @@ module yecla_lce_tb;
     check_frame(frames - 1, frames);
     abort_block_record();
     idle_core_reset();
+    waiting_frame_reset();
     drain_check(200);
     finish_bench();
   end
