@@ -75,13 +75,14 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # Scan outputs need no constraint here: scan_mode at 0 holds them at 0.
 
 # Resets (west)
-# rst_core_n is asserted asynchronously into its two-stage synchronizer, and
-# its assertion is bounded to one core period. The bound also covers the
-# paths through the scan bypass, which timing still sees in this mode.
+# rst_core_n is an asynchronous input, sampled only by the first stage of its
+# synchronizer, and its path there is bounded to one core period. The bound
+# also covers the paths through the scan bypass, which timing still sees in
+# this mode.
 set_max_delay 841.7 -ignore_clock_latency -from [get_ports rst_core_n]
-# No hold or removal check on an asynchronous input.
+# No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_cfg_n likewise, bounded to one clk_cfg period.
 set_max_delay 1683.4 -ignore_clock_latency -from [get_ports rst_cfg_n]
-# No hold or removal check on an asynchronous input.
+# No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports rst_cfg_n]

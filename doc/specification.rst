@@ -350,11 +350,12 @@ clk_cfg     1683.4 ps    AXI4-Lite register file and interrupt; same source,
 ==========  ===========  ===================================================
 
 clk_cfg is timed as a synchronous clock, so every path between the domains is
-timed at one core period. A request from clk_cfg to clk_core (a command) is a
-level that clk_core acknowledges, so it is taken exactly once. An event from
-clk_core to clk_cfg (frame done, scene cut, error, aborted frame) is held until
-clk_cfg has seen it. Configuration registers are read by clk_core only at the
-start of a frame.
+timed at one core period. These paths also allow for 30 ps of skew between the
+two clock pins, in either direction (*Yecla-LCE interface*, Integration). A
+request from clk_cfg to clk_core (a command) is a level that clk_core
+acknowledges, so it is taken exactly once. An event from clk_core to clk_cfg
+(frame done, scene cut, error, aborted frame) is held until clk_cfg has seen
+it. Configuration registers are read by clk_core only at the start of a frame.
 
 Resets
 ------
