@@ -54,6 +54,12 @@ if {[ord::get_db_block] eq "NULL"} {
 
 read_sdc -mode func $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# Repairs aim below the kit's slew limit, because sign-off's extraction has
+# read some slews 3% above the flow's. A timing view keeps the kit's limit.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_max_transition $repair_max_slew [current_design]
+}
 # unset_dont_use frees every cell that it matches, so the general bar is set
 # after it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -72,6 +78,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 # and the scan ports. Commands go back to the functional mode.
 proc read_shift_mode {} {
   read_sdc -mode shift $::env(SDC_SHIFT_FILE)
+  set_mode shift
+  set_max_transition $::repair_max_slew [current_design]
   foreach corner $::corners {
     define_scene shift_$corner -mode shift -liberty $::liberty($corner)
   }

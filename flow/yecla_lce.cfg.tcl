@@ -109,3 +109,5 @@ set small_clock_sinks 10
 # scan inputs 6 ps worse than the flow's.
 set hold_margin 10
 set setup_margin 0
+# Slew target of the repairs, 10% under the kit's 320 ps
+set repair_max_slew 290
