@@ -1,8 +1,9 @@
 // Two 8x8 current block buffers. The input stream writes one row a beat, and every
 // cycle the row of the pass's buffer that the lanes capture at the next edge is read
 // out. Each row bank has its own clock gate, so that a write costs no enable muxes.
-// The left neighbour's last column (for intra) comes from the buffer other than the
-// issued pass's, because consecutive blocks alternate between the buffers.
+// Each buffer also keeps its block's left column for intra. We copy it from the other
+// buffer's last column when row 0 is written, because rows arrive in block order and
+// the other buffer then holds the left neighbour complete.
 
 module lce_cur_block (
   input  logic        clk,
@@ -57,14 +58,35 @@ module lce_cur_block (
   // Lane row
   assign rd_data = rows[rd_buf][rd_row];
 
-  // Last column and last row
-  logic left_buf;
+  // Left columns. A buffer is written again only once its block is done, intra included,
+  // so one register a buffer is enough.
+  logic [63:0] left [2];
 
-  assign left_buf = ~iss_buf;
-  assign last_row = rows[last_row_buf][7];
+  for (genvar b = 0; b < 2; b++) begin : g_left
+    logic left_clk;
+    logic left_take;
 
-  for (genvar r = 0; r < 8; r++) begin : g_left
-    assign left_col[8*r +: 8] = rows[left_buf][r][63:56];
+    assign left_take = cur_wr_valid & (cur_wr_buf == 1'(b)) & (cur_wr_row == 3'd0);
+
+    lce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (left_take | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (left_clk)
+    );
+
+    logic [63:0] column;
+
+    always_ff @(posedge left_clk) begin
+      for (int r = 0; r < 8; r++) begin
+        column[8*r +: 8] <= rows[1-b][r][63:56];
+      end
+    end
+
+    assign left[b] = column;
   end
+
+  assign left_col = left[iss_buf];
+  assign last_row = rows[last_row_buf][7];
 
 endmodule

@@ -386,8 +386,7 @@ module lce_search
                           & ctx_vec_written[c] & ctx_pix_served[c];
   end
 
-  assign rows_allowed = frame_active & rec_more & (ctx_state[rec_buf] == CTX_READY)
-                      & (~ctx_active[~rec_buf] | intra_clear[~rec_buf]);
+  assign rows_allowed = frame_active & rec_more & (ctx_state[rec_buf] == CTX_READY);
 
   // Line vector words of the next block are read as soon as its buffer is free. A first
   // block of a row waits for the previous row's last vector write.
@@ -1321,10 +1320,8 @@ module lce_search
   logic [1:0] issue_seed;
   logic       pick_second_pass;
   logic       bidir_pick;
-  logic       intra_pick;
 
   assign bidir_pick = bidir_ok[free_ptr] ? free_ptr : ~free_ptr;
-  assign intra_pick = intra_ok[free_ptr] ? free_ptr : ~free_ptr;
 
   always_comb begin
     issue_seed       = 2'b00;
@@ -1339,13 +1336,15 @@ module lce_search
         issue_seed[1] = 1'b1;
       end else if (bidir_ok[bidir_pick]) begin
         issue_bidir[bidir_pick] = 1'b1;
+      end else if (intra_ok[free_ptr]) begin
+        issue_intra[free_ptr] = 1'b1;
       end else if (pass_ok[pass_first]) begin
         issue_pass[pass_first] = 1'b1;
       end else if (pass_ok[~pass_first]) begin
         issue_pass[~pass_first] = 1'b1;
         pick_second_pass        = 1'b1;
-      end else if (intra_ok[intra_pick]) begin
-        issue_intra[intra_pick] = 1'b1;
+      end else if (intra_ok[~free_ptr]) begin
+        issue_intra[~free_ptr] = 1'b1;
       end
     end
   end
@@ -1528,6 +1527,24 @@ module lce_search
     end
   end
 
+  // The left column register of a buffer is taken with its block's first row, so the
+  // block that used the buffer before must have issued its intra pass by then.
+  logic [1:0] intra_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intra_owed <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (blk_rows_done & (blk_buf == 1'(c)) & frame_intra_en) begin
+          intra_owed[c] <= 1'b1;
+        end else if (issue_intra[c]) begin
+          intra_owed[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(ta_report[0] & ta_report[1]))
@@ -1537,6 +1554,10 @@ module lce_search
           assert (ta_count[r] <= 4'd6)
             else $error("search: reference %0d turnaround of %0d cycles", r, ta_count[r]);
         end
+      end
+      if (rows_allowed) begin
+        assert (!intra_owed[rec_buf])
+          else $error("search: rows for buffer %0d before its last block's intra pass", rec_buf);
       end
       if (blk_rows_done) begin
         assert (blk_buf == rec_buf)

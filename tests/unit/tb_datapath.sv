@@ -483,6 +483,17 @@ module tb_datapath;
         @(negedge clk);
       end
     end
+
+    // Buffer 0 once more, so that each buffer's left column is the other's last column
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        cur_wr_data[8*i +: 8] = current[0][j][i];
+      end
+      cur_wr_valid = 1'b1;
+      cur_wr_buf   = 1'b0;
+      cur_wr_row   = 3'(j);
+      @(negedge clk);
+    end
     cur_wr_valid = 1'b0;
     repeat (3) @(negedge clk);
 
