@@ -129,7 +129,6 @@ module lce_in_stream (
   assign frame_beat   = (state == IDLE) & head_valid & head_user;
   assign discard_beat = (state == IDLE) & head_valid & ~head_user & cfg_enable;
   assign column_beat  = (state == PREFILL) | (state == COLUMNS) | (frame_beat & cfg_enable);
-  assign header_beat  = (state == HEADER);
   assign row_beat     = (state == ROWS);
 
   // Prefill columns -3 to +3 sit in slots 5, 6, 7, 0, 1, 2, 3.
@@ -174,6 +173,9 @@ module lce_in_stream (
   logic       drained;
 
   assign drained = &(~pending | wr_ready);
+
+  // A block's header may be taken in the cycle that ends the drain.
+  assign header_beat = (state == HEADER) | ((state == DRAIN) & drained & (in_prefill | ~last_block_n));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,9 +258,9 @@ module lce_in_stream (
           if (drained) begin
             in_prefill <= 1'b0;
             if (in_prefill) begin
-              state <= HEADER;
+              state <= header_take ? ROWS : HEADER;
             end else if (!last_block_n) begin
-              state   <= HEADER;
+              state   <= header_take ? ROWS : HEADER;
               block_n <= block_n + 8'd1;
             end else if (!last_block_m) begin
               state          <= PREFILL;

@@ -331,7 +331,7 @@ module lce_search
       rows_seen     <= '0;
     end else if (blk_rows_done) begin
       rows_counting <= 1'b0;
-    end else if (rows_allowed & (rows_seen != 4'd9)) begin
+    end else if (rows_allowed & (rows_seen != 4'd8)) begin
       rows_seen <= rows_seen + 4'd1;
     end
   end
@@ -372,6 +372,7 @@ module lce_search
 
   logic             free_ptr;
   logic             ctx_active      [2];
+  logic             ctx_present     [2];
   logic             intra_clear     [2];
   logic             vec_pending     [2];
   logic             bidir_ready     [2];
@@ -379,6 +380,7 @@ module lce_search
 
   for (genvar c = 0; c < 2; c++) begin : g_ctx_view
     assign ctx_active[c]  = (ctx_state[c] == CTX_ACTIVE);
+    assign ctx_present[c] = ctx_active[c] | (blk_rows_done & (blk_buf == 1'(c)));
     assign intra_clear[c] = ~frame_intra_en | ctx_intra_issued[c];
     assign vec_pending[c] = ctx_active[c] & (&ctx_final[c]) & ~ctx_vec_written[c];
     assign bidir_ready[c] = ctx_active[c] & (&ctx_final[c]) & (ctx_prep[c] == 2'd3) & ~ctx_bidir_issued[c];
@@ -558,7 +560,7 @@ module lce_search
     logic stage_end;
 
     assign next_ctx        = ~ch_ctx[r];
-    assign succ_present[r] = ctx_active[next_ctx] & ~ctx_started[next_ctx][r];
+    assign succ_present[r] = ctx_present[next_ctx] & ~ctx_started[next_ctx][r];
     assign chain_free[r]   = ~ch_busy[r] | (ch_final_issued[r] & (ch_fin[r] == 5'd0));
     assign seed_ready[r]   = chain_free[r] & succ_present[r];
     assign res_here        = res_valid & (res_kind == KIND_INTER) & (res_ref == REF);
@@ -1183,7 +1185,9 @@ module lce_search
       if ((vec_tag_data[1]) & (rec_buf == 1'(c))) begin
         ctx_topright[c] <= vec_rdata;
       end
-      if (blk_rows_done & (blk_buf == 1'(c))) begin
+      // The co-located vectors are followed while the rows come in, so that they are in
+      // place when seed 0 issues in the cycle the rows are done.
+      if (ctx_state[c] == CTX_READY) begin
         ctx_colvec[c][0]  <= {clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)};
         ctx_colvec[c][1]  <= {clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)};
         ctx_colzero[c][0] <= ({clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)} == 16'd0);
@@ -1258,7 +1262,7 @@ module lce_search
   logic [1:0] room8;
   logic [1:0] room9;
 
-  assign rows_slack = rows_counting ? 5'd10 - {1'b0, rows_seen} : 5'd15;
+  assign rows_slack = rows_counting ? 5'd8 - {1'b0, rows_seen} : 5'd15;
 
   for (genvar a = 0; a < 2; a++) begin : g_room
     logic [4:0] slack;
