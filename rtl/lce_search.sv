@@ -1287,16 +1287,26 @@ module lce_search
     logic holds_final;
     logic spaced;
     logic stream_first;
+    logic final_pass;
+    logic buffer_waits;
+
+    assign final_pass = (ch_stage[r] == STAGE_HALF) & desc_last[r] & ~ctx_last_col[ch_ctx[r]];
 
     // The last half-pel pass waits for the next block's rows and lands at least
     // LONGEST_PASS edges after the other reference's seed 0 is due.
-    assign holds_final  = (ch_stage[r] == STAGE_HALF) & desc_last[r] & ~ctx_last_col[ch_ctx[r]]
-                        & ch_armed[OTHER] & (ch_ctx[OTHER] == ch_ctx[r]);
-    assign spaced       = succ_present[OTHER]
-                        & ({1'b0, ch_fin[OTHER]} + 6'(LONGEST_PASS) <= 6'(RESULT + 1) + {5'd0, desc_vph[r]});
+    assign holds_final = final_pass & ch_armed[OTHER] & (ch_ctx[OTHER] == ch_ctx[r]);
+    assign spaced      = succ_present[OTHER]
+                       & ({1'b0, ch_fin[OTHER]} + 6'(LONGEST_PASS) <= 6'(RESULT + 1) + {5'd0, desc_vph[r]});
+
+    // A final pass also waits until the next block's context is ready for its rows. While
+    // the output is stalled an older block holds that context, and the rows could not
+    // follow the final result in time.
+    assign buffer_waits = (ctx_state[~ch_ctx[r]] != CTX_READY) & ~succ_present[r];
+
     assign stream_first = wr_wait[r] & ctx_last_issued[ch_ctx[r]][OTHER];
 
-    assign pass_ok[r] = desc_valid[r] & (desc_vph[r] ? fits9 : fits8) & (~holds_final | spaced) & ~stream_first;
+    assign pass_ok[r] = desc_valid[r] & (desc_vph[r] ? fits9 : fits8) & (~holds_final | spaced) & ~stream_first
+                      & ~(final_pass & buffer_waits);
   end
 
   // Older block first, then the pair the stream is not writing, then the earlier stage
