@@ -1,8 +1,9 @@
 #!/bin/sh
 # Usage: run_turnaround.sh WORK_DIR
 # Builds the bench of design.json with the turnaround monitor bound into lce_search and
-# runs every bench run with it. The sign-off bench may not reach inside the design, so
-# the monitor runs here instead.
+# runs every bench run with it. A run fails on a pair above 6 cycles and on an RTL counter
+# report that differs from the monitor's. The sign-off bench may not reach inside the
+# design, so the monitor runs here instead.
 set -u
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
@@ -30,12 +31,15 @@ while read -r args; do
   largest=$(sed -n 's/^turnaround monitor: [0-9]* left pairs, largest \([0-9]*\) cycles.*/\1/p' "$work/$name.log")
   early=$(sed -n "s/^turnaround monitor: [0-9]* pairs with .*, largest \([0-9]*\) cycles/\1/p" "$work/$name.log")
   counter=$(sed -n 's/^turnaround monitor: RTL counter [0-9]* reports, largest \([0-9]*\);.*/\1/p' "$work/$name.log")
-  if [ -z "$largest" ] || ! grep -q "^BENCH PASS" "$work/$name.log" || [ "${misses:-1}" != 0 ]; then
+  lower=$(sed -n 's/^turnaround monitor: RTL counter .* \([0-9]*\) lower, .*/\1/p' "$work/$name.log")
+  higher=$(sed -n 's/^turnaround monitor: RTL counter .* \([0-9]*\) higher than measured/\1/p' "$work/$name.log")
+  if [ -z "$largest" ] || ! grep -q "^BENCH PASS" "$work/$name.log" || [ "${misses:-1}" != 0 ] \
+      || [ "${lower:-1}" != 0 ] || [ "${higher:-1}" != 0 ]; then
     result=FAIL
     status=1
   else
     result=PASS
   fi
-  echo "$result  $name: largest ${largest:-?} cycles, ${early:-?} with the rows in before E0, RTL counter ${counter:-?}, ${misses:-?} pairs above 6"
+  echo "$result  $name: largest ${largest:-?} cycles, ${early:-?} with the rows in before E0, RTL counter ${counter:-?} (${lower:-?} lower, ${higher:-?} higher), ${misses:-?} pairs above 6"
 done < "$work/runs.txt"
 exit $status
