@@ -43,6 +43,10 @@ module lce_in_stream (
   output logic [2:0]  cur_wr_row,
   output logic [63:0] cur_wr_data,
 
+  // First nine beats of the next block at the port, for the turnaround count
+  output logic        head_offered,
+  output logic        head_held,
+
   // Events
   output logic        framing_error,
   output logic        stall
@@ -316,6 +320,52 @@ module lce_in_stream (
     if (header_take) begin
       blk_col_f <= head_data[15:0];
       blk_col_b <= head_data[31:16];
+    end
+  end
+
+  // The beat on offer at the port is the parser's next beat advanced by the beats in the
+  // skid buffer. It is among a block's first nine beats in the header and rows, and in
+  // the drain or the last two beats of a record that a block record follows.
+  logic       next_is_block;
+  logic       tail_column;
+  logic       record_wraps;
+  logic [3:0] port_row;
+  logic       port_in_head;
+  logic       port_at_last;
+
+  assign next_is_block = in_prefill | ~last_block_n;
+  assign tail_column   = column_ref & ((state == COLUMNS) | (prefill_column == 3'd6));
+  assign record_wraps  = tail_column & (((row == 6'd63) & (count != 2'd0)) | ((row == 6'd62) & (count == 2'd2)));
+  assign port_row      = {1'b0, row[2:0]} + {2'b00, count};
+
+  always_comb begin
+    port_in_head = 1'b0;
+    port_at_last = 1'b0;
+    case (state)
+      HEADER:  port_in_head = 1'b1;
+      ROWS: begin
+        port_in_head = (port_row <= 4'd7);
+        port_at_last = (port_row == 4'd7);
+      end
+      DRAIN:   port_in_head = next_is_block;
+      PREFILL, COLUMNS: port_in_head = next_is_block & record_wraps;
+      default: port_in_head = 1'b0;
+    endcase
+  end
+
+  // head_offered: the source has offered the last of the nine beats, up to the edge at
+  // which the parser takes it. head_held: one of them was held in the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_offered <= 1'b0;
+      head_held    <= 1'b0;
+    end else begin
+      if (row_take & last_row_beat) begin
+        head_offered <= 1'b0;
+      end else if (s_axis_tvalid & port_at_last) begin
+        head_offered <= 1'b1;
+      end
+      head_held <= s_axis_tvalid & ~tready_q & port_in_head;
     end
   end
 

@@ -36,6 +36,9 @@ module lce_out_stream (
   input  logic        m_axis_tready,
   output logic        m_axis_tlast,
 
+  // the output was full in the cycle before, for the turnaround count
+  output logic        full_seen,
+
   // to the register file
   output logic        blk_done,
   output logic        frame_done,
@@ -255,6 +258,14 @@ module lce_out_stream (
   // A copy of main_valid drives the port alone, so it can sit at the pin.
   assign m_axis_tvalid = port_valid;
   assign m_axis_tlast = main_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_seen <= 1'b0;
+    end else begin
+      full_seen <= (port_valid & ~m_axis_tready) | ~blk_res_ready;
+    end
+  end
 
   // Frame and block events
   logic       summary_out;

@@ -105,6 +105,9 @@ module lce_search
   output logic [15:0]             blk_res_number,
 
   // Vector turnaround of each left-neighbour pair
+  input  logic                    head_offered,
+  input  logic                    head_held,
+  input  logic                    full_seen,
   output logic                    ta_valid,
   output logic [3:0]              ta_cycles
 );
@@ -548,9 +551,6 @@ module lce_search
   logic [1:0]             start;
   logic [1:0]             issue_pass;
   logic [1:0]             final_now;
-  logic                   out_ok;
-
-  assign out_ok = ~(blk_res_valid & ~blk_res_ready);
 
   for (genvar r = 0; r < 2; r++) begin : g_chain
     localparam logic REF = 1'(r);
@@ -1488,24 +1488,32 @@ module lce_search
   assign blk_res_number     = ctx_number[free_ptr];
 
   // ------------------------------------------------------------------------
-  // Turnaround: from the left neighbour's final result (E0) to the capture of seed 0's
-  // first row, leaving out cycles without the next block or without output space. Seed 0
-  // is captured 3 edges after its issue edge, or 4 on a half-pel row.
+  // Turnaround: the cycles from the left neighbour's final result (E0) to the capture of
+  // seed 0's first row, 3 edges after its issue edge or 4 on a half-pel row. A cycle
+  // counts once the source has offered the next block's first nine beats, or while it
+  // waits on us for one of them, unless the output is full. The held beats and the full
+  // output are seen a cycle late, so every cycle is added at the edge after it.
 
   logic [1:0]      ta_wait;
   logic [1:0][2:0] ta_tail;
   logic [1:0][3:0] ta_count;
   logic [1:0]      ta_report;
+  logic [1:0]      ta_first;
+  logic [1:0]      ta_open;
+  logic [1:0]      ta_ready;
+  logic [1:0]      ta_end;
 
   for (genvar r = 0; r < 2; r++) begin : g_turn
-    logic       counted;
     logic       begin_wait;
+    logic       window;
+    logic       counted;
     logic [3:0] count_next;
 
-    assign begin_wait   = final_now[r] & ch_armed[r];
-    assign counted      = ((ta_tail[r] != 3'd0) | succ_present[r]) & out_ok;
-    assign count_next   = (begin_wait ? 4'd0 : ta_count[r])
-                        + (((ta_count[r] == 4'd15) & ~begin_wait) ? 4'd0 : {3'd0, counted});
+    assign begin_wait = final_now[r] & ch_armed[r];
+    assign window     = ta_wait[r] | begin_wait | (ta_tail[r] != 3'd0);
+    assign counted    = (ta_ready[r] | (ta_open[r] & head_held)) & ~full_seen;
+    assign count_next = (ta_first[r] ? 4'd0 : ta_count[r])
+                      + (((ta_count[r] == 4'd15) & ~ta_first[r]) ? 4'd0 : {3'd0, counted});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1513,9 +1521,17 @@ module lce_search
         ta_tail[r]   <= '0;
         ta_count[r]  <= '0;
         ta_report[r] <= 1'b0;
+        ta_first[r]  <= 1'b0;
+        ta_open[r]   <= 1'b0;
+        ta_ready[r]  <= 1'b0;
+        ta_end[r]    <= 1'b0;
       end else begin
-        ta_report[r] <= (ta_tail[r] == 3'd1);
-        if (ta_wait[r] | begin_wait | (ta_tail[r] != 3'd0)) begin
+        ta_first[r]  <= begin_wait;
+        ta_open[r]   <= window;
+        ta_ready[r]  <= window & ((ta_tail[r] != 3'd0) | succ_present[r] | head_offered);
+        ta_end[r]    <= (ta_tail[r] == 3'd1);
+        ta_report[r] <= ta_end[r];
+        if (ta_open[r]) begin
           ta_count[r] <= count_next;
         end
         if (begin_wait) begin

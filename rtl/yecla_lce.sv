@@ -104,6 +104,9 @@ module yecla_lce #(
   logic [63:0] cur_wr_data;
   logic        framing_error;
   logic        stall;
+  logic        head_offered;
+  logic        head_held;
+  logic        full_seen;
 
   lce_in_stream u_in (
     .clk           (clk_core),
@@ -133,6 +136,8 @@ module yecla_lce #(
     .cur_wr_buf    (cur_wr_buf),
     .cur_wr_row    (cur_wr_row),
     .cur_wr_data   (cur_wr_data),
+    .head_offered  (head_offered),
+    .head_held     (head_held),
     .framing_error (framing_error),
     .stall         (stall)
   );
@@ -552,6 +557,9 @@ module yecla_lce #(
     .blk_res_bwd_vy     (blk_res_bwd_vy),
     .blk_res_bi_cost    (blk_res_bi_cost),
     .blk_res_number     (blk_res_number),
+    .head_offered       (head_offered),
+    .head_held          (head_held),
+    .full_seen          (full_seen),
     .ta_valid           (ta_valid),
     .ta_cycles          (ta_cycles)
   );
@@ -589,6 +597,7 @@ module yecla_lce #(
     .m_axis_tvalid      (out_tvalid),
     .m_axis_tready      (m_axis_tready),
     .m_axis_tlast       (m_axis_tlast),
+    .full_seen          (full_seen),
     .blk_done           (blk_done),
     .frame_done         (frame_done),
     .frame_intra_sum    (frame_intra_sum),

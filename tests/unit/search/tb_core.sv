@@ -49,6 +49,9 @@ module tb_core;
   logic [63:0] cur_wr_data;
   logic        framing_error;
   logic        stall;
+  logic        head_offered;
+  logic        head_held;
+  logic        full_seen;
   logic        frame_intra_en;
   logic [7:0]  frame_width;
   logic [7:0]  frame_height;
@@ -62,6 +65,7 @@ module tb_core;
     .cols_allowed, .rows_allowed,
     .wr_valid, .wr_slot, .wr_row, .wr_data, .wr_ready,
     .cur_wr_valid, .cur_wr_buf, .cur_wr_row, .cur_wr_data,
+    .head_offered, .head_held,
     .framing_error, .stall
   );
 
@@ -143,6 +147,7 @@ module tb_core;
     .blk_res_valid, .blk_res_ready, .blk_res_last, .blk_res_intra_en, .blk_res_intra_cost,
     .blk_res_intra_mode, .blk_res_fwd_cost, .blk_res_fwd_vx, .blk_res_fwd_vy,
     .blk_res_bwd_cost, .blk_res_bwd_vx, .blk_res_bwd_vy, .blk_res_bi_cost, .blk_res_number,
+    .head_offered, .head_held, .full_seen,
     .ta_valid, .ta_cycles
   );
 
@@ -280,7 +285,7 @@ module tb_core;
     .blk_res_intra_mode, .blk_res_fwd_cost, .blk_res_fwd_vx, .blk_res_fwd_vy,
     .blk_res_bwd_cost, .blk_res_bwd_vx, .blk_res_bwd_vy, .blk_res_bi_cost,
     .blk_res_number (blk_res_number),
-    .m_axis_tdata, .m_axis_tvalid, .m_axis_tready, .m_axis_tlast,
+    .m_axis_tdata, .m_axis_tvalid, .m_axis_tready, .m_axis_tlast, .full_seen,
     .blk_done, .frame_done, .frame_intra_sum, .frame_inter_sum, .frame_scene_cut, .busy
   );
 
