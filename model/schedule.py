@@ -25,12 +25,13 @@ LONGEST_PASS = 9
 SETUP = 4
 BIDIR_SETUP = 5
 
-# a column record ends one edge after its last beat, once the window has written it
+# A column record ends one edge after its last beat, once the window has written it. A
+# block's header is taken in that cycle, so only a prefill waits for it.
 DRAIN = 1
 
 # A block's last row beat taken at the port at edge t leaves the skid buffer at t+1,
-# with the rows flag registered there, and makes its context active at t+2.
-ROWS_LATENCY = 2
+# with the rows flag registered there, and the search sees the rows in that cycle.
+ROWS_LATENCY = 1
 
 FORWARD = 0
 BACKWARD = 1
@@ -140,11 +141,13 @@ def block_params(mix, rng):
 #
 # * seed 0 of the next block in a row issues in the cycle after the left neighbour's
 #   final result, and nothing else may hold the slot then;
-# * a reference's last half-pel pass waits until the next block's rows are in, and its
-#   result lands at least 9 edges after the other reference's seed 0 is due, so that
-#   the two seed 0 passes never meet;
-# * then, in order: the bidirectional pass, the refinement passes of the older block
-#   (the pair that the stream is not writing first), intra;
+# * a reference's last half-pel pass waits until the next block's buffer is free for
+#   its rows; the second reference's also waits until those rows are in, and its result
+#   lands at least 9 edges after the other reference's seed 0 is due, so that the two
+#   seed 0 passes never meet;
+# * then, in order: the bidirectional pass, the older block's intra pass, the refinement
+#   passes of the older block (the pair that the stream is not writing first), those of
+#   the newer block, the newer block's intra pass;
 # * once one search of a block has ended, the other leaves the pair that the stream is
 #   waiting to write alone.
 #
@@ -188,16 +191,15 @@ class Schedule:
         return order < 0 or (self.blocks[order].bidir is not None and self.blocks[order].bidir < t)
 
     def buffer_free(self, order, t):
-        # the record two ahead takes the buffer once the bidirectional pass has read it
+        # the record two ahead takes the buffer once the bidirectional and intra passes have
+        # read it; the left column for intra has a register of its own
         old = order - 2
         if old < 0:
             return True
         block = self.blocks[old]
-        if block.bidir is None or block.bidir + BUFFER_HOLD > t:
+        if block.bidir is None or block.intra is None:
             return False
-        # and once the next block has taken its left column for intra
-        after = self.blocks[old + 1]
-        return after.left is None or (after.intra is not None and after.intra < t)
+        return max(block.bidir, block.intra) + BUFFER_HOLD <= t
 
     def stream_step(self, t):
         if self.record >= len(self.records):
@@ -236,7 +238,7 @@ class Schedule:
         self.record += 1
         if self.record < len(self.records):
             self.left = self.records[self.record][2]
-            if kind in ("prefill", "bcol"):
+            if kind == "bcol" and self.records[self.record][0] == "prefill":
                 self.drain_until = t + DRAIN
 
     # scheduler
@@ -304,9 +306,9 @@ class Schedule:
         if pss.kind == "bidir":
             return (1, age)
         if pss.kind == "intra":
-            return (3, age)
+            return (2, age) if age == 0 else (4, age)
         busy = 1 if ref == self.writing(t) else 0
-        return (2, age, busy, pss.stage, ref)
+        return (3, age, busy, pss.stage, ref)
 
     def writing(self, t):
         """Pair that the stream is waiting to write, if only a pass holds it back."""
@@ -330,6 +332,11 @@ class Schedule:
             for _, _, due in armed:
                 if t + pss.rows > due:
                     return False
+        # a final pass waits until the next block's buffer is free for its rows
+        if pss.kind == "inter" and block.right is not None and block.chains[ref].last():
+            right = block.right
+            if right.rows_flag is None and not self.buffer_free(right.row * self.width + right.index, t):
+                return False
         # a block's two searches end far enough apart for both seed 0 passes
         if pss.kind == "inter" and block.right is not None and block.chains[ref].last():
             other = block.chains[1 - ref]
