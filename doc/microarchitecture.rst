@@ -143,9 +143,9 @@ to the lanes at two levels of AND-OR logic. Stride 2 is used only with base
 offset 7 alone (stride 1, base 9, lane 5), and a half-pel centre at
 ``q = 15`` takes an extra pass in the next span.
 
-``lce_intra_pred`` takes the top row, the left column (from ``lce_cur_block``,
-the last column of the buffer other than the pass's) and their availability
-in the issue cycle of the intra pass, and substitutes 128 itself.
+``lce_intra_pred`` takes the top row, the left column (the left column
+register of the pass's buffer in ``lce_cur_block``) and their availability in
+the issue cycle of the intra pass, and substitutes 128 itself.
 
 Results
 =======
@@ -175,8 +175,17 @@ Current block, intra and line store
 ``lce_cur_block`` is written by ``lce_in_stream`` one row a beat
 (``cur_wr_valid``, ``cur_wr_buf``, ``cur_wr_row``, ``cur_wr_data``) and gives
 the row of the pass's buffer that the lanes capture at each edge. It also gives
-the last column of a buffer (the left neighbour's column for intra) and the
-last row (for the line pixel store).
+the last row of a buffer (for the line pixel store) and the left column of the
+pass's block (for intra).
+
+Each buffer has a 64-bit left column register. When row 0 of a block is
+written into one buffer, the register of that buffer takes the last column of
+the other buffer. Rows are written in block order, so the other buffer then
+holds the left neighbour complete. A buffer is written again only after its
+block is done, intra pass included, so one register a buffer is enough, and
+the next block's rows never wait for an intra pass. ``lce_search`` asserts
+that no rows enter a buffer whose previous block has not issued its intra
+pass.
 
 ``lce_intra_pred`` registers the top row and the left column at the start of
 an intra pass and gives the four predictor rows of row ``j`` in step with the
@@ -199,6 +208,10 @@ frame_start         out   the first beat of a frame was taken (pulse); settings 
 blk_rows_done       out   the header and 8 rows of the next block in raster order are in
                           current block buffer ``blk_buf`` (pulse), with its co-located
                           vectors ``blk_col_f``, ``blk_col_b`` (16 bits each)
+head_offered        out   the source has offered the last of the next block's first nine
+                          beats, until the parser takes it (level, registered)
+head_held           out   one of those nine beats was offered with ``s_axis_tready`` low
+                          in the cycle before (registered)
 cols_done           out   the columns of a block record, or a prefill, are written (pulse)
 cols_allowed        in    level: the next column beat's slot is free (block n-1 finished,
                           or for a prefill the previous row's last block finished)
@@ -218,7 +231,16 @@ blk_res_ready       out   space for two beats; the block is taken when both are 
 blk_res_last        in    the frame's last block: the summary beat follows it
 blk_res_*                 intra cost and mode, forward cost and vector, backward cost
                           and vector, bidirectional cost, block number, intra enable
+full_seen           out   the output was full in the cycle before: tvalid high with
+                          tready low, or no space for a block (registered)
 =================== ===== ===========================================================
+
+The turnaround counter in ``lce_search`` counts each cycle of a wait by the
+rule in *Yecla-LCE specification*, "Vector turnaround", from ``head_offered``,
+``head_held``, ``full_seen`` and its own view of the next block's rows. The
+held beats and the full output are registered, so each cycle is added at the
+edge after it, and ``ta_valid`` rises at the second edge after the capture of
+seed 0's first row.
 
 ``lce_out_stream`` sums the frame, forms the summary beat with the scene-cut
 flag, and pulses ``frame_done`` with the sums and the flag one cycle after the
@@ -230,6 +252,26 @@ the next frame can start before the summary is formed. It also gives
 ``cols_done`` is raised only once the window has written the record's last
 beat, and a new frame's first beat waits until the previous frame has left
 the search, so the latched settings never change under a block in flight.
+The drain holds the next record until the window has written the last column
+beat, so the next block's passes never read a column that still waits in the
+window's holding register. A block's header is taken in the cycle that ends
+the drain, so a drain of one cycle costs the stream nothing.
+
+``lce_search`` treats a context as holding its block's rows in the cycle in
+which ``blk_rows_done`` names its buffer, one cycle before the context turns
+active, so seed 0 can issue at the second edge after the port took the last
+row. This bypass is one AND and one OR on ``succ_present``, which selects the
+issue mux and is not on the median's path. The co-located vectors are followed
+while the context is ready, so that they are in place for that seed.
+
+The scheduler issues at most one pass a cycle in this order: seed 0, the
+bidirectional pass, the older block's intra pass, refinement passes of the
+older block and then of the newer one, and the newer block's intra pass. The
+older block's intra pass comes early because its buffer is needed for the rows
+of the block after next. The last half-pel pass of a reference also waits
+until the context of the next block in the row is ready for its rows, so that
+an output stall that holds the older block cannot leave the next rows without
+a buffer after E0.
 
 ``lce_regs`` has a clk_cfg part (AXI4-Lite, registers, interrupt) and a
 clk_core part (counters, the core side of the command handshake). The core

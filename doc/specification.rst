@@ -335,8 +335,20 @@ cycles, or 5 on a half-pel row, against the limit of 6. The minimum over the
 lanes is pipelined in two stages, and only the comparison with the running
 best and its update sit in one cycle. The
 scheduler keeps the lanes free for the seed 0 pass in the cycle after E0.
-``MAX_TURNAROUND`` holds the largest turnaround since reset or the last
-counter clear, and an assertion checks every pair of left neighbours.
+
+When the source offers the rows later, seed 0 issues at the second edge after
+the one that takes the last row at the port, so the turnaround is at most 5
+counted cycles, or 6 on a half-pel row. For example, with the last row first
+offered and taken at edge 1189, the search sees the rows in the cycle up to 1191, seed 0 issues
+at 1191 and a half-pel row is captured at 1195, which counts the edges 1190 to
+1195. To keep the rows from waiting on the engine, a block's rows never wait
+for another block's intra pass, a block's header is taken in the cycle that
+ends the previous record's drain, and the last half-pel pass of a reference
+waits until the context of the next block in the row is free for its rows.
+
+The RTL counter follows the same rule. ``MAX_TURNAROUND`` holds the largest
+turnaround since reset or the last counter clear, and an assertion checks
+every pair of left neighbours against the limit.
 
 Clocks, resets and modes
 ========================
@@ -387,8 +399,8 @@ the slow corner with registers kept by name:
 ====== ======== ========= ============= =============================== ==========
 lanes  cells    registers area (um2)    schedule model, plain / dense   budget
 ====== ======== ========= ============= =============================== ==========
-8      67,844   14,240    14,479        221.4 / 246.7 cycles            256
-7      61,933   13,344    13,635        235.9 / 281.2 cycles            292
+8      67,844   14,240    14,479        220.4 / 239.0 cycles            256
+7      61,933   13,344    13,635        236.5 / 281.2 cycles            292
 ====== ======== ========= ============= =============================== ==========
 
 Seven lanes is the count nearest the estimate of 50,000 cells whose schedule
@@ -399,13 +411,15 @@ six seeds, one block in four skipping integer refinement and one half-pel
 centre in eight at a span's first offset, and its dense mix has six seeds and
 no skip on every block. Its worst mix (six seeds, no skip and both centres at a
 span's first offset on every block) needs 333 cycles at 7 lanes, which no
-natural content comes near.
+natural content comes near. The cell and register counts are those of the
+first synthesis, and the schedule figures are those of the design with the
+turnaround rule above, whose largest turnaround in the model is 6 cycles.
 
 At 7 lanes an integer refinement row takes two passes (offsets 0 to 6, then
 offset 7 alone), and a half-pel centre at ``q = 15`` takes an extra pass in
 the next span. The budget scales to ``256 x 8 / 7 = 292`` cycles a block. On
-the bench's sustained workload (two rows of 240 blocks) the design takes 228.16
-cycles a block, which is 199.6 scaled to 8 lanes.
+the bench's sustained workload (two rows of 240 blocks) the design takes 227.36
+cycles a block, which is 198.9 scaled to 8 lanes.
 
 Floorplan
 =========
