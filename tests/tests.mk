@@ -9,7 +9,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: test test-model test-sram test-function test-flow test-early cases signoff check-turnaround
 
-test: test-model test-sram test-function test-flow test-early
+test: test-model test-sram check-turnaround test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
