@@ -105,6 +105,9 @@ module lce_search
   output logic [15:0]             blk_res_number,
 
   // Vector turnaround of each left-neighbour pair
+  input  logic                    head_offered,
+  input  logic                    head_held,
+  input  logic                    full_seen,
   output logic                    ta_valid,
   output logic [3:0]              ta_cycles
 );
@@ -331,7 +334,7 @@ module lce_search
       rows_seen     <= '0;
     end else if (blk_rows_done) begin
       rows_counting <= 1'b0;
-    end else if (rows_allowed & (rows_seen != 4'd9)) begin
+    end else if (rows_allowed & (rows_seen != 4'd8)) begin
       rows_seen <= rows_seen + 4'd1;
     end
   end
@@ -372,6 +375,7 @@ module lce_search
 
   logic             free_ptr;
   logic             ctx_active      [2];
+  logic             ctx_present     [2];
   logic             intra_clear     [2];
   logic             vec_pending     [2];
   logic             bidir_ready     [2];
@@ -379,6 +383,7 @@ module lce_search
 
   for (genvar c = 0; c < 2; c++) begin : g_ctx_view
     assign ctx_active[c]  = (ctx_state[c] == CTX_ACTIVE);
+    assign ctx_present[c] = ctx_active[c] | (blk_rows_done & (blk_buf == 1'(c)));
     assign intra_clear[c] = ~frame_intra_en | ctx_intra_issued[c];
     assign vec_pending[c] = ctx_active[c] & (&ctx_final[c]) & ~ctx_vec_written[c];
     assign bidir_ready[c] = ctx_active[c] & (&ctx_final[c]) & (ctx_prep[c] == 2'd3) & ~ctx_bidir_issued[c];
@@ -386,8 +391,7 @@ module lce_search
                           & ctx_vec_written[c] & ctx_pix_served[c];
   end
 
-  assign rows_allowed = frame_active & rec_more & (ctx_state[rec_buf] == CTX_READY)
-                      & (~ctx_active[~rec_buf] | intra_clear[~rec_buf]);
+  assign rows_allowed = frame_active & rec_more & (ctx_state[rec_buf] == CTX_READY);
 
   // Line vector words of the next block are read as soon as its buffer is free. A first
   // block of a row waits for the previous row's last vector write.
@@ -547,9 +551,6 @@ module lce_search
   logic [1:0]             start;
   logic [1:0]             issue_pass;
   logic [1:0]             final_now;
-  logic                   out_ok;
-
-  assign out_ok = ~(blk_res_valid & ~blk_res_ready);
 
   for (genvar r = 0; r < 2; r++) begin : g_chain
     localparam logic REF = 1'(r);
@@ -559,7 +560,7 @@ module lce_search
     logic stage_end;
 
     assign next_ctx        = ~ch_ctx[r];
-    assign succ_present[r] = ctx_active[next_ctx] & ~ctx_started[next_ctx][r];
+    assign succ_present[r] = ctx_present[next_ctx] & ~ctx_started[next_ctx][r];
     assign chain_free[r]   = ~ch_busy[r] | (ch_final_issued[r] & (ch_fin[r] == 5'd0));
     assign seed_ready[r]   = chain_free[r] & succ_present[r];
     assign res_here        = res_valid & (res_kind == KIND_INTER) & (res_ref == REF);
@@ -1184,7 +1185,9 @@ module lce_search
       if ((vec_tag_data[1]) & (rec_buf == 1'(c))) begin
         ctx_topright[c] <= vec_rdata;
       end
-      if (blk_rows_done & (blk_buf == 1'(c))) begin
+      // The co-located vectors are followed while the rows come in, so that they are in
+      // place when seed 0 issues in the cycle the rows are done.
+      if (ctx_state[c] == CTX_READY) begin
         ctx_colvec[c][0]  <= {clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)};
         ctx_colvec[c][1]  <= {clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)};
         ctx_colzero[c][0] <= ({clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)} == 16'd0);
@@ -1259,7 +1262,7 @@ module lce_search
   logic [1:0] room8;
   logic [1:0] room9;
 
-  assign rows_slack = rows_counting ? 5'd10 - {1'b0, rows_seen} : 5'd15;
+  assign rows_slack = rows_counting ? 5'd8 - {1'b0, rows_seen} : 5'd15;
 
   for (genvar a = 0; a < 2; a++) begin : g_room
     logic [4:0] slack;
@@ -1284,16 +1287,26 @@ module lce_search
     logic holds_final;
     logic spaced;
     logic stream_first;
+    logic final_pass;
+    logic buffer_waits;
+
+    assign final_pass = (ch_stage[r] == STAGE_HALF) & desc_last[r] & ~ctx_last_col[ch_ctx[r]];
 
     // The last half-pel pass waits for the next block's rows and lands at least
     // LONGEST_PASS edges after the other reference's seed 0 is due.
-    assign holds_final  = (ch_stage[r] == STAGE_HALF) & desc_last[r] & ~ctx_last_col[ch_ctx[r]]
-                        & ch_armed[OTHER] & (ch_ctx[OTHER] == ch_ctx[r]);
-    assign spaced       = succ_present[OTHER]
-                        & ({1'b0, ch_fin[OTHER]} + 6'(LONGEST_PASS) <= 6'(RESULT + 1) + {5'd0, desc_vph[r]});
+    assign holds_final = final_pass & ch_armed[OTHER] & (ch_ctx[OTHER] == ch_ctx[r]);
+    assign spaced      = succ_present[OTHER]
+                       & ({1'b0, ch_fin[OTHER]} + 6'(LONGEST_PASS) <= 6'(RESULT + 1) + {5'd0, desc_vph[r]});
+
+    // A final pass also waits until the next block's context is ready for its rows. While
+    // the output is stalled an older block holds that context, and the rows could not
+    // follow the final result in time.
+    assign buffer_waits = (ctx_state[~ch_ctx[r]] != CTX_READY) & ~succ_present[r];
+
     assign stream_first = wr_wait[r] & ctx_last_issued[ch_ctx[r]][OTHER];
 
-    assign pass_ok[r] = desc_valid[r] & (desc_vph[r] ? fits9 : fits8) & (~holds_final | spaced) & ~stream_first;
+    assign pass_ok[r] = desc_valid[r] & (desc_vph[r] ? fits9 : fits8) & (~holds_final | spaced) & ~stream_first
+                      & ~(final_pass & buffer_waits);
   end
 
   // Older block first, then the pair the stream is not writing, then the earlier stage
@@ -1321,10 +1334,8 @@ module lce_search
   logic [1:0] issue_seed;
   logic       pick_second_pass;
   logic       bidir_pick;
-  logic       intra_pick;
 
   assign bidir_pick = bidir_ok[free_ptr] ? free_ptr : ~free_ptr;
-  assign intra_pick = intra_ok[free_ptr] ? free_ptr : ~free_ptr;
 
   always_comb begin
     issue_seed       = 2'b00;
@@ -1339,13 +1350,15 @@ module lce_search
         issue_seed[1] = 1'b1;
       end else if (bidir_ok[bidir_pick]) begin
         issue_bidir[bidir_pick] = 1'b1;
+      end else if (intra_ok[free_ptr]) begin
+        issue_intra[free_ptr] = 1'b1;
       end else if (pass_ok[pass_first]) begin
         issue_pass[pass_first] = 1'b1;
       end else if (pass_ok[~pass_first]) begin
         issue_pass[~pass_first] = 1'b1;
         pick_second_pass        = 1'b1;
-      end else if (intra_ok[intra_pick]) begin
-        issue_intra[intra_pick] = 1'b1;
+      end else if (intra_ok[~free_ptr]) begin
+        issue_intra[~free_ptr] = 1'b1;
       end
     end
   end
@@ -1475,24 +1488,32 @@ module lce_search
   assign blk_res_number     = ctx_number[free_ptr];
 
   // ------------------------------------------------------------------------
-  // Turnaround: from the left neighbour's final result (E0) to the capture of seed 0's
-  // first row, leaving out cycles without the next block or without output space. Seed 0
-  // is captured 3 edges after its issue edge, or 4 on a half-pel row.
+  // Turnaround: the cycles from the left neighbour's final result (E0) to the capture of
+  // seed 0's first row, 3 edges after its issue edge or 4 on a half-pel row. A cycle
+  // counts once the source has offered the next block's first nine beats, or while it
+  // waits on us for one of them, unless the output is full. The held beats and the full
+  // output are seen a cycle late, so every cycle is added at the edge after it.
 
   logic [1:0]      ta_wait;
   logic [1:0][2:0] ta_tail;
   logic [1:0][3:0] ta_count;
   logic [1:0]      ta_report;
+  logic [1:0]      ta_first;
+  logic [1:0]      ta_open;
+  logic [1:0]      ta_ready;
+  logic [1:0]      ta_end;
 
   for (genvar r = 0; r < 2; r++) begin : g_turn
-    logic       counted;
     logic       begin_wait;
+    logic       window;
+    logic       counted;
     logic [3:0] count_next;
 
-    assign begin_wait   = final_now[r] & ch_armed[r];
-    assign counted      = ((ta_tail[r] != 3'd0) | succ_present[r]) & out_ok;
-    assign count_next   = (begin_wait ? 4'd0 : ta_count[r])
-                        + (((ta_count[r] == 4'd15) & ~begin_wait) ? 4'd0 : {3'd0, counted});
+    assign begin_wait = final_now[r] & ch_armed[r];
+    assign window     = ta_wait[r] | begin_wait | (ta_tail[r] != 3'd0);
+    assign counted    = (ta_ready[r] | (ta_open[r] & head_held)) & ~full_seen;
+    assign count_next = (ta_first[r] ? 4'd0 : ta_count[r])
+                      + (((ta_count[r] == 4'd15) & ~ta_first[r]) ? 4'd0 : {3'd0, counted});
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1500,9 +1521,17 @@ module lce_search
         ta_tail[r]   <= '0;
         ta_count[r]  <= '0;
         ta_report[r] <= 1'b0;
+        ta_first[r]  <= 1'b0;
+        ta_open[r]   <= 1'b0;
+        ta_ready[r]  <= 1'b0;
+        ta_end[r]    <= 1'b0;
       end else begin
-        ta_report[r] <= (ta_tail[r] == 3'd1);
-        if (ta_wait[r] | begin_wait | (ta_tail[r] != 3'd0)) begin
+        ta_first[r]  <= begin_wait;
+        ta_open[r]   <= window;
+        ta_ready[r]  <= window & ((ta_tail[r] != 3'd0) | succ_present[r] | head_offered);
+        ta_end[r]    <= (ta_tail[r] == 3'd1);
+        ta_report[r] <= ta_end[r];
+        if (ta_open[r]) begin
           ta_count[r] <= count_next;
         end
         if (begin_wait) begin
@@ -1528,6 +1557,24 @@ module lce_search
     end
   end
 
+  // The left column register of a buffer is taken with its block's first row, so the
+  // block that used the buffer before must have issued its intra pass by then.
+  logic [1:0] intra_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intra_owed <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (blk_rows_done & (blk_buf == 1'(c)) & frame_intra_en) begin
+          intra_owed[c] <= 1'b1;
+        end else if (issue_intra[c]) begin
+          intra_owed[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(ta_report[0] & ta_report[1]))
@@ -1537,6 +1584,10 @@ module lce_search
           assert (ta_count[r] <= 4'd6)
             else $error("search: reference %0d turnaround of %0d cycles", r, ta_count[r]);
         end
+      end
+      if (rows_allowed) begin
+        assert (!intra_owed[rec_buf])
+          else $error("search: rows for buffer %0d before its last block's intra pass", rec_buf);
       end
       if (blk_rows_done) begin
         assert (blk_buf == rec_buf)
