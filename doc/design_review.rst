@@ -50,7 +50,7 @@ run in the last column. Bench runs are named by their plusargs.
    * - DR-7
      - high
      - (a) A beat taken after the reset pin fell; (b) a gated output buffer kept tvalid high through reset; (c) a command written during core reset was dropped.
-     - Ready and valid outputs gated by the synchronizer's asynchronously asserted output, clock gates open during reset, commands pending until the core acknowledges.
+     - Ready and valid outputs gated by the reset synchronizer's output, clock gates open during reset, commands pending until the core acknowledges. The synchronizer's output fell at once with the pin until DR-12, and now falls two edges after it.
      - ``test=reset_core`` and ``test=reset_cfg``: each reset alone in mid-traffic with the output stalled, an access in the first cycle after reset, a command during the core reset.
    * - DR-8
      - medium
@@ -78,3 +78,52 @@ sizes, output widths, frame sum widths, SATD range, pin counts per edge,
 outline and area, the input and AXI4-Lite budgets and the paths between the
 clocks sound. The output budget needs no fix, because port budgets count from
 the mean clock arrival at the port registers.
+
+Second review
+=============
+
+After the first full pass, a second reading of the plan against the
+requirements reported six more cases, again without running anything. Each
+case was then tested on the design as it stood. All six held for the plan.
+Cases 1 to 4 failed on the design too and were fixed. Cases 5 and 6 were
+already settled by the specification and pass their new tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-12
+     - high
+     - A reset pin that falls just before an edge reached the ready and valid ports, flop inputs, clock gate enables and the register file between clock edges, through the synchronizer's asynchronous clear. A DMA flop or a register could go metastable, and neither timing nor zero-delay simulation saw it.
+     - Assertion and release both pass a plain two-stage synchronizer. Ports, synchronous resets and clock gates take only its last stage. A reset pulse lasts at least three clock periods.
+     - ``test=reset_core`` and ``test=reset_cfg`` drop the pin between edges and check that the ports change only after an edge and that the register file does not see the core reset early. Sign-off's crossings check takes each pin as a synchronizer input.
+   * - DR-13
+     - high
+     - The turnaround left out every cycle in which the next block was not active. That hid the cycles in which the engine itself held the next block's rows, waiting for the previous block's intra pass, and its own latency from the port to the seed 0 issue: up to 24 cycles in ``test=workload``.
+     - One rule for the counted cycles in the specification, the monitor, the schedule model and the RTL counter: only the source's delay of the next block's first nine beats and a full output are left out. Each block buffer keeps its own left column for intra, so rows no longer wait for the older block's intra pass, the header is taken at the end of the drain, and seed 0 issues in the cycle the rows are done. The largest turnaround is now 6.
+     - ``make check-turnaround`` (in CI) measures every left pair of every bench run apart from the RTL counter, holds it to 6 and compares the two.
+   * - DR-14
+     - medium
+     - The two clock pins were assumed aligned. With the routed layout of signoff-3, clk_cfg arriving 30 ps after clk_core breaks hold on a clk_core to clk_cfg path by 1.8 ps at FF, and the timing views do not show these paths to the chip.
+     - Paths between the clocks carry 30 ps of pin skew in their setup and hold uncertainty, in both modes, and the interface makes that skew an integration rule.
+     - Sign-off's slack check in both modes, on a layout repaired with the allowance.
+   * - DR-15
+     - medium
+     - After a core reset in mid-frame, software had no event for the lost frame, and the result DMA could join the next frame's results to the partial one.
+     - The parser drops beats until the next ``tuser``. IRQ_STATUS.ABORTED reports the frame, block number 0 marks the next frame's first result, and the interface asks for the result DMA to be restarted.
+     - ``test=reset_core``: resets inside a block record and with a frame start in the skid buffer, ABORTED only for a frame in progress, and the next frame's results against the model.
+   * - DR-16
+     - medium
+     - Neighbours and intra pixels outside the frame, and stale line memory contents in a second frame's first row, could be read differently by the model and the RTL.
+     - Already specified: outside neighbours are (0, 0) at cost 0, intra pixels outside are 128, and no frame's first row reads the line memories. The specification now says so for later frames too.
+     - ``test=edges`` (two frames, sensitive to stale lines and to the outside cost), model tests, and the four-state runs of ``test=workload`` (240 blocks wide) and ``test=edges``.
+   * - DR-17
+     - low
+     - The order of the two averages of a diagonal half-pel sample was open, and the readings give different values.
+     - Already specified: vertical first, then horizontal, for search and the bidirectional prediction.
+     - Model tests and the unit test ``tb_diagonal`` with upper pixels 0, 0 and lower pixels 1, 3 (sample 2).

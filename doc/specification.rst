@@ -333,18 +333,18 @@ E5     as E4, for a seed on a half-pel row, which needs a second row
 With block ``n+1``'s rows already in at E0, the turnaround is therefore 4
 cycles, or 5 on a half-pel row, against the limit of 6. The minimum over the
 lanes is pipelined in two stages, and only the comparison with the running
-best and its update sit in one cycle. The
-scheduler keeps the lanes free for the seed 0 pass in the cycle after E0.
+best and its update sit in one cycle. The scheduler keeps the lanes free for
+the seed 0 pass in the cycle after E0.
 
 When the source offers the rows later, seed 0 issues at the second edge after
 the one that takes the last row at the port, so the turnaround is at most 5
-counted cycles, or 6 on a half-pel row. For example, with the last row first
-offered and taken at edge 1189, the search sees the rows in the cycle up to 1191, seed 0 issues
-at 1191 and a half-pel row is captured at 1195, which counts the edges 1190 to
-1195. To keep the rows from waiting on the engine, a block's rows never wait
-for another block's intra pass, a block's header is taken in the cycle that
-ends the previous record's drain, and the last half-pel pass of a reference
-waits until the context of the next block in the row is free for its rows.
+counted cycles, or 6 on a half-pel row. For example, when the last row is
+first offered and taken at edge 1189, seed 0 issues at 1191 and a half-pel row
+is captured at 1195, so the edges 1190 to 1195 count. To keep the rows from
+waiting on the engine, a block's rows never wait for another block's intra
+pass, a block's header is taken in the cycle that ends the previous record's
+drain, and the last half-pel pass of a reference waits until the context of
+the next block in the row is free for its rows.
 
 The RTL counter follows the same rule. ``MAX_TURNAROUND`` holds the largest
 turnaround since reset or the last counter clear, and an assertion checks
