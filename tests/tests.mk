@@ -43,6 +43,7 @@ test-early: $(BUILD)/3_place.def
 # sign-off run. Every step runs even when an earlier one fails.
 signoff: final views
 	status=0; \
-	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad || status=1; \
+	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
+	  check-turnaround check-bench-fourstate || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
