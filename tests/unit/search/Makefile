@@ -10,7 +10,9 @@ CASE   ?= tiny
 ARGS   ?=
 CASES  := tiny narrow small static halfpel clamp workload
 
+# Stop on an unconnected pin, because an open input takes a random value that changes with the seed.
 VERILATOR_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	-Wwarn-PINMISSING -Werror-PINMISSING \
 	--timescale 1ns/1ps --x-assign unique --x-initial unique --assert
 RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 

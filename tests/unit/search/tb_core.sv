@@ -66,7 +66,7 @@ module tb_core;
     .wr_valid, .wr_slot, .wr_row, .wr_data, .wr_ready,
     .cur_wr_valid, .cur_wr_buf, .cur_wr_row, .cur_wr_data,
     .head_offered, .head_held,
-    .framing_error, .stall
+    .framing_error, .stall, .frame_open ()
   );
 
   // Search
@@ -170,7 +170,7 @@ module tb_core;
 
   for (genvar r = 0; r < 2; r++) begin : g_ref
     lce_window #(.REF(1'(r))) u_win (
-      .clk, .rst_n,
+      .clk, .rst_n, .scan_en (1'b0),
       .iss_valid, .iss_kind, .iss_ref,
       .iss_col (iss_col[r]), .iss_row (iss_row[r]), .iss_vph (iss_vph[r]),
       .wr_valid (wr_valid[r]), .wr_slot, .wr_row, .wr_data, .wr_ready (wr_ready[r]),
@@ -259,7 +259,7 @@ module tb_core;
   end
 
   lce_best #(.LANES(LANES)) u_best (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en (1'b0),
     .lane_valid (out_valid), .lane_cost (out_cost), .lane_idx (out_idx), .lane_vx (out_vx),
     .lane_vy (out_vy),
     .pass_done, .pass_kind, .pass_ref, .pass_first, .pass_last,
@@ -286,7 +286,8 @@ module tb_core;
     .blk_res_bwd_cost, .blk_res_bwd_vx, .blk_res_bwd_vy, .blk_res_bi_cost,
     .blk_res_number (blk_res_number),
     .m_axis_tdata, .m_axis_tvalid, .m_axis_tready, .m_axis_tlast, .full_seen,
-    .blk_done, .frame_done, .frame_intra_sum, .frame_inter_sum, .frame_scene_cut, .busy
+    .blk_done, .frame_done, .frame_intra_sum, .frame_inter_sum, .frame_scene_cut, .busy,
+    .frame_open ()
   );
 
   // Case files
