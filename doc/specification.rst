@@ -290,7 +290,10 @@ reference) can enter the lanes 4 cycles after that, so about 12 cycles lie
 between dependent passes. The scheduler fills them with passes of the other
 reference, with intra passes and with the bidirectional pass of the previous
 block, and it prefers passes whose pair is not being written by the input
-stream.
+stream. A pair counts as being written from the stream's first beat for it
+until the other pair's first beat or the end of the column record, gaps in
+the source included, because a pass issued in a gap would hold the rest of the
+column and the next block's rows behind it.
 
 .. The figures below come from the pass-level schedule model (model/schedule.py).
 

@@ -1249,11 +1249,16 @@ module lce_search
   assign slot_free = (slot_wait == 4'd0);
 
   // The stream's wish to write a pair, a cycle late, which is enough for a preference.
+  // It holds through gaps in the source until the other pair is written or the column
+  // record ends. A pass issued in a gap would hold the rest of the column for a whole
+  // pass, and the next block's rows queue behind it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_wait <= 2'b00;
     end else begin
-      wr_wait <= wr_valid;
+      for (int r = 0; r < 2; r++) begin
+        wr_wait[r] <= wr_valid[r] | (wr_wait[r] & ~wr_valid[1 - r] & ~cols_done);
+      end
     end
   end
 

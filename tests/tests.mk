@@ -7,9 +7,9 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: test test-model test-sram test-function test-flow test-early cases signoff check-turnaround
+.PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround
 
-test: test-model test-sram check-turnaround test-function test-flow test-early
+test: test-model test-sram test-search check-turnaround test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -23,6 +23,15 @@ cases:
 test-sram:
 	$(MAKE) -C tests/sram test
 	$(MAKE) -C tests/sram or-model
+
+# Search, streams and line store on every case, with a ragged source and long
+# output stalls, where the search's own turnaround assertion is live
+test-search:
+	@mkdir -p $(BUILD)/search
+	for seed in 1 2 3; do \
+	  $(MAKE) -C tests/unit/search BUILD=$(abspath $(BUILD))/search LANES=7 SEED=$$seed \
+	    ARGS="+gaps +backpressure" all || exit 1; \
+	done
 
 # Vector turnaround of every bench run, measured apart from the RTL counter
 check-turnaround:
