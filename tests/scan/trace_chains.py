@@ -9,8 +9,10 @@ import sys
 
 PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 INVERTING = ("INV", "CKINV")
-# The AND with scan_mode in front of each scan_out, open in shift mode
-OUTPUT_GATE = "scan_out_gate_"
+# The AND with scan_mode in front of each scan_out, open in shift mode. Timing
+# repair may rename it and swap its inputs, so it is found by its scan_mode input.
+OUTPUT_GATE = "AND2"
+SCAN_MODE = "scan_mode"
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 FLOW_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "yecla_lce.cfg.tcl")
@@ -88,6 +90,14 @@ class Netlist:
             elif kind.startswith("ICG") and self.pins[instance].get("GCLK"):
                 self.clock_source[self.pins[instance]["GCLK"]] = self.pins[instance].get("CLK")
 
+    def source_port(self, net):
+        """Port behind a net, through buffers, or None."""
+        for _ in range(64):
+            if net is None or net in self.inputs:
+                return net
+            net = self.clock_source.get(net)
+        return None
+
     def clock_of(self, instance):
         """Clock port behind a clock pin, through buffers and clock gates."""
         net = self.pins[instance].get("CLK")
@@ -134,10 +144,15 @@ def scan_elements(netlist, net):
                 found.append((instance, "QN", inversions))
             elif kind.startswith("DLL") and pin == "D":
                 found.append((instance, "Q", inversions))
-            elif (kind.startswith(PASS_THROUGH) or instance.startswith(OUTPUT_GATE)) and pin == "A":
+            elif kind.startswith(PASS_THROUGH) and pin == "A":
                 output = netlist.pins[instance].get("Y")
                 if output:
                     stack.append((output, inversions + kind.startswith(INVERTING)))
+            elif kind.startswith(OUTPUT_GATE) and pin in ("A", "B"):
+                side = netlist.pins[instance].get("B" if pin == "A" else "A")
+                output = netlist.pins[instance].get("Y")
+                if output and netlist.source_port(side) == SCAN_MODE:
+                    stack.append((output, inversions))
     return found
 
 
