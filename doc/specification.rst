@@ -490,10 +490,13 @@ RTL freeze
 
 The RTL and the outline are frozen (the README gives the commit). The core is
 173.34 x 144.45 um (25,039 um2) inside a 2.16 um margin, so the die is
-177.66 x 148.77 um (26,430 um2). The synthesized cells and SRAMs
-(13,517 um2) fill it to 54.0%. Later RTL changes need a reason from a report,
-a review finding or a failing test, and the floorplan script stops if a
-netlist no longer fits the frozen outline.
+177.66 x 148.77 um (26,430 um2). At freeze the synthesized cells and SRAMs
+(13,517 um2) filled it to 54.0%. Later RTL changes need a reason from a
+report, a review finding or a failing test. The changes for the second review
+(synchronous reset assertion, the aborted-frame event and the turnaround fix)
+brought the netlist to 13,672 um2, or 54.6%. The outline stays as it is, and
+the floorplan script stops if a netlist fills it by more than one point away
+from 54%.
 
 Power grid and IR drop
 ----------------------

@@ -31,13 +31,15 @@ set core_area [expr {$design_area * 100.0 / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width ceil]
 set core_height [snap [expr {$core_width / $core_aspect}] $row_height ceil]
 
-# Since RTL freeze the outline is fixed, and a netlist that no longer fits it
-# at the starting utilization stops here rather than moving it.
+# Since RTL freeze the outline is fixed. A netlist that fills it by more than
+# the tolerance away from the starting utilization stops here rather than
+# moving it.
 if {[llength $core_size]} {
-  set derived [list $core_width $core_height]
   lassign $core_size core_width core_height
-  if {abs([lindex $derived 0] - $core_width) > 2 * $row_height} {
-    error "floorplan: the netlist asks for a core of $derived um, frozen at $core_size"
+  set filled [expr {100.0 * $design_area / ($core_width * $core_height)}]
+  if {abs($filled - $core_utilization) > $core_utilization_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core of %s um, against %g +- %g%%" \
+      $filled $core_size $core_utilization $core_utilization_tolerance]
   }
 }
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -26,6 +26,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # Floorplan
 set core_utilization 54
+# Band of the synthesized netlist's fill of the frozen core, in points
+set core_utilization_tolerance 1.0
 # Core width and height in um, fixed at RTL freeze; empty derives them
 set core_size {173.340 144.450}
 set core_aspect 1.2

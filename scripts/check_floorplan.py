@@ -9,7 +9,6 @@ import re
 import subprocess
 import sys
 
-UTILIZATION_TOLERANCE = 1.0
 EDGE_TOLERANCE = 1.0
 KEEPOUT_SNAP = 0.3
 LOWER_LAYERS = {"M1", "M2", "M3", "M4"}
@@ -266,7 +265,8 @@ def check_utilization(report, config, design, synth, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     target = float(config["core_utilization"])
     utilization = 100.0 * area / core_area
-    ok = not missing and abs(utilization - target) <= UTILIZATION_TOLERANCE
+    tolerance = float(config["core_utilization_tolerance"])
+    ok = not missing and abs(utilization - target) <= tolerance
     detail = f"{utilization:.1f}% of the core by the synthesized netlist, target {target:g}%"
     if missing:
         detail += f"; masters without a size: {sorted(missing)[:5]}"
