@@ -15,6 +15,7 @@ route-1         GDS       f0e83fa+     +29.3     0          -1.6       0        
 signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0         0               10,807
 signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0         0               10,812
 signoff-3       sign-off  0632b66      +24.7     0          +11.4      0         0               11,030
+signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0         0               11,244
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -33,3 +34,6 @@ signoff-3       sign-off  0632b66      +24.7     0          +11.4      0        
 * signoff-3 (``signoff-3.rst``): the same on 0632b66, with ``--record``. The
   run wrote ``runs/signoff.csv``; its area is sign-off's cell area, which
   counts the clock tree and repair buffers.
+* signoff-4 (``signoff-4.rst``): the first whole run after the second
+  review's fixes. The sign-off command passed; the project's scan trace failed
+  on a renamed scan-out gate and was fixed in 0671670.
