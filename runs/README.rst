@@ -16,6 +16,7 @@ signoff-1       sign-off  c05a33f      +22.8     0          +9.2       0        
 signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0         0               10,812
 signoff-3       sign-off  0632b66      +24.7     0          +11.4      0         0               11,030
 signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0         0               11,244
+signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0         0               11,275
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -37,3 +38,5 @@ signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0        
 * signoff-4 (``signoff-4.rst``): the first whole run after the second
   review's fixes. The sign-off command passed; the project's scan trace failed
   on a renamed scan-out gate and was fixed in 0671670.
+* signoff-5 (``signoff-5.rst``): the same on 5408a6a, with ``--record``.
+  SIGNOFF PASS and every own check passed: the design is signed off.
