@@ -1396,6 +1396,48 @@ module yecla_lce_tb;
     stop_source();
   endtask
 
+  // Resets in test mode with the clock gates open. scan_mode takes each pin
+  // straight to its domain's reset, so a pulse over a single edge of the
+  // domain's clock must clear the domain. The synchronizer alone misses it.
+  task automatic bypass_core_reset();
+    logic [31:0] count;
+    stop_source();
+    core_wait(50);
+    read_ok(REG_FRAME_COUNT, count);
+    if (count == 0) begin
+      fail("FRAME_COUNT is 0 before the core reset in test mode, so the reset cannot show");
+    end
+    scan_mode = 1'b1;
+    core_wait(4);
+    drive_core_reset(1'b0);
+    @(posedge clk_core);
+    #(async_ns);
+    rst_core_n = 1'b1;
+    core_wait(4);
+    scan_mode = 1'b0;
+    core_wait(4);
+    read_expect(REG_FRAME_COUNT, 0, "FRAME_COUNT after a one-edge core reset in test mode");
+    read_expect(REG_BLOCK_COUNT, 0, "BLOCK_COUNT after a one-edge core reset in test mode");
+    read_field(REG_IRQ_STATUS, 32'h8, 32'h0, "IRQ_STATUS.ABORTED after a core reset in test mode while idle");
+  endtask
+
+  task automatic bypass_register_reset();
+    write_ok(REG_LAMBDA, 32'h5A);
+    write_ok(REG_IRQ_ENABLE, 32'h5);
+    read_expect(REG_LAMBDA, 32'h5A, "LAMBDA before the register reset in test mode");
+    scan_mode = 1'b1;
+    cfg_wait(2);
+    drive_cfg_reset(1'b0);
+    @(posedge clk_cfg);
+    #(async_ns);
+    rst_cfg_n = 1'b1;
+    cfg_wait(3);
+    scan_mode = 1'b0;
+    cfg_wait(2);
+    read_expect(REG_LAMBDA, LAMBDA_RESET, "LAMBDA after a one-edge register reset in test mode");
+    read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a one-edge register reset in test mode");
+  endtask
+
   // Tests, one process each
 
   localparam int TEST_WORKLOAD     = 1;
@@ -1722,6 +1764,7 @@ module yecla_lce_tb;
     src_pos = 0;
     run_stream(1'b0, 1'b0, 1'b0);
     check_frame(frames - 1, frames);
+    bypass_core_reset();
     abort_block_record();
     idle_core_reset();
     waiting_frame_reset();
@@ -1765,6 +1808,7 @@ module yecla_lce_tb;
     check_irq(1'b1, "with the delivered FRAME_DONE enabled");
     write_ok(REG_IRQ_STATUS, 32'h7);
     check_irq(1'b0, "after clearing IRQ_STATUS");
+    bypass_register_reset();
     core_reset_in_register_reset(1, 1'b1);
     core_reset_in_register_reset(16, 1'b0);
     drain_check(200);
