@@ -32,3 +32,12 @@ After the new checks the same draw gives 28 of 30 and 17 of 20, and the five
 left are those marked as changing no output. For 3, 5, 6 and 7 the evidence
 is the argument above and the twelve passing runs, not a proof over the whole
 design.
+
+Since the turnaround counter counts by the rule of the specification's
+"Vector turnaround", the bench accepts MAX_TURNAROUND from the model's figure
+up to 6, because rows offered after E0 add a cycle or two. Mutant 8 may
+therefore survive the bench in a later draw. ``make check-turnaround``, in CI,
+compares the counter with the bench's own monitor on every left pair and
+fails on any difference, but the sign-off mutant check does not run it. The
+reset bypass mutant that survived signoff-5 is caught since ``7900580`` (see
+``signoff-5.rst``).

@@ -58,5 +58,19 @@ enable in a slot that no pass reads. The sixth, a stuck scan_mode at the core
 synchronizer's bypass inverter, survives because the bench never drives
 scan_mode.
 
+Run bench-final then took the bench of commit ``7900580``, whose reset runs
+pulse each reset pin over one clock edge with scan_mode at 1, to the same
+layout (``signoff run --only bench,gatesim,coverage,mutants`` with ``-D
+build`` on this run's build folder)::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    15,all,caught,"test=reset_core,case=small",rtl/lce_reset_sync.sv:28: u_rst_cfg.scan_mode stuck at 0 ...
+
+Mutants are now 28 of 30 and 17 of 20. The five survivors left are those
+of the first kind above.
+
 Not checked: the SRAMs' own layout and timing beyond their abstract and
 typical view, which the kit does not provide.
