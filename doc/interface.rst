@@ -159,13 +159,13 @@ address name              type reset      fields
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ABORTED is set once by a
 core reset that drops a frame in progress, and not by a core reset while the
 engine is idle. The specification (*Clocks, resets and modes*) gives when a
-frame is in progress and how a core reset inside a register reset is
-reported. FRAME_COUNT, BLOCK_COUNT,
-BUSY_CYCLES, MAX_TURNAROUND and STALL_CYCLES count in the core domain, clear on
-the core reset and on CLEAR_COUNTERS, and saturate. LAST_INTRA_SUM and
-LAST_INTER_SUM keep the last frame's summary and clear on the core reset only.
-BUSY_CYCLES counts from the frame's start, two cycles after its first beat is
-taken, until its summary beat leaves the output.
+frame is in progress and how a core reset inside a register reset is reported.
+FRAME_COUNT, BLOCK_COUNT, BUSY_CYCLES, MAX_TURNAROUND and STALL_CYCLES count
+in the core domain, clear on the core reset and on CLEAR_COUNTERS, and
+saturate. LAST_INTRA_SUM and LAST_INTER_SUM keep the last frame's summary and
+clear on the core reset only. BUSY_CYCLES counts from the frame's start, two
+cycles after its first beat is taken, until its summary beat leaves the
+output.
 
 CTRL, FRAME_SIZE, LAMBDA and SCENE_THRESH are taken by the core at the first
 beat of each frame and held until the frame's summary has been written to the
