@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of about 50,000 cells, held as a ceiling at twice that
+# the requirements' estimate of 50,000 cells, held as a ceiling at twice that
 cells = 100000
 
 [limits]
@@ -95,3 +95,8 @@ max = 256
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 177.66 x 148.77 um die, 1.2:1 core at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 26431
