@@ -7,9 +7,9 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround
+.PHONY: test test-model test-sram test-unit test-search test-function test-flow test-early cases signoff check-turnaround
 
-test: test-model test-sram test-search check-turnaround test-function test-flow test-early
+test: test-model test-sram test-unit test-search check-turnaround test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -23,6 +23,11 @@ cases:
 test-sram:
 	$(MAKE) -C tests/sram test
 	$(MAKE) -C tests/sram or-model
+
+# Datapath units, and the core at eight lanes on every case
+test-unit:
+	$(MAKE) -C tests/unit -j 3 BUILD=$(abspath $(BUILD))/unit all
+	$(MAKE) -C tests/unit/search BUILD=$(abspath $(BUILD))/search LANES=8 SEED=1 all
 
 # Search, streams and line store on every case, with a ragged source and long
 # output stalls, where the search's own turnaround assertion is live

@@ -10,9 +10,10 @@ ROOT   := $(abspath $(HERE)/../..)
 BUILD  ?= $(ROOT)/build/unit_dp
 MODELS ?= $(ROOT)/tb/models
 SEED   ?= 1
+$(shell mkdir -p $(BUILD))
 
 # The testbenches use blocking assignments in clocked processes
-VERILATOR_FLAGS := --binary --timing --assert -j 3 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+VERILATOR_FLAGS := --binary --timing --assert -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	-Wno-UNUSEDPARAM -Wno-LATCH -Wno-BLKSEQ -Wno-PROCASSINIT \
 	--timescale 1ns/1ps --x-assign unique --x-initial unique
 RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+$(SEED)

@@ -8,6 +8,7 @@ LANES  ?= 8
 SEED   ?= 1
 CASE   ?= tiny
 ARGS   ?=
+$(shell mkdir -p $(BUILD))
 CASES  := tiny narrow small static halfpel clamp workload
 
 # Stop on an unconnected pin, because an open input takes a random value that changes with the seed.
