@@ -17,6 +17,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow
+.PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -74,6 +75,7 @@ $(BUILD)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/report.tcl $(LAYOUT_C
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	$(call layout_stage,final,6_final)
 
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb ;
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN).lef: $(BUILD)/6_final.odb ;
 
 # GDS: the DEF streamed with the kit's cell layouts
@@ -116,6 +118,71 @@ flow-checks:
 # Synthesis to GDS and the hand-off views, then the checks above
 signoff-flow: final views
 	$(MAKE) --no-print-directory flow-checks
+
+# Figures for the integration notes: clock insertion and leakage, one corner
+# a session
+handoff-figures: $(foreach corner,ss ff,$(BUILD)/reports/handoff_$(corner).txt)
+	@cat $^
+
+$(BUILD)/reports/handoff_%.txt: $(BUILD)/6_final.odb scripts/handoff_figures.tcl
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT_ENV) VIEW_CORNER=$* STAGE_DB=$(BUILD)/6_final.odb $(PNR) scripts/handoff_figures.tcl \
+	  > $(BUILD)/logs/handoff_$*.log 2>&1 || (tail -20 $(BUILD)/logs/handoff_$*.log; exit 1)
+
+# The placed database has no clock tree, so its unbuffered clock nets give
+# arrivals far over the tree limit and the figures must fail.
+handoff-figures-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/handoff_bad
+	@$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/handoff_bad VIEW_CORNER=ss STAGE_DB=$(BUILD)/3_place.odb \
+	  $(PNR) scripts/handoff_figures.tcl > $(BUILD)/handoff_bad/run.log 2>&1; \
+	  status=$$?; grep -E "over the tree limit|FAIL" $(BUILD)/handoff_bad/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "over the tree limit" $(BUILD)/handoff_bad/run.log; then \
+	    echo "PASS  the handoff figures reject a database without a clock tree"; \
+	  else \
+	    echo "FAIL  the handoff figures took a database without a clock tree"; exit 1; \
+	  fi
+
+# Pins, supply stripes and keep-out of the abstract, with the layout's own
+# shapes in the keep-out
+abstract-report: $(BUILD)/views/$(DESIGN).lef $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/abstract_report.py $(BUILD)/views/$(DESIGN).lef --keepout-def $(BUILD)/6_final.def \
+	  --platform $(PLATFORM_DIR)
+
+# One cell of the placed DEF moved into the keep-out must fail the report.
+KEEPOUT_BAD_CELL ?= u_regs.cfg_rresp\\\[0\\\]
+abstract-report-bad: $(BUILD)/views/$(DESIGN).lef $(BUILD)/3_place.def
+	@mkdir -p $(BUILD)/keepout_bad
+	sed -E '/^ *- $(KEEPOUT_BAD_CELL)\S* /s/\( [0-9]+ [0-9]+ \)/( 105000 58320 )/' $(BUILD)/3_place.def \
+	  > $(BUILD)/keepout_bad/moved.def
+	@$(PYTHON_EXE) scripts/abstract_report.py $(BUILD)/views/$(DESIGN).lef --keepout-def $(BUILD)/keepout_bad/moved.def \
+	  --platform $(PLATFORM_DIR) > $(BUILD)/keepout_bad/run.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/keepout_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "draws on M1" $(BUILD)/keepout_bad/run.log; then \
+	    echo "PASS  the abstract report rejects a cell inside the keep-out"; \
+	  else \
+	    echo "FAIL  the abstract report took a cell inside the keep-out"; exit 1; \
+	  fi
+
+# Placement with each top-level unit in its own colour
+UNITS_DEF ?= $(BUILD)/3_place.def
+picture-units: $(BUILD)/3_place_units.png
+
+$(BUILD)/3_place_units.png: $(BUILD)/3_place.odb $(UNITS_DEF) scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py $(UNITS_DEF) --platform $(PLATFORM_DIR) --out $@
+
+# Without its nets, most cells of the DEF belong to no unit and the picture
+# must fail.
+picture-units-bad: $(BUILD)/3_place.def
+	@mkdir -p $(BUILD)/units_bad
+	sed '/^NETS/,/^END NETS/{/^NETS\|^END NETS/!d}' $(BUILD)/3_place.def > $(BUILD)/units_bad/no_nets.def
+	@$(PYTHON_EXE) scripts/unit_picture.py $(BUILD)/units_bad/no_nets.def --platform $(PLATFORM_DIR) \
+	  --out $(BUILD)/units_bad/no_nets.png > $(BUILD)/units_bad/run.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/units_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "are in no unit" $(BUILD)/units_bad/run.log; then \
+	    echo "PASS  the unit picture rejects a DEF without nets"; \
+	  else \
+	    echo "FAIL  the unit picture took a DEF without nets"; exit 1; \
+	  fi
 
 check-floorplan: $(BUILD)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/$(DESIGN).cfg.tcl
