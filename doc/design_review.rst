@@ -110,12 +110,12 @@ already settled by the specification and pass their new tests.
    * - DR-14
      - medium
      - The two clock pins were assumed aligned. With the routed layout of signoff-3, clk_cfg arriving 30 ps after clk_core breaks hold on a clk_core to clk_cfg path by 1.8 ps at FF, and the timing views do not show these paths to the chip.
-     - Paths between the clocks carry 30 ps of pin skew in their setup and hold uncertainty, in both modes, and the interface makes that skew an integration rule.
+     - Paths between the clocks carry 30 ps of pin skew in their setup and hold uncertainty, in both modes, and the skew is a rule for the chip (*Yecla-LCE integration notes*, Clocks).
      - Sign-off's slack check in both modes, on a layout repaired with the allowance.
    * - DR-15
      - medium
      - After a core reset in mid-frame, software had no event for the lost frame, and the result DMA could join the next frame's results to the partial one.
-     - The parser drops beats until the next ``tuser``. IRQ_STATUS.ABORTED reports the frame, block number 0 marks the next frame's first result, and the interface asks for the result DMA to be restarted.
+     - The parser drops beats until the next ``tuser``. IRQ_STATUS.ABORTED reports the frame, block number 0 marks the next frame's first result, and the result DMA is to be restarted (*Yecla-LCE integration notes*, Resets).
      - ``test=reset_core``: resets inside a block record and with a frame start in the skid buffer, ABORTED only for a frame in progress, and the next frame's results against the model.
    * - DR-16
      - medium

@@ -122,10 +122,9 @@ A core reset drops the frame in progress. The results of that frame that
 left before ``m_axis_tvalid`` fell stay sent, nothing more of the frame is
 sent, and its summary beat never comes. The next frame's results start with
 the two beats of block 0, and beat 1 of them carries block number 0, which
-marks the start of a frame in the result stream. The result DMA must be
-restarted after a core reset and before the next frame's results, because it
-would otherwise wait for the rest of the aborted frame. ``IRQ_STATUS.ABORTED``
-tells software that the frame was dropped.
+marks the start of a frame in the result stream. ``IRQ_STATUS.ABORTED``
+tells software that the frame was dropped. What the result DMA and software
+do after each reset is in *Yecla-LCE integration notes*, Resets.
 
 Registers
 =========
@@ -208,10 +207,6 @@ core reset during the register reset         ABORTED is reported after the regis
 Integration
 ===========
 
-clk_core and clk_cfg enter on their own pins and drive their own trees, and
-registers of the two domains exchange data directly, timed at one core period.
-The block is timed with either pin allowed to see its edge up to 30 ps ahead
-of the other, at the slow and at the fast corner, on top of the usual clock
-uncertainty. The chip must keep the skew between the two pins within 30 ps at
-both corners and check it in its own timing, because the block's timing views
-describe the ports only and leave these internal paths out.
+The rules for the chip around the block are in *Yecla-LCE integration
+notes*: pins, supply, the sensor keep-out, the skew allowed between the two
+clock pins, the reset sequence, scan and the hand-off views.

@@ -366,7 +366,7 @@ clk_cfg     1683.4 ps    AXI4-Lite register file and interrupt; same source,
 
 clk_cfg is timed as a synchronous clock, so every path between the domains is
 timed at one core period. These paths also allow for 30 ps of skew between the
-two clock pins, in either direction (*Yecla-LCE interface*, Integration). A
+two clock pins, in either direction (*Yecla-LCE integration notes*, Clocks). A
 request from clk_cfg to clk_core (a command) is a level that clk_core
 acknowledges, so it is taken exactly once. An event from clk_core to clk_cfg
 (frame done, scene cut, error, aborted frame) is held until clk_cfg has seen
@@ -389,11 +389,8 @@ Transfers at edges 1 and 2 take place as usual, and the reset then drops what
 they brought in. Release takes the same path, so the domain leaves reset at
 the second edge after the pin rises and its flops run from the third.
 
-A reset pulse must last at least three periods of its domain's clock, with the
-clock running, so that the first stage samples it low at two edges at least.
-At power-on both pins must be low together for at least 16 clk_core cycles
-with both clocks running. The ports are undefined until the second edge of
-their clock after power-up.
+The shortest reset pulse and the power-on sequence that the chip must give
+are in *Yecla-LCE integration notes*, Resets.
 
 A frame is in progress from the clk_core edge that takes its first beat (the
 one with ``tuser``) at ``s_axis`` until its summary beat leaves at
@@ -503,8 +500,7 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um (M5 at 2.16 um over
 the SRAMs, whose supply pins are M4 stripes), M7 straps at 10.8 um, and M8 and
-M9 straps at 21.6 um. The M8 and M9 straps are the block's supply pins. The
-top's grid continues them over the block, so the block is fed along its M9
-pins, and the 2% limit per rail is the block's own share: the drop in the
-top's grid up to those pins adds to it and is budgeted at the top. Each SRAM
-is modelled as 3 mW spread over its footprint.
+M9 straps at 21.6 um. The M8 and M9 straps are the block's supply pins. How
+the top's grid meets them and how the IR drop limit is shared with the top
+are in *Yecla-LCE integration notes*, Supply. Each SRAM is modelled as 3 mW
+spread over its footprint.

@@ -1,0 +1,270 @@
+============================
+Yecla-LCE integration notes
+============================
+
+``yecla_lce`` is hardened flat on ASAP7 as one hard macro of 177.66 x
+148.77 um, with six 256x64 SRAMs inside, two clock pins, two reset pins and
+eight scan chains. The chip sees it through its LEF abstract, its timing views
+and its GDS. This document gives what the chip team needs to place, feed,
+clock, reset and test it. The ports and registers are described in
+*Yecla-LCE interface* and the function in *Yecla-LCE specification*.
+
+Every figure names the run that gave it. Run signoff-5 is the signed-off
+design. Run integ-1 measured what signoff-5 did not report, on a rebuild of
+signoff-5's commit with the same RTL and flow, whose Vt counts and clock
+arrivals at the slow corner equal signoff-5's. The figures of integ-1 come
+from ``make handoff-figures`` and ``make abstract-report`` and should be
+taken again on the release build.
+
+Outline and pins
+================
+
+The outline is 177.66 x 148.77 um, with its origin at the south-west corner.
+Pins on the west and east edges are on M4 and those on the north and south
+edges on M5. Each pin is a 0.084 x 0.024 um shape at the edge. The table
+gives each group's span along its edge, from the south-west corner (x on the
+north and south edges, y on the west and east edges), taken from the LEF
+abstract of run integ-1.
+
+====================================================== ===== ====== ===== ================
+pins                                                   count edge   layer position (um)
+====================================================== ===== ====== ===== ================
+``s_axis_tdata[63:0]``, tvalid, tready, tlast, tuser   68    north  M5    74.22 to 83.92
+``m_axis_tdata[63:0]``, tvalid, tready, tlast          67    east   M4    60.68 to 78.06
+``s_axil_*`` (all other bits), ``irq``                 101   south  M5    47.63 to 57.23
+``s_axil_wdata[8:9,30:31]``, ``s_axil_wstrb[1,3]``     6     south  M5    176.36 to 176.84
+``scan_out[7:0]``                                      8     west   M4    46.19 to 46.86
+``scan_in[7:5]``                                       3     west   M4    46.96 to 47.15
+``clk_core``                                           1     west   M4    56.17
+``scan_en``                                            1     west   M4    66.83
+``rst_core_n``                                         1     west   M4    78.73
+``scan_mode``                                          1     west   M4    84.30
+``clk_cfg``                                            1     west   M4    87.85
+``rst_cfg_n``                                          1     west   M4    90.16
+``scan_in[4:0]``                                       5     west   M4    147.08 to 147.95
+====================================================== ===== ====== ===== ================
+
+The pin placer put six pins of bytes 1 and 3 of the write data, which no
+register reads (*Yecla-LCE interface*, Registers), in the south-east corner,
+and five scan inputs in the north-west corner, away from their groups. The
+top's router has to reach them there.
+
+Supply
+======
+
+VDD and VSS are brought out as the M8 and M9 straps of the block's grid, at a
+pitch of 21.6 um and 1.6 um wide. The top's grid must continue these straps
+over the block on the same layers, pitch and offsets, so that its own M8 and
+M9 straps land on the block's pins. The block is then fed along its M9
+pins.
+
+====== ===== ======= ========================== ======================
+supply layer stripes centre lines (um)           length (um)
+====== ===== ======= ========================== ======================
+VDD    M9    8       x = 6.76 + 21.6 k, k < 8   y = 2.15 to 146.62
+VSS    M9    8       x = 4.16 + 21.6 k, k < 8   y = 2.15 to 146.62
+VDD    M8    7       y = 6.76 + 21.6 k, k < 7   x = 2.16 to 175.50
+VSS    M8    7       y = 4.16 + 21.6 k, k < 7   x = 2.16 to 175.50
+====== ===== ======= ========================== ======================
+
+The static IR drop limit of 2% of the supply on each rail is the block's own
+share, counted from its M9 pins. The drop in the top's grid up to those pins
+comes on top of it and must be budgeted at the top. Run signoff-5 measured
+1.32% on VDD and 1.09% on VSS, with the SRAMs modelled as the specification's
+"Power grid and IR drop" gives, since the kit has no SRAM power model.
+
+Sensor keep-out
+===============
+
+The SoC's sensor goes into a keep-out of 14.04 x 14.31 um at
+x = 99.576 to 113.616 um and y = 52.380 to 66.690 um. The block has no rows,
+cells, rails or wires on M1 to M4 there, so the sensor may use the base
+layers and M1 to M4 inside it. Above M4 the block's own metal crosses it: the
+M5 and M6 straps at 5.4 um, the M7 straps at 10.8 um, one M9 VSS strap, and
+signal wires of the block on M5 to M7. Nothing of the block lies on M8
+there.
+
+====== ============================= ================================
+layer  drawn by the block (integ-1)  obstructed in the LEF abstract
+====== ============================= ================================
+M1-M4  0%                            100%
+M5     9.5%                          60.4%
+M6     19.2%                         96.1%
+M7     17.3%                         51.6%
+M8     0%                            0%
+M9     11.4%                         16.1%
+====== ============================= ================================
+
+The abstract does not show the keep-out. Its obstructions cover M1 to M4
+over the whole keep-out, so a top that reads the LEF as it is will neither
+place the sensor there nor route to it. The LEF must be given a hole over the
+keep-out on M1 to M4 before the sensor goes in. No tracks above M4 are kept
+free for the sensor's own wires, which have to leave the keep-out between the
+block's M5 to M7 wires. ``make abstract-report`` prints both columns and
+fails if the layout draws anything on M1 to M4 inside the keep-out.
+
+Clocks
+======
+
+clk_core and clk_cfg enter on their own pins and drive their own trees, and
+registers of the two domains exchange data directly, timed at one core
+period. The block is timed with either pin allowed to see its edge up to 30 ps
+ahead of the other, at the slow and at the fast corner, on top of the usual
+clock uncertainty. The chip must keep the skew between the two pins within
+30 ps at both corners and check it in its own timing, because the block's
+timing views describe the ports only and leave these internal paths out.
+
+The insertion delay of each tree, for balancing at the top, runs from the
+clock pin to the registers' clock pins. We read it on extracted parasitics,
+one corner a session, with the pins driven as in the functional constraints.
+Each sink's arrival is the midpoint of its early and late arrival, and clock
+gates are not counted as sinks.
+
+========= ====== =========================== ===========================
+clock     sinks  SS (ps), earliest / latest  FF (ps), earliest / latest
+                 / mean                      / mean
+========= ====== =========================== ===========================
+clk_core  13,369 206.9 / 225.6 / 215.6       126.4 / 144.9 / 134.4
+clk_cfg   134    215.0 / 223.0 / 222.3       129.6 / 136.0 / 135.0
+========= ====== =========================== ===========================
+
+These are figures of run integ-1, and those at the slow corner equal
+signoff-5's clock report. The timing views already carry the insertion in
+their arcs. The top's tree builder can take the mean as the clock pin's
+insertion delay, so that it clocks the top's registers at the block's ports
+in step with the block's own.
+
+Resets
+======
+
+Each reset pin goes to a two-stage synchronizer on its own domain's clock,
+for assertion and release alike. The specification's "Resets" gives the
+edges at which a domain enters and leaves reset. The chip must give:
+
+* at power-on, both ``rst_core_n`` and ``rst_cfg_n`` low together for at
+  least 16 clk_core cycles, with both clocks running;
+* any later reset pulse at least three periods of its domain's clock long,
+  with that clock running, so that the first stage samples it low at two
+  edges at least.
+
+The ports are undefined until the second edge of their clock after power-up.
+
+After power-on, software programs ``FRAME_SIZE``, ``LAMBDA``,
+``SCENE_THRESH`` and ``IRQ_ENABLE`` and then sets ``CTRL.ENABLE``, which
+resets to 0, before the input DMA starts. ``IRQ_STATUS`` is clear, because the
+engine drops the aborted-frame request that power-on would raise.
+
+A core reset alone (``rst_core_n``) drops the frame in progress. The result
+DMA must be restarted after it and before the next frame's results, because
+it would otherwise wait for the rest of the aborted frame. The next frame's
+first result has block number 0. The engine discards input beats until the
+first beat of a frame (with ``tuser``), so the input DMA can drop the rest of
+the aborted frame and start the next one. Software finds
+``IRQ_STATUS.ABORTED`` set if a frame was in progress, and the counters and
+last sums cleared. The registers keep their values, so nothing needs
+reprogramming, and a command written during the reset is carried out once
+after it.
+
+A register reset alone (``rst_cfg_n``) returns every register to its reset
+value while the core finishes the current frame with the settings it latched
+at its start. The result DMA carries on as usual. Software must program the
+registers again and set ``CTRL.ENABLE``, because the core takes no further
+frame until then. Events that the core raised during the reset show in
+``IRQ_STATUS`` afterwards, but ``irq`` stays low until ``IRQ_ENABLE`` is set
+again.
+
+Scan
+====
+
+Every flop but the four reset synchronizer stages is a scan flop, 13,492 in
+all, in eight chains. The shift mode is described in *Yecla-LCE
+specification*, Scan shift. The tester holds ``scan_en`` and ``scan_mode`` at
+1, keeps both reset pins high as the shift check did, and shifts both clocks
+at 100 MHz with their edges aligned. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and ``scan_out`` is held at 0 while ``scan_mode`` is 0. The
+shift constraints leave the tester 2 ns outside the block on each scan input
+and output, counted from the mean clock arrival at the port registers.
+
+======= ======= ============================== ================
+chain   flops   clocks                         scan_out
+======= ======= ============================== ================
+0 to 3  1,687   clk_core                       inverted
+4 to 6  1,686   clk_core                       true
+7       1,686   131 clk_cfg, lockup latch,     true
+                1,555 clk_core
+======= ======= ============================== ================
+
+Only chain 7 mixes the domains. Its clk_cfg flops come first, and a DLLx1
+lockup latch on clk_cfg (``scan_lockup_7``) sits between them and the
+clk_core flops. The scan flop has only an inverted output and timing repair
+adds inverters, so the polarity of each chain comes from tracing the final
+netlist and can change with a new layout. ``make check-scan`` traces the
+chains, shifts 64 bits through each and prints lengths and polarities. On
+signoff-5 every chain gave its bits back after 1,686 or 1,687 cycles. Only
+shift is constrained and checked. Capture timing and test patterns are left
+to the chip's test flow.
+
+Power
+=====
+
+======================================== ============= =========== =========
+figure                                   corner        value       run
+======================================== ============= =========== =========
+sustained workload at 1.188 GHz          TT            77.2 mW     signoff-5
+leakage, standard cells                  SS, 0.63 V,   0.71 mW     integ-1
+                                         100 °C
+leakage, standard cells                  FF, 0.77 V,   0.060 mW    integ-1
+                                         0 °C
+leakage, six SRAMs (typical view)        any           0.77 mW     integ-1
+======================================== ============= =========== =========
+
+The workload is the bench's sustained one, two rows of 240 blocks. The SRAMs
+have a typical view only, so their leakage is the same figure at every corner
+and their share of the workload's power is an estimate. Leakage at TT was not
+measured apart from the total.
+
+Vt breakdown
+============
+
+Counted over the final layout's standard cells, without fill, decap, taps
+and the six SRAMs (run signoff-5, ``make vt-report``).
+
+====== ====== ======
+Vt     cells  share
+====== ====== ======
+SLVT   6,259  9.0%
+LVT    20,851 29.9%
+RVT    42,541 61.1%
+total  69,651
+====== ====== ======
+
+Hand-off views
+==============
+
+``make final`` and ``make views`` write every view into the build folder.
+
+=================== ================================= =====================================================
+view                file                              caveats
+=================== ================================= =====================================================
+GDS                 ``6_final.gds``                   The SRAMs are empty cells named ``fakeram_256x64``,
+                                                      because the kit has no SRAM layout. DRC and LVS took
+                                                      them as black boxes.
+LEF abstract        ``views/yecla_lce.lef``           Covers the keep-out on M1 to M4 (see Sensor
+                                                      keep-out).
+final netlist       ``6_final.v``                     Scan chains stitched. Fill, decap and taps are left
+                                                      out, and so are the supply pins.
+Liberty, SS and FF  ``views/yecla_lce_ss.lib``,       Written one corner a session from the functional
+                    ``views/yecla_lce_ff.lib``        constraints without ``set_driving_cell``. Leaves out
+                                                      the paths between the two clocks inside the block.
+                                                      SRAM arcs inside rest on their typical view.
+SPEF, SS and FF     ``views/yecla_lce_ss.spef``,      ASAP7 has one RC set, so the two files are alike.
+                    ``views/yecla_lce_ff.spef``
+SDC, func           ``views/yecla_lce.sdc``           Written by the final stage. Port budgets refer to a
+                                                      register's clock pin near the mean arrival.
+SDC, shift          the project's shift constraints   Port budgets come from the sign-off command's SDC
+                                                      helper, which the chip must replace.
+Vt breakdown        ``make vt-report``                See the table above.
+=================== ================================= =====================================================
+
+The SRAMs' timing, power and IR share all rest on their typical view and
+abstract, and the kit gives nothing more to check them against.
