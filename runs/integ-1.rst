@@ -40,9 +40,11 @@ the abstract obstructs all of it on those layers::
 name and 50,579 took it from their nets. 937 (1.4%) stayed in no unit and are
 drawn grey.
 
-Both bad inputs failed as they must. ``make handoff-figures-bad`` fed the
-placed database, whose unbuffered clock nets read 6,394 ps of insertion, and
-``make abstract-report-bad`` moved one register into the keep-out.
+The three bad inputs failed as they must. ``make handoff-figures-bad`` fed
+the placed database, whose unbuffered clock nets read 6,394 ps of insertion,
+``make abstract-report-bad`` moved one register into the keep-out, and ``make
+picture-units-bad`` took the nets out of the placed DEF, which left 51,516
+cells in no unit.
 
 Not done: leakage at TT on its own, and the workload's power at SS and FF.
 Run signoff-5 gives the workload's power at TT only. The abstract's
