@@ -78,7 +78,7 @@ Sensor keep-out
 
 The SoC's sensor goes into a keep-out of 14.04 x 14.31 um at
 x = 99.576 to 113.616 um and y = 52.380 to 66.690 um. The block has no rows,
-cells, rails or wires on M1 to M4 there, so the sensor may use the base
+cells, rails or wires on M1 to M4 there, and the sensor may use the base
 layers and M1 to M4 inside it. Above M4 the block's own metal crosses it: the
 M5 and M6 straps at 5.4 um, the M7 straps at 10.8 um, one M9 VSS strap, and
 signal wires of the block on M5 to M7. Nothing of the block lies on M8
@@ -96,7 +96,7 @@ M9     11.4%                         16.1%
 ====== ============================= ================================
 
 The abstract does not show the keep-out. Its obstructions cover M1 to M4
-over the whole keep-out, so a top that reads the LEF as it is will neither
+over the whole keep-out, and a top that reads the LEF as it is will neither
 place the sensor there nor route to it. The LEF must be given a hole over the
 keep-out on M1 to M4 before the sensor goes in. No tracks above M4 are kept
 free for the sensor's own wires, which have to leave the keep-out between the
@@ -149,26 +149,26 @@ edges at which a domain enters and leaves reset. The chip must give:
 
 The ports are undefined until the second edge of their clock after power-up.
 
-After power-on, software programs ``FRAME_SIZE``, ``LAMBDA``,
-``SCENE_THRESH`` and ``IRQ_ENABLE`` and then sets ``CTRL.ENABLE``, which
-resets to 0, before the input DMA starts. ``IRQ_STATUS`` is clear, because the
+After power-on, software sets up ``FRAME_SIZE``, ``LAMBDA``,
+``SCENE_THRESH`` and ``IRQ_ENABLE`` where their reset values do not fit, and
+then sets ``CTRL.ENABLE``, which resets to 0, before the input DMA starts. ``IRQ_STATUS`` is clear, because the
 engine drops the aborted-frame request that power-on would raise.
 
 A core reset alone (``rst_core_n``) drops the frame in progress. The result
 DMA must be restarted after it and before the next frame's results, because
 it would otherwise wait for the rest of the aborted frame. The next frame's
-first result has block number 0. The engine discards input beats until the
-first beat of a frame (with ``tuser``), so the input DMA can drop the rest of
-the aborted frame and start the next one. Software finds
+first result has block number 0. The input DMA can drop the rest of the
+aborted frame and start the next one, because the engine discards input
+beats until the first beat of a frame (with ``tuser``). Software finds
 ``IRQ_STATUS.ABORTED`` set if a frame was in progress, and the counters and
-last sums cleared. The registers keep their values, so nothing needs
+last sums cleared. The registers keep their values and need no
 reprogramming, and a command written during the reset is carried out once
 after it.
 
 A register reset alone (``rst_cfg_n``) returns every register to its reset
 value while the core finishes the current frame with the settings it latched
-at its start. The result DMA carries on as usual. Software must program the
-registers again and set ``CTRL.ENABLE``, because the core takes no further
+at its start. The result DMA carries on as usual. Software must set the
+registers up again and set ``CTRL.ENABLE``, because the core takes no further
 frame until then. Events that the core raised during the reset show in
 ``IRQ_STATUS`` afterwards, but ``irq`` stays low until ``IRQ_ENABLE`` is set
 again.
@@ -197,8 +197,8 @@ chain   flops   clocks                         scan_out
 Only chain 7 mixes the domains. Its clk_cfg flops come first, and a DLLx1
 lockup latch on clk_cfg (``scan_lockup_7``) sits between them and the
 clk_core flops. The scan flop has only an inverted output and timing repair
-adds inverters, so the polarity of each chain comes from tracing the final
-netlist and can change with a new layout. ``make check-scan`` traces the
+adds inverters. The polarity of each chain therefore comes from tracing the
+final netlist and can change with a new layout. ``make check-scan`` traces the
 chains, shifts 64 bits through each and prints lengths and polarities. On
 signoff-5 every chain gave its bits back after 1,686 or 1,687 cycles. Only
 shift is constrained and checked. Capture timing and test patterns are left
@@ -219,7 +219,7 @@ leakage, six SRAMs (typical view)        any           0.77 mW     integ-1
 ======================================== ============= =========== =========
 
 The workload is the bench's sustained one, two rows of 240 blocks. The SRAMs
-have a typical view only, so their leakage is the same figure at every corner
+have a typical view only. Their leakage is the same figure at every corner,
 and their share of the workload's power is an estimate. Leakage at TT was not
 measured apart from the total.
 
@@ -257,7 +257,7 @@ Liberty, SS and FF  ``views/yecla_lce_ss.lib``,       Written one corner a sessi
                     ``views/yecla_lce_ff.lib``        constraints without ``set_driving_cell``. Leaves out
                                                       the paths between the two clocks inside the block.
                                                       SRAM arcs inside rest on their typical view.
-SPEF, SS and FF     ``views/yecla_lce_ss.spef``,      ASAP7 has one RC set, so the two files are alike.
+SPEF, SS and FF     ``views/yecla_lce_ss.spef``,      Alike, because ASAP7 has one RC set.
                     ``views/yecla_lce_ff.spef``
 SDC, func           ``views/yecla_lce.sdc``           Written by the final stage. Port budgets refer to a
                                                       register's clock pin near the mean arrival.
