@@ -257,7 +257,10 @@ def draw(args):
             raise ValueError(f"no register of lane {lane}")
         xs = sorted(x for x, _ in spots)
         ys = sorted(y for _, y in spots)
-        label(str(lane), xs[len(xs) // 2], ys[len(ys) // 2], 1.3 * text_size, centre=True)
+        x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+        half = 0.6 * text_size
+        insert(("tag",), (x - half, y - 1.2 * half, x + half, y + 1.2 * half))
+        label(str(lane), x, y, 1.3 * text_size, centre=True)
 
     # Legend
     legend_x = die[2] + 0.1 * width
@@ -305,7 +308,7 @@ def draw(args):
         view.insert_layer(view.end_layers(), node)
 
     # Dither patterns: 0 solid, 1 hollow, 5 diagonal hatch
-    for key in sorted(layers, key=lambda key: ("die", "cell", "macro", "frame", "keepout", "pin", "text").index(key[0])):
+    for key in sorted(layers, key=lambda key: ("die", "cell", "macro", "frame", "keepout", "pin", "tag", "text").index(key[0])):
         kind = key[0]
         if kind == "cell":
             colour = LANE_SHADES[key[2]] if key[1] == 1 else UNITS[key[1]][2]
@@ -316,6 +319,8 @@ def draw(args):
             show(key, 0x000000, 0x000000, dither=1, line=2 if kind == "frame" else 1)
         elif kind == "keepout":
             show(key, 0xFFFFFF, 0xD00000, line=3)
+        elif kind == "tag":
+            show(key, 0xFFFFFF, 0x000000)
         else:
             show(key, 0x000000, 0x000000)
 
