@@ -121,7 +121,7 @@ signoff-flow: final views
 
 # Figures for the integration notes: clock insertion and leakage, one corner
 # a session
-handoff-figures: $(foreach corner,ss ff,$(BUILD)/reports/handoff_$(corner).txt)
+handoff-figures: $(foreach corner,ss tt ff,$(BUILD)/reports/handoff_$(corner).txt)
 	@cat $^
 
 $(BUILD)/reports/handoff_%.txt: $(BUILD)/6_final.odb scripts/handoff_figures.tcl

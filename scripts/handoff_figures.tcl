@@ -2,6 +2,10 @@
 
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
+# The flow's set-up knows the slow and fast corners only. The kit's typical
+# libraries follow the same names, so the typical corner is added here, and
+# the set-up's own corner list leaves it in place.
+set corner_tag(tt) TT
 source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.tcl
 set corner [lindex $corners 0]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
