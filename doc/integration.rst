@@ -213,6 +213,8 @@ figure                                   corner        value       run
 sustained workload at 1.188 GHz          TT            77.2 mW     signoff-5
 leakage, standard cells                  SS, 0.63 V,   0.71 mW     integ-1
                                          100 °C
+leakage, standard cells                  TT, 0.70 V,   0.096 mW    integ-1
+                                         25 °C
 leakage, standard cells                  FF, 0.77 V,   0.060 mW    integ-1
                                          0 °C
 leakage, six SRAMs (typical view)        any           0.77 mW     integ-1
@@ -220,8 +222,8 @@ leakage, six SRAMs (typical view)        any           0.77 mW     integ-1
 
 The workload is the bench's sustained one, two rows of 240 blocks. The SRAMs
 have a typical view only. Their leakage is the same figure at every corner,
-and their share of the workload's power is an estimate. Leakage at TT was not
-measured apart from the total.
+and their share of the workload's power is an estimate. The workload's power
+was measured at TT only.
 
 Vt breakdown
 ============

@@ -19,6 +19,10 @@ session on extracted parasitics::
     clk_core    13369      206.9      225.6      215.6
     clk_cfg       134      215.0      223.0      222.3
     leakage    cells 0.7075 mW, SRAMs 0.7734 mW, total 1.4809 mW
+    corner tt
+    clk_core    13369      155.9      173.5      163.5
+    clk_cfg       134      160.9      167.6      166.8
+    leakage    cells 0.0961 mW, SRAMs 0.7734 mW, total 0.8695 mW
     corner ff
     clk_core    13369      126.4      144.9      134.4
     clk_cfg       134      129.6      136.0      135.0
@@ -46,6 +50,6 @@ the placed database, whose unbuffered clock nets read 6,394 ps of insertion,
 picture-units-bad`` took the nets out of the placed DEF, which left 51,516
 cells in no unit.
 
-Not done: leakage at TT on its own, and the workload's power at SS and FF.
-Run signoff-5 gives the workload's power at TT only. The abstract's
+Not done: the workload's power at SS and FF. Run signoff-5 gives it at TT
+only. The abstract's
 obstructions over the keep-out are reported, not mended.
