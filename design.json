@@ -54,7 +54,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/turnaround/figures"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

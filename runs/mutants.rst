@@ -24,8 +24,8 @@ through against the RTL to find what it changes at the outputs.
      stuck at 1                                             output         which clears the flag
 7    ``lce_window`` (backward): ``~write_slot[0]`` stuck    changes no     an extra even-SRAM read while an odd slot
      in the even SRAM's enable                              output         is written; the interpolator ignores it
-8    ``lce_regs``: ``ta_cycles > core_max_turnaround``      caught         the bench expects MAX_TURNAROUND exactly
-     stuck at 1                                                            (4, or 5 with a half-pel seed 0)
+8    ``lce_regs``: ``ta_cycles > core_max_turnaround``      caught         the bench compares MAX_TURNAROUND with
+     stuck at 1                                                            the monitor's measured figure
 ==== ====================================================== ============== ===========================================
 
 After the new checks the same draw gives 28 of 30 and 17 of 20, and the five
@@ -34,10 +34,17 @@ is the argument above and the twelve passing runs, not a proof over the whole
 design.
 
 Since the turnaround counter counts by the rule of the specification's
-"Vector turnaround", the bench accepts MAX_TURNAROUND from the model's figure
-up to 6, because rows offered after E0 add a cycle or two. Mutant 8 may
-therefore survive the bench in a later draw. ``make check-turnaround``, in CI,
-compares the counter with the bench's own monitor on every left pair and
-fails on any difference, but the sign-off mutant check does not run it. The
+"Vector turnaround", rows offered after E0 add a cycle or two to the model's
+figure, and a bench that accepted MAX_TURNAROUND from that figure up to 6 let
+mutant 8 pass whenever the last pair of a run was long enough. The bench
+therefore compares the register exactly with the largest turnaround that the
+monitor of ``tests/turnaround`` measures. The monitor is bound into
+``lce_search``, which the sign-off bench may not do, and a mutant's design is
+a flat netlist with generated net names, so the monitor's figure at each of a
+run's checks is recorded in ``tests/turnaround/figures``. ``make
+check-turnaround`` fails when a recorded figure differs from the monitor's,
+and ``make check-turnaround-bad`` applies mutant 8 to a copy of the RTL: ten
+of the twelve runs fail on it, two of them (workload and clamp) only on the
+exact comparison. The
 reset bypass mutant that survived signoff-5 is caught since ``7900580`` (see
 ``signoff-5.rst``).

@@ -1098,11 +1098,53 @@ module yecla_lce_tb;
     write_ok(REG_CTRL, ctrl_of(frame));
   endtask
 
-  // MAX_TURNAROUND after frames 0 to last, run since the last clear. The model's figure
-  // holds for rows that are in at E0. Rows that the source offers later add up to a
-  // cycle, or two on a half-pel row, so the register may read up to the limit of 6.
+  // MAX_TURNAROUND is compared exactly with the largest turnaround that the monitor of
+  // tests/turnaround measures by the specification's rule. The monitor is bound inside the
+  // design, which this bench may not do, so its figure at each check of a run is recorded
+  // in tests/turnaround/figures, and make check-turnaround fails when a figure is stale.
+  // The bench built with TURNAROUND_MONITOR defined reads the monitor itself.
+  localparam int MOST_TURNAROUND_CHECKS = 16;
+
+  logic [31:0] turnaround_figures [0:MOST_TURNAROUND_CHECKS];
+  bit turnaround_loaded = 1'b0;
+  int turnaround_checks = 0;
+  string turnaround_file = "";
+
+  task automatic load_turnaround_figures();
+    int seed;
+    int handle;
+    turnaround_file = {"tests/turnaround/figures/", test_name, ".", case_name};
+    if ($value$plusargs("seed=%d", seed)) begin
+      turnaround_file = {turnaround_file, $sformatf(".seed%0d", seed)};
+    end
+    turnaround_file = {turnaround_file, ".hex"};
+    for (int i = 0; i <= MOST_TURNAROUND_CHECKS; i++) begin
+      turnaround_figures[i] = 32'hFFFF_FFFF;
+    end
+    handle = $fopen(turnaround_file, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(turnaround_file, turnaround_figures);
+    end
+    turnaround_loaded = 1'b1;
+  endtask
+
+  function automatic int measured_turnaround(input int check);
+`ifdef TURNAROUND_MONITOR
+    return lce_turnaround_seen::present ? lce_turnaround_seen::largest : -1;
+`else
+    if (turnaround_figures[0] > MOST_TURNAROUND_CHECKS || check >= int'(turnaround_figures[0])) begin
+      return -1;
+    end
+    return int'(turnaround_figures[check + 1]);
+`endif
+  endfunction
+
+  // The model's figure holds for rows that are in at E0. Rows that the source offers
+  // later add up to a cycle, or two on a half-pel row, up to the limit of 6.
   task automatic check_turnaround(input logic [31:0] value, input int last);
     int expected;
+    int measured;
     expected = 0;
     for (int f = 0; f <= last; f++) begin
       if (frame_turnaround[4*f +: 4] > expected) begin
@@ -1114,6 +1156,22 @@ module yecla_lce_tb;
                      expected == 0 ? "0 with one block a row"
                                    : $sformatf("%0d to 6 from the medians of the model", expected)));
     end
+
+`ifndef TURNAROUND_MONITOR
+    if (!turnaround_loaded) begin
+      load_turnaround_figures();
+    end
+`endif
+    measured = measured_turnaround(turnaround_checks);
+    $display("turnaround check %0d: MAX_TURNAROUND %0d, measured %0d", turnaround_checks, value, measured);
+    if (measured < 0) begin
+      fail($sformatf("no measured turnaround for check %0d of this run (%s)", turnaround_checks,
+                     turnaround_file));
+    end else if (value !== 32'(measured)) begin
+      fail($sformatf("MAX_TURNAROUND is %0d after frame %0d, the monitor measured %0d", value, last,
+                     measured));
+    end
+    turnaround_checks++;
   endtask
 
   // register view of a finished frame while no other frame runs

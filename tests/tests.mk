@@ -7,9 +7,10 @@ SIGNOFF_JOBS ?= 8
 # make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround
+.PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround \
+  check-turnaround-bad turnaround-figures
 
-test: test-model test-sram test-search check-turnaround test-function test-flow test-early
+test: test-model test-sram test-search check-turnaround check-turnaround-bad test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -33,9 +34,18 @@ test-search:
 	    ARGS="+gaps +backpressure" all || exit 1; \
 	done
 
-# Vector turnaround of every bench run, measured apart from the RTL counter
+# Vector turnaround of every bench run, measured apart from the RTL counter, and the
+# figures that the bench compares MAX_TURNAROUND with
 check-turnaround:
 	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround
+
+# MAX_TURNAROUND taking every report instead of the largest must fail the bench
+check-turnaround-bad:
+	sh tests/turnaround/counter_mutant.sh $(BUILD)/turnaround_bad
+
+# Renews tests/turnaround/figures after a change that moves the turnaround
+turnaround-figures:
+	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround --write
 
 # Sign-off of the RTL and bench
 test-function:
@@ -53,6 +63,6 @@ test-early: $(BUILD)/3_place.def
 signoff: final views
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
-	  check-turnaround check-bench-fourstate || status=1; \
+	  check-turnaround check-turnaround-bad check-bench-fourstate || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status

@@ -1,6 +1,13 @@
 // Vector turnaround measured from the passes, the lanes and the stream ports
 `timescale 1ns/1ps
 
+// Largest turnaround measured since the last core reset, for the bench built with
+// TURNAROUND_MONITOR defined
+package lce_turnaround_seen;
+  bit present = 1'b0;
+  int largest = 0;
+endpackage
+
 // Bound into lce_search, so it drops out of a flat netlist. It keeps its own pass
 // queue and its own parse of the input stream, and reads no part of the RTL counter
 // except its ta_valid and ta_cycles reports, which it only compares.
@@ -97,6 +104,7 @@ module lce_turnaround_monitor #(
 
   initial begin
     verbose = $test$plusargs("turnaround_verbose");
+    lce_turnaround_seen::present = 1'b1;
   end
 
   function automatic int head_offered(input int block);
@@ -141,6 +149,7 @@ module lce_turnaround_monitor #(
     edge_now++;
     if (!rst_n) begin
       clear_state();
+      lce_turnaround_seen::largest = 0;
     end else begin
       width = int'(frame_width);
       height = int'(frame_height);
@@ -253,6 +262,9 @@ module lce_turnaround_monitor #(
             end
             if (counted[r] > largest_ref[r]) begin
               largest_ref[r] = counted[r];
+            end
+            if (counted[r] > lce_turnaround_seen::largest) begin
+              lce_turnaround_seen::largest = counted[r];
             end
             if (counted_strict[r] > largest_strict) begin
               largest_strict = counted_strict[r];
