@@ -64,7 +64,7 @@
       "+test=static +case=static",
       "+test=clamp +case=clamp",
       "+test=halfpel +case=halfpel",
-      "+test=narrow +case=narrow",
+      "+test=stalls +case=stalls",
       "+test=backpressure +case=small",
       "+test=backpressure +case=narrow +seed=2",
       "+test=reset_core +case=small",

@@ -469,6 +469,46 @@ def check_edges(results):
     assert 6 <= second.blocks[wb].backward.index < 30
 
 
+def stalls(rng):
+    """Two frames of 40 x 3 blocks moving by half pixels, with timed stalls for the
+    vector turnaround.
+
+    In the first frame the output takes no beat for a while after each block's first
+    beat appears, a cycle longer each time, so that the output is full at the E0 of
+    some left pair and frees at every offset around it. In the second frame the source
+    waits before the last beat of each block record but the row's last, a cycle longer
+    each time, so that the beat meets a read of the window and the drain holds the
+    next block's header.
+    """
+    wb, hb = 40, 3
+    regions, count = bands(rng, hb, wb, 3, 6, split=0.2)
+    entries = []
+    for _ in range(count):
+        vector = 2 * rng.integers(-5, 6, 2) + 1
+        if rng.random() < 0.3:
+            vector[0] -= 1
+        entries.append(pair_motion(rng, vector, spread=1))
+    motion = block_motion(regions, entries)
+    picture = scene(rng, 8 * hb, 8 * wb, objects=20)
+    forward, current, backward, later = pictures(picture, motion, rng, 0.6,
+                                                 times=(-1, 0, 1, 2))
+    frames = [(current, forward, backward, colocated(rng, motion)),
+              (backward, current, later, None)]
+    return dict(frames=frames, ctrl=[3, 3], lam=3, thresh=12, check=check_stalls,
+                stalls=[stall_word(0, 2, 1), stall_word(1, 1, 1)])
+
+
+def stall_word(frame, first, step):
+    """A stall sweep of the bench: frame + 1 in bits 31 to 28, the step in cycles in
+    bits 23 to 16 and the first stall in bits 15 to 0."""
+    return (frame + 1) << 28 | step << 16 | first
+
+
+def check_stalls(results):
+    """Both frames put seed 0 on half-pel rows, where a turnaround is 5 cycles."""
+    assert turnaround(results[0]) == 5 and turnaround(results[1]) == 5
+
+
 # Vector turnaround
 
 def turnaround_pairs(frame):
@@ -573,6 +613,9 @@ def generate(name, build, seed, directory):
     turnarounds = sum(turnaround(frame) << 4 * index for index, frame in enumerate(results))
     config = [len(stream), len(output), hb << 16 | wb, case["lam"], case["thresh"],
               len(frames)] + ctrl + [wb * hb, turnarounds]
+
+    # Words 12 and 13 hold the bench's output stalls and source gaps, if the case has them
+    config += case.get("stalls", [])
     stats = statistics(results)
     count = f"{len(frames)} frame" + ("s" if len(frames) > 1 else "")
     title = f"{name}: {wb} x {hb} blocks, {count}, lambda {case['lam']}"
@@ -598,7 +641,7 @@ def main(directory=CASES):
 
 CASE_LIST = [("workload", workload), ("static", static), ("clamp", clamp),
              ("halfpel", halfpel), ("narrow", narrow), ("tiny", tiny), ("small", small),
-             ("tall", tall), ("edges", edges)]
+             ("tall", tall), ("edges", edges), ("stalls", stalls)]
 
 
 if __name__ == "__main__":

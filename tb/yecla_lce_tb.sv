@@ -356,6 +356,9 @@ module yecla_lce_tb;
   endfunction
 
   function automatic bit source_gap();
+    if (turnaround_gap()) begin
+      return 1'b1;
+    end
     if (src_gap_left > 0) begin
       src_gap_left--;
       return 1'b1;
@@ -462,7 +465,7 @@ module yecla_lce_tb;
   task automatic drive_sink();
     int choice;
     case (sink_mode)
-      0: m_axis_tready = 1'b1;
+      0: m_axis_tready = !turnaround_stall();
       2: m_axis_tready = 1'b0;
       default: begin
         if (sink_phase_left == 0) begin
@@ -512,6 +515,67 @@ module yecla_lce_tb;
     #(drive_ns);
     drive_sink();
   end
+
+  // Turnaround stalls. Words 12 and 13 of a case's configuration may each give a sweep
+  // over one frame: frame + 1 in bits 31:28, a step in bits 23:16 and a first length in
+  // bits 15:0, in cycles. With word 12 the output takes no beat for a stall after the
+  // first beat of a block appears, and with word 13 the source waits before the last
+  // beat of every block record but a row's last. Each stall is a step longer than the
+  // one before.
+  int stall_left = 0;
+  int stall_count_out = 0;
+  int stall_beat = -1;
+  int gap_left = 0;
+  int gap_count = 0;
+  int gap_beat = -1;
+
+  function automatic int sweep_length(input logic [31:0] word, input int index);
+    return int'(word[15:0]) + index * int'(word[23:16]);
+  endfunction
+
+  function automatic bit turnaround_stall();
+    int pos;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b1;
+    end
+    if (cfg_mem[12][31:28] == 0 || m_axis_tvalid !== 1'b1 || out_pos == stall_beat ||
+        out_pos / per_frame != int'(cfg_mem[12][31:28]) - 1) begin
+      return 1'b0;
+    end
+    pos = out_pos % per_frame;
+    if (pos % 2 != 0 || pos == per_frame - 1) begin
+      return 1'b0;
+    end
+    stall_beat = out_pos;
+    stall_left = sweep_length(cfg_mem[12], stall_count_out) - 1;
+    stall_count_out++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit turnaround_gap();
+    int frame;
+    int row_beats;
+    int offset;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b1;
+    end
+    frame = int'(cfg_mem[13][31:28]) - 1;
+    if (frame < 0 || frame >= frames || src_pos == gap_beat || src_pos < frame_in_start[frame] ||
+        src_pos >= frame_in_start[frame + 1]) begin
+      return 1'b0;
+    end
+    row_beats = 896 + 137 * width_blocks;
+    offset = (src_pos - frame_in_start[frame]) % row_beats - 896;
+    if (offset < 0 || offset % 137 != 136 || offset / 137 == width_blocks - 1) begin
+      return 1'b0;
+    end
+    gap_beat = src_pos;
+    gap_left = sweep_length(cfg_mem[13], gap_count) - 1;
+    gap_count++;
+    return 1'b1;
+  endfunction
 
   // AXI4-Lite master and monitor
 

@@ -40,6 +40,7 @@ module lce_turnaround_monitor #(
   input  logic       m_tvalid,
   input  logic       m_tready,
   input  logic       blk_res_ready,
+  input  logic       drain_wait,
 
   input  logic       ta_valid,
   input  logic [3:0] ta_cycles
@@ -84,6 +85,9 @@ module lce_turnaround_monitor #(
   int  successor [2];
   int  counted [2];
   int  counted_strict [2];
+  bit  full_at_e0 [2];
+  int  freed_at [2];
+  int  drain_held [2];
   bit  seed_out [2] = '{1'b0, 1'b0};
 
   // Figures
@@ -92,6 +96,13 @@ module lce_turnaround_monitor #(
   int largest_ref [2] = '{0, 0};
   int largest_strict = 0;
   int largest_early = 0;
+  int full_pairs = 0;
+  int full_edge_pairs = 0;
+  bit full_before = 1'b0;
+  int drain_cycles = 0;
+  int largest_full = 0;
+  int drain_pairs = 0;
+  int largest_drain = 0;
   int early_pairs = 0;
   int rtl_largest = 0;
   int rtl_reports = 0;
@@ -188,8 +199,15 @@ module lce_turnaround_monitor #(
             successor[p.ref_index] = p.block + 1;
             counted[p.ref_index] = 0;
             counted_strict[p.ref_index] = 0;
+            full_at_e0[p.ref_index] = full_before;
+            freed_at[p.ref_index] = -1;
+            drain_held[p.ref_index] = 0;
           end
         end
+      end
+
+      if (drain_wait && held && offered_block >= 0) begin
+        drain_cycles++;
       end
 
       // Count this cycle for each wait. Left out: the source has not yet offered the
@@ -197,6 +215,12 @@ module lce_turnaround_monitor #(
       // or the output is full. The strict count also keeps the engine's stalls of
       // earlier beats.
       for (int r = 0; r < 2; r++) begin
+        if (waiting[r] && !full && freed_at[r] < 0) begin
+          freed_at[r] = edge_now;
+        end
+        if (waiting[r] && drain_wait && held && offered_block == successor[r]) begin
+          drain_held[r]++;
+        end
         if (waiting[r] && !full) begin
           int  offered_at;
           bit  ready;
@@ -269,6 +293,23 @@ module lce_turnaround_monitor #(
             if (counted_strict[r] > largest_strict) begin
               largest_strict = counted_strict[r];
             end
+            // The output full at E0 and freed before the capture; the successor's
+            // header held by a drain of more than one cycle
+            if (full_at_e0[r] && freed_at[r] >= 0) begin
+              full_pairs++;
+              if (freed_at[r] == e0[r] + 1) begin
+                full_edge_pairs++;
+              end
+              if (counted[r] > largest_full) begin
+                largest_full = counted[r];
+              end
+            end
+            if (drain_held[r] > 0) begin
+              drain_pairs++;
+              if (counted[r] > largest_drain) begin
+                largest_drain = counted[r];
+              end
+            end
             offered_at = head_offered(p.block);
             if (offered_at >= 0 && offered_at < e0[r]) begin
               early_pairs++;
@@ -282,8 +323,11 @@ module lce_turnaround_monitor #(
                                  r, p.block - 1, p.block, counted[r], e0[r], edge_now));
             end
             if (verbose) begin
-              $display("turnaround: reference %0d block %0d, E0 %0d, E1 %0d, capture %0d, counted %0d, strict %0d",
-                       r, p.block, e0[r], p.edge_issued, edge_now, counted[r], counted_strict[r]);
+              $display("turnaround: reference %0d block %0d, E0 %0d, E1 %0d, capture %0d, counted %0d, strict %0d, rows at %0d, output %s, drain held %0d",
+                       r, p.block, e0[r], p.edge_issued, edge_now, counted[r], counted_strict[r],
+                       head_offered(p.block), !full_at_e0[r] ? "free at E0"
+                       : freed_at[r] < 0 ? "full to the capture" : $sformatf("full at E0, freed at %0d", freed_at[r]),
+                       drain_held[r]);
             end
             reports.push_back(counted[r]);
             waiting[r] = 1'b0;
@@ -348,6 +392,8 @@ module lce_turnaround_monitor #(
       end
     end
 
+    full_before = rst_n && ((m_tvalid && !m_tready) || !blk_res_ready);
+
     // A new frame restarts the raster order of both chains
     if (rst_n && frame_start) begin
       for (int r = 0; r < 2; r++) begin
@@ -367,6 +413,10 @@ module lce_turnaround_monitor #(
     $display("turnaround monitor: %0d pairs above %0d cycles", over, LIMIT);
     $display("turnaround monitor: %0d pairs with the next block's first nine beats offered before E0, largest %0d cycles",
              early_pairs, largest_early);
+    $display("turnaround monitor: %0d pairs with the output full at E0 and freed before the capture, %0d of them in the cycle after E0, largest %0d cycles",
+             full_pairs, full_edge_pairs, largest_full);
+    $display("turnaround monitor: %0d pairs with the next header held by a drain of more than one cycle, largest %0d cycles; %0d cycles of such a drain in all",
+             drain_pairs, largest_drain, drain_cycles);
     $display("turnaround monitor: RTL counter %0d reports, largest %0d; %0d equal, %0d lower, %0d higher than measured",
              rtl_reports, rtl_largest, rtl_equal, rtl_lower, rtl_higher);
   end
@@ -395,6 +445,7 @@ bind lce_search lce_turnaround_monitor u_turnaround_monitor (
   .m_tvalid      (yecla_lce.m_axis_tvalid),
   .m_tready      (yecla_lce.m_axis_tready),
   .blk_res_ready (blk_res_ready),
+  .drain_wait    (yecla_lce.u_in.state == yecla_lce.u_in.DRAIN && !yecla_lce.u_in.drained),
   .ta_valid      (ta_valid),
   .ta_cycles     (ta_cycles)
 );

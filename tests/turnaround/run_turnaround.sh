@@ -41,6 +41,8 @@ while read -r args; do
   misses=$(sed -n 's/^turnaround monitor: \([0-9]*\) pairs above.*/\1/p' "$work/$name.log")
   largest=$(sed -n 's/^turnaround monitor: [0-9]* left pairs, largest \([0-9]*\) cycles.*/\1/p' "$work/$name.log")
   early=$(sed -n "s/^turnaround monitor: [0-9]* pairs with the next block's .*, largest \([0-9]*\) cycles/\1/p" "$work/$name.log")
+  full=$(sed -n 's/^turnaround monitor: \([0-9]*\) pairs with the output full at E0 .*, \([0-9]*\) of them .*, largest \([0-9]*\) cycles/\1, \2 freed at E0 (largest \3)/p' "$work/$name.log")
+  drain=$(sed -n 's/^turnaround monitor: \([0-9]*\) pairs with the next header held by a drain .*, largest \([0-9]*\) cycles; \([0-9]*\) cycles .*/\1 (largest \2, \3 cycles in all)/p' "$work/$name.log")
   counter=$(sed -n 's/^turnaround monitor: RTL counter [0-9]* reports, largest \([0-9]*\);.*/\1/p' "$work/$name.log")
   lower=$(sed -n 's/^turnaround monitor: RTL counter .* \([0-9]*\) lower, .*/\1/p' "$work/$name.log")
   higher=$(sed -n 's/^turnaround monitor: RTL counter .* \([0-9]*\) higher than measured/\1/p' "$work/$name.log")
@@ -71,6 +73,6 @@ while read -r args; do
   else
     result=PASS
   fi
-  echo "$result  $name: largest ${largest:-?} cycles, ${early:-?} with the rows in before E0, RTL counter ${counter:-?} (${lower:-?} lower, ${higher:-?} higher), ${misses:-?} pairs above 6$figures_note"
+  echo "$result  $name: largest ${largest:-?} cycles, ${early:-?} with the rows in before E0, RTL counter ${counter:-?} (${lower:-?} lower, ${higher:-?} higher), ${misses:-?} pairs above 6; output full at E0 ${full:-?}, header held by the drain ${drain:-?}$figures_note"
 done < "$work/runs.txt"
 exit $status
