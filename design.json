@@ -54,7 +54,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/turnaround/figures"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -63,7 +64,7 @@
       "+test=static +case=static",
       "+test=clamp +case=clamp",
       "+test=halfpel +case=halfpel",
-      "+test=narrow +case=narrow",
+      "+test=stalls +case=stalls",
       "+test=backpressure +case=small",
       "+test=backpressure +case=narrow +seed=2",
       "+test=reset_core +case=small",

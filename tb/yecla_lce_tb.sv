@@ -356,6 +356,9 @@ module yecla_lce_tb;
   endfunction
 
   function automatic bit source_gap();
+    if (turnaround_gap()) begin
+      return 1'b1;
+    end
     if (src_gap_left > 0) begin
       src_gap_left--;
       return 1'b1;
@@ -462,7 +465,7 @@ module yecla_lce_tb;
   task automatic drive_sink();
     int choice;
     case (sink_mode)
-      0: m_axis_tready = 1'b1;
+      0: m_axis_tready = !turnaround_stall();
       2: m_axis_tready = 1'b0;
       default: begin
         if (sink_phase_left == 0) begin
@@ -512,6 +515,67 @@ module yecla_lce_tb;
     #(drive_ns);
     drive_sink();
   end
+
+  // Turnaround stalls. Words 12 and 13 of a case's configuration may each give a sweep
+  // over one frame: frame + 1 in bits 31:28, a step in bits 23:16 and a first length in
+  // bits 15:0, in cycles. With word 12 the output takes no beat for a stall after the
+  // first beat of a block appears, and with word 13 the source waits before the last
+  // beat of every block record but a row's last. Each stall is a step longer than the
+  // one before.
+  int stall_left = 0;
+  int stall_count_out = 0;
+  int stall_beat = -1;
+  int gap_left = 0;
+  int gap_count = 0;
+  int gap_beat = -1;
+
+  function automatic int sweep_length(input logic [31:0] word, input int index);
+    return int'(word[15:0]) + index * int'(word[23:16]);
+  endfunction
+
+  function automatic bit turnaround_stall();
+    int pos;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b1;
+    end
+    if (cfg_mem[12][31:28] == 0 || m_axis_tvalid !== 1'b1 || out_pos == stall_beat ||
+        out_pos / per_frame != int'(cfg_mem[12][31:28]) - 1) begin
+      return 1'b0;
+    end
+    pos = out_pos % per_frame;
+    if (pos % 2 != 0 || pos == per_frame - 1) begin
+      return 1'b0;
+    end
+    stall_beat = out_pos;
+    stall_left = sweep_length(cfg_mem[12], stall_count_out) - 1;
+    stall_count_out++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit turnaround_gap();
+    int frame;
+    int row_beats;
+    int offset;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b1;
+    end
+    frame = int'(cfg_mem[13][31:28]) - 1;
+    if (frame < 0 || frame >= frames || src_pos == gap_beat || src_pos < frame_in_start[frame] ||
+        src_pos >= frame_in_start[frame + 1]) begin
+      return 1'b0;
+    end
+    row_beats = 896 + 137 * width_blocks;
+    offset = (src_pos - frame_in_start[frame]) % row_beats - 896;
+    if (offset < 0 || offset % 137 != 136 || offset / 137 == width_blocks - 1) begin
+      return 1'b0;
+    end
+    gap_beat = src_pos;
+    gap_left = sweep_length(cfg_mem[13], gap_count) - 1;
+    gap_count++;
+    return 1'b1;
+  endfunction
 
   // AXI4-Lite master and monitor
 
@@ -1098,11 +1162,53 @@ module yecla_lce_tb;
     write_ok(REG_CTRL, ctrl_of(frame));
   endtask
 
-  // MAX_TURNAROUND after frames 0 to last, run since the last clear. The model's figure
-  // holds for rows that are in at E0. Rows that the source offers later add up to a
-  // cycle, or two on a half-pel row, so the register may read up to the limit of 6.
+  // MAX_TURNAROUND is compared exactly with the largest turnaround that the monitor of
+  // tests/turnaround measures by the specification's rule. The monitor is bound inside the
+  // design, which this bench may not do, so its figure at each check of a run is recorded
+  // in tests/turnaround/figures, and make check-turnaround fails when a figure is stale.
+  // The bench built with TURNAROUND_MONITOR defined reads the monitor itself.
+  localparam int MOST_TURNAROUND_CHECKS = 16;
+
+  logic [31:0] turnaround_figures [0:MOST_TURNAROUND_CHECKS];
+  bit turnaround_loaded = 1'b0;
+  int turnaround_checks = 0;
+  string turnaround_file = "";
+
+  task automatic load_turnaround_figures();
+    int seed;
+    int handle;
+    turnaround_file = {"tests/turnaround/figures/", test_name, ".", case_name};
+    if ($value$plusargs("seed=%d", seed)) begin
+      turnaround_file = {turnaround_file, $sformatf(".seed%0d", seed)};
+    end
+    turnaround_file = {turnaround_file, ".hex"};
+    for (int i = 0; i <= MOST_TURNAROUND_CHECKS; i++) begin
+      turnaround_figures[i] = 32'hFFFF_FFFF;
+    end
+    handle = $fopen(turnaround_file, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(turnaround_file, turnaround_figures);
+    end
+    turnaround_loaded = 1'b1;
+  endtask
+
+  function automatic int measured_turnaround(input int check);
+`ifdef TURNAROUND_MONITOR
+    return lce_turnaround_seen::present ? lce_turnaround_seen::largest : -1;
+`else
+    if (turnaround_figures[0] > MOST_TURNAROUND_CHECKS || check >= int'(turnaround_figures[0])) begin
+      return -1;
+    end
+    return int'(turnaround_figures[check + 1]);
+`endif
+  endfunction
+
+  // The model's figure holds for rows that are in at E0. Rows that the source offers
+  // later add up to a cycle, or two on a half-pel row, up to the limit of 6.
   task automatic check_turnaround(input logic [31:0] value, input int last);
     int expected;
+    int measured;
     expected = 0;
     for (int f = 0; f <= last; f++) begin
       if (frame_turnaround[4*f +: 4] > expected) begin
@@ -1114,6 +1220,22 @@ module yecla_lce_tb;
                      expected == 0 ? "0 with one block a row"
                                    : $sformatf("%0d to 6 from the medians of the model", expected)));
     end
+
+`ifndef TURNAROUND_MONITOR
+    if (!turnaround_loaded) begin
+      load_turnaround_figures();
+    end
+`endif
+    measured = measured_turnaround(turnaround_checks);
+    $display("turnaround check %0d: MAX_TURNAROUND %0d, measured %0d", turnaround_checks, value, measured);
+    if (measured < 0) begin
+      fail($sformatf("no measured turnaround for check %0d of this run (%s)", turnaround_checks,
+                     turnaround_file));
+    end else if (value !== 32'(measured)) begin
+      fail($sformatf("MAX_TURNAROUND is %0d after frame %0d, the monitor measured %0d", value, last,
+                     measured));
+    end
+    turnaround_checks++;
   endtask
 
   // register view of a finished frame while no other frame runs
