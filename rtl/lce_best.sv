@@ -184,25 +184,43 @@ module lce_best
     res_vy   <= pass_best.vy;
   end
 
-  // The running best keeps enable muxes, because its enable is the comparison itself
-  // and would arrive too late for a clock gate.
+  // The running best's update is the comparison itself, which comes too late for a
+  // clock gate. The gate opens on any inter result of the reference, which is known from
+  // flops, and the comparison stays on the enable mux behind it.
 
   for (genvar r = 0; r < 2; r++) begin : g_ref
-    logic update;
+    logic        result_here;
+    logic        update;
+    logic        best_clk;
+    logic [15:0] cost;
+    logic [5:0]  idx;
+    logic [7:0]  vx;
+    logic [7:0]  vy;
 
-    assign update = stage2_done & (stage2_kind == KIND_INTER) & (stage2_ref == 1'(r))
-                  & (stage2_first
-                     | (pass_best.valid
-                        & ({pass_best.cost, pass_best.idx} < {best_cost[r], best_idx[r]})));
+    assign result_here = stage2_done & (stage2_kind == KIND_INTER) & (stage2_ref == 1'(r));
+    assign update      = stage2_first
+                       | (pass_best.valid & ({pass_best.cost, pass_best.idx} < {cost, idx}));
 
-    always_ff @(posedge clk) begin
-      if (update) begin
-        best_cost[r] <= pass_best.cost;
-        best_idx[r]  <= pass_best.idx;
-        best_vx[r]   <= pass_best.vx;
-        best_vy[r]   <= pass_best.vy;
+    lce_clock_gate u_gate (
+      .clk     (clk),
+      .en      (result_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      if (result_here & update) begin
+        cost <= pass_best.cost;
+        idx  <= pass_best.idx;
+        vx   <= pass_best.vx;
+        vy   <= pass_best.vy;
       end
     end
+
+    assign best_cost[r] = cost;
+    assign best_idx[r]  = idx;
+    assign best_vx[r]   = vx;
+    assign best_vy[r]   = vy;
   end
 
 endmodule

@@ -7,6 +7,7 @@
 module lce_in_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Input port
   input  logic [63:0] s_axis_tdata,
@@ -82,12 +83,28 @@ module lce_in_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_ptr] <= s_axis_tdata;
-      entry_last[write_ptr] <= s_axis_tlast;
-      entry_user[write_ptr] <= s_axis_tuser;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic        last;
+    logic        user;
+
+    lce_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((push & (write_ptr == 1'(e))) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= s_axis_tdata;
+      last <= s_axis_tlast;
+      user <= s_axis_tuser;
     end
+
+    assign entry_data[e] = data;
+    assign entry_last[e] = last;
+    assign entry_user[e] = user;
   end
 
   logic        head_valid;
@@ -198,8 +215,6 @@ module lce_in_stream (
       column_ref     <= 1'b0;
       prefill_column <= '0;
       row            <= '0;
-      block_n        <= '0;
-      block_m        <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -209,8 +224,6 @@ module lce_in_stream (
             column_ref     <= 1'b0;
             prefill_column <= '0;
             row            <= 6'd1;
-            block_n        <= '0;
-            block_m        <= '0;
           end
         end
 
@@ -265,16 +278,13 @@ module lce_in_stream (
             if (in_prefill) begin
               state <= header_take ? ROWS : HEADER;
             end else if (!last_block_n) begin
-              state   <= header_take ? ROWS : HEADER;
-              block_n <= block_n + 8'd1;
+              state <= header_take ? ROWS : HEADER;
             end else if (!last_block_m) begin
               state          <= PREFILL;
               in_prefill     <= 1'b1;
               column_ref     <= 1'b0;
               prefill_column <= '0;
               row            <= '0;
-              block_n        <= '0;
-              block_m        <= block_m + 8'd1;
             end else begin
               state <= IDLE;
             end
@@ -285,6 +295,34 @@ module lce_in_stream (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Block position: cleared by a frame's first column beat, stepped as a block record's
+  // drain ends
+  logic block_clk;
+  logic block_first;
+  logic block_step;
+
+  assign block_first = (state == IDLE) & column_take;
+  assign block_step  = (state == DRAIN) & drained & ~in_prefill & ~(last_block_n & last_block_m);
+
+  lce_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (block_first | block_step | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (!rst_n || (state == IDLE)) begin
+      block_n <= '0;
+      block_m <= '0;
+    end else if (!last_block_n) begin
+      block_n <= block_n + 8'd1;
+    end else begin
+      block_n <= '0;
+      block_m <= block_m + 8'd1;
     end
   end
 
@@ -317,11 +355,18 @@ module lce_in_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_take) begin
-      blk_col_f <= head_data[15:0];
-      blk_col_b <= head_data[31:16];
-    end
+  logic header_clk;
+
+  lce_clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (header_take | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    blk_col_f <= head_data[15:0];
+    blk_col_b <= head_data[31:16];
   end
 
   // A frame is open from the edge that takes its first beat at the port, so a

@@ -237,20 +237,33 @@ module lce_lane
   logic [5:0]  candidate_bits;
   logic [13:0] rate;
 
-  always_ff @(posedge clk) begin
-    if (in_load & (in_row == 3'd0)) begin
-      candidate_valid <= in_cand_valid;
-      candidate_idx   <= in_idx;
-      candidate_vx    <= in_vx;
-      candidate_vy    <= in_vy;
-      candidate_bits  <= in_bits;
-    end
+  logic candidate_clk;
+  logic rate_clk;
+
+  lce_clock_gate u_candidate_gate (
+    .clk     (clk),
+    .en      ((in_load & (in_row == 3'd0)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_valid <= in_cand_valid;
+    candidate_idx   <= in_idx;
+    candidate_vx    <= in_vx;
+    candidate_vy    <= in_vy;
+    candidate_bits  <= in_bits;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_q & (row_q == 3'd0)) begin
-      rate <= lambda * candidate_bits;
-    end
+  lce_clock_gate u_rate_gate (
+    .clk     (clk),
+    .en      ((load_q & (row_q == 3'd0)) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate <= lambda * candidate_bits;
   end
 
   // Top half plus twice the rate, so that the final shift leaves SATD + rate

@@ -3,6 +3,7 @@
 module lce_line_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Line pixels: last row of each block of the row above
   input  logic        pix_ce,
@@ -55,16 +56,29 @@ module lce_line_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pix_read) begin
-      pix_rdata <= pix_word;
-    end
+  logic pix_clk;
+  logic vec_clk;
+
+  lce_clock_gate u_pix_gate (
+    .clk     (clk),
+    .en      (pix_read | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (pix_clk)
+  );
+
+  lce_clock_gate u_vec_gate (
+    .clk     (clk),
+    .en      (vec_read | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (vec_clk)
+  );
+
+  always_ff @(posedge pix_clk) begin
+    pix_rdata <= pix_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (vec_read) begin
-      vec_rdata <= vec_word;
-    end
+  always_ff @(posedge vec_clk) begin
+    vec_rdata <= vec_word;
   end
 
 endmodule

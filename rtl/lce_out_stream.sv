@@ -77,11 +77,20 @@ module lce_out_stream (
   // Only a frame taller than 135 block rows can reach the inter limit
   assign inter_next = {1'b0, inter_sum} + 32'(blk_res_fwd_cost);
 
-  always_ff @(posedge clk) begin
+  logic sums_clk;
+
+  lce_clock_gate u_sums_gate (
+    .clk     (clk),
+    .en      (blk_take | summary_push | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (!rst_n || summary_push) begin
       intra_sum <= '0;
       inter_sum <= '0;
-    end else if (blk_take) begin
+    end else begin
       intra_sum <= intra_sum + (blk_res_intra_en ? 32'(blk_res_intra_cost) : 32'd0);
       inter_sum <= inter_next[31] ? '1 : inter_next[30:0];
     end
@@ -139,12 +148,21 @@ module lce_out_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  lce_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (thresh_pop | (summary_busy & ~summary_ready) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (thresh_pop) begin
       summary_thresh <= thresh_head;
       summary_intra_en <= blk_res_intra_en;
       product <= '0;
-    end else if (summary_busy && !summary_ready) begin
+    end else begin
       summary_thresh <= {summary_thresh[3:0], 1'b0};
       product <= {product[35:0], 1'b0} + (summary_thresh[4] ? 37'(intra_sum) : 37'd0);
     end
@@ -246,13 +264,31 @@ module lce_out_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_data <= skid_valid ? skid_data : fifo_data[63:0];
-    end
-    if (!skid_valid) begin
-      skid_data <= fifo_data[63:0];
-    end
+  // The skid register is read only while skid_valid is high, so it loads only in the
+  // cycle that sets skid_valid instead of in every cycle in which it is empty.
+  logic main_clk;
+  logic skid_clk;
+
+  lce_clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_free | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (main_clk)
+  );
+
+  lce_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      ((fifo_read & ~main_free) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : fifo_data[63:0];
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fifo_data[63:0];
   end
 
   assign m_axis_tdata = main_data;
@@ -297,12 +333,19 @@ module lce_out_stream (
 
   // The summary stays in the output register until it leaves, and the next
   // one comes two beats later at the earliest, so it is held from there.
-  always_ff @(posedge clk) begin
-    if (main_valid && main_last) begin
-      frame_intra_sum <= main_data[31:0];
-      frame_inter_sum <= main_data[62:32];
-      frame_scene_cut <= main_data[63];
-    end
+  logic summary_clk;
+
+  lce_clock_gate u_summary_gate (
+    .clk     (clk),
+    .en      ((main_valid & main_last) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    frame_intra_sum <= main_data[31:0];
+    frame_inter_sum <= main_data[62:32];
+    frame_scene_cut <= main_data[63];
   end
 
   // Frame bookkeeping

@@ -125,14 +125,21 @@ module lce_regs #(
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
-    if (cfg_write_take) begin
-      cfg_write_addr <= s_axil_awaddr;
-      cfg_write_byte0 <= s_axil_wdata[7:0];
-      cfg_write_byte2 <= s_axil_wdata[23:16];
-      cfg_write_strb0 <= s_axil_wstrb[0];
-      cfg_write_strb2 <= s_axil_wstrb[2];
-    end
+  logic cfg_write_clk;
+
+  lce_clock_gate u_write_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_write_take | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_write_clk)
+  );
+
+  always_ff @(posedge cfg_write_clk) begin
+    cfg_write_addr <= s_axil_awaddr;
+    cfg_write_byte0 <= s_axil_wdata[7:0];
+    cfg_write_byte2 <= s_axil_wdata[23:16];
+    cfg_write_strb0 <= s_axil_wstrb[0];
+    cfg_write_strb2 <= s_axil_wstrb[2];
   end
 
   // No register has bits in bytes 1 and 3.
@@ -168,24 +175,12 @@ module lce_regs #(
     if (!cfg_rst_n) begin
       cfg_enable <= 1'b0;
       cfg_intra_en <= 1'b1;
-      cfg_width <= 8'd240;
-      cfg_height <= 8'd135;
-      cfg_lambda <= 8'd4;
       cfg_scene_thresh <= 5'd12;
       cfg_irq_enable <= '0;
     end else begin
       if (cfg_write_ctrl) begin
         cfg_enable <= cfg_write_byte0[0];
         cfg_intra_en <= cfg_write_byte0[1];
-      end
-      if (cfg_write_width) begin
-        cfg_width <= cfg_write_byte0;
-      end
-      if (cfg_write_height) begin
-        cfg_height <= cfg_write_byte2;
-      end
-      if (cfg_write_lambda) begin
-        cfg_lambda <= cfg_write_byte0;
       end
       if (cfg_write_thresh) begin
         cfg_scene_thresh <= cfg_write_byte0[4:0];
@@ -194,6 +189,44 @@ module lce_regs #(
         cfg_irq_enable <= cfg_write_byte0[3:0];
       end
     end
+  end
+
+  // Frame size and lambda, each on its own gate
+  logic cfg_width_clk;
+  logic cfg_height_clk;
+  logic cfg_lambda_clk;
+
+  lce_clock_gate u_width_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_write_width | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_width_clk)
+  );
+
+  lce_clock_gate u_height_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_write_height | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_height_clk)
+  );
+
+  lce_clock_gate u_lambda_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_write_lambda | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_lambda_clk)
+  );
+
+  always_ff @(posedge cfg_width_clk) begin
+    cfg_width <= cfg_rst_n ? cfg_write_byte0 : 8'd240;
+  end
+
+  always_ff @(posedge cfg_height_clk) begin
+    cfg_height <= cfg_rst_n ? cfg_write_byte2 : 8'd135;
+  end
+
+  always_ff @(posedge cfg_lambda_clk) begin
+    cfg_lambda <= cfg_rst_n ? cfg_write_byte0 : 8'd4;
   end
 
   // Command request, held until the core has answered
@@ -259,25 +292,46 @@ module lce_regs #(
       cfg_read_ready <= 1'b0;
       cfg_read_go <= 1'b0;
       cfg_rvalid <= 1'b0;
-      cfg_rdata <= '0;
-      cfg_rresp <= RESP_OKAY;
     end else begin
       cfg_read_ready <= ~cfg_read_ready & ~cfg_read_go & ~cfg_rvalid & s_axil_arvalid;
       cfg_read_go <= cfg_read_take;
       if (cfg_read_go) begin
         cfg_rvalid <= 1'b1;
-        cfg_rdata <= cfg_read_value;
-        cfg_rresp <= mapped(cfg_read_addr) ? RESP_OKAY : RESP_SLVERR;
       end else if (s_axil_rready) begin
         cfg_rvalid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk_cfg) begin
-    if (cfg_read_take) begin
-      cfg_read_addr <= s_axil_araddr;
+  logic cfg_rdata_clk;
+  logic cfg_read_addr_clk;
+
+  lce_clock_gate u_rdata_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_read_go | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_rdata_clk)
+  );
+
+  always_ff @(posedge cfg_rdata_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_rdata <= '0;
+      cfg_rresp <= RESP_OKAY;
+    end else begin
+      cfg_rdata <= cfg_read_value;
+      cfg_rresp <= mapped(cfg_read_addr) ? RESP_OKAY : RESP_SLVERR;
     end
+  end
+
+  lce_clock_gate u_read_addr_gate (
+    .clk     (clk_cfg),
+    .en      (cfg_read_take | ~cfg_rst_n),
+    .test_en (scan_en),
+    .gclk    (cfg_read_addr_clk)
+  );
+
+  always_ff @(posedge cfg_read_addr_clk) begin
+    cfg_read_addr <= s_axil_araddr;
   end
 
   // Read data. The core's registers read 0 while the core is in reset,

@@ -12,6 +12,7 @@ module lce_search
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Settings from the register file, latched at frame_start
   input  logic                    cfg_intra_en,
@@ -196,8 +197,16 @@ module lce_search
 
   logic [7:0] last_n;
   logic [7:0] last_m;
+  logic       settings_clk;
 
-  always_ff @(posedge clk) begin
+  lce_clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (frame_start | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       frame_intra_en <= 1'b0;
       frame_width    <= 8'd1;
@@ -205,7 +214,7 @@ module lce_search
       frame_lambda   <= 8'd0;
       last_n         <= 8'd0;
       last_m         <= 8'd0;
-    end else if (frame_start) begin
+    end else begin
       frame_intra_en <= cfg_intra_en;
       frame_width    <= cfg_width;
       frame_height   <= cfg_height;
@@ -250,7 +259,16 @@ module lce_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rec_clk;
+
+  lce_clock_gate u_rec_gate (
+    .clk     (clk),
+    .en      (frame_start | blk_rows_done | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
     if (!rst_n) begin
       rec_n      <= '0;
       rec_m      <= '0;
@@ -261,7 +279,7 @@ module lce_search
       rec_m      <= '0;
       rec_number <= '0;
       rec_more   <= 1'b1;
-    end else if (blk_rows_done) begin
+    end else begin
       rec_number <= rec_number_next;
       if (rec_n == last_n) begin
         rec_n <= '0;
@@ -285,34 +303,44 @@ module lce_search
   logic signed [1:0] credit;
   logic              release_block;
 
-  always_ff @(posedge clk) begin
+  logic col_clk;
+
+  lce_clock_gate u_col_gate (
+    .clk     (clk),
+    .en      (frame_start | cols_done | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (col_clk)
+  );
+
+  always_ff @(posedge col_clk) begin
     if (!rst_n) begin
       col_prefill <= 1'b1;
       col_n       <= '0;
       col_m       <= '0;
       col_more    <= 1'b0;
-      credit      <= '0;
     end else if (frame_start) begin
       col_prefill <= 1'b1;
       col_n       <= '0;
       col_m       <= '0;
       col_more    <= 1'b1;
-      credit      <= '0;
-    end else begin
-      if (cols_done) begin
-        if (col_prefill) begin
-          col_prefill <= 1'b0;
-        end else if (col_n == last_n) begin
-          col_n       <= '0;
-          col_m       <= col_m + 8'd1;
-          col_prefill <= 1'b1;
-          if (col_m == last_m) begin
-            col_more <= 1'b0;
-          end
-        end else begin
-          col_n <= col_n + 8'd1;
-        end
+    end else if (col_prefill) begin
+      col_prefill <= 1'b0;
+    end else if (col_n == last_n) begin
+      col_n       <= '0;
+      col_m       <= col_m + 8'd1;
+      col_prefill <= 1'b1;
+      if (col_m == last_m) begin
+        col_more <= 1'b0;
       end
+    end else begin
+      col_n <= col_n + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      credit <= '0;
+    end else begin
       credit <= credit + $signed({1'b0, cols_done & ~col_prefill}) - $signed({1'b0, release_block});
     end
   end
@@ -454,17 +482,37 @@ module lce_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic vec_addr_clk;
+  logic vec_data_clk;
+
+  lce_clock_gate u_vec_addr_gate (
+    .clk     (clk),
+    .en      (vec_write | vec_read_right | vec_read_top | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (vec_addr_clk)
+  );
+
+  lce_clock_gate u_vec_data_gate (
+    .clk     (clk),
+    .en      (vec_write | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (vec_data_clk)
+  );
+
+  always_ff @(posedge vec_addr_clk) begin
     if (vec_write) begin
-      vec_addr  <= ctx_n[vec_write_ctx];
-      vec_wdata <= {ctx_fcost[vec_write_ctx][1], ctx_fcost[vec_write_ctx][0],
-                    ctx_fvy[vec_write_ctx][1], ctx_fvx[vec_write_ctx][1],
-                    ctx_fvy[vec_write_ctx][0], ctx_fvx[vec_write_ctx][0]};
+      vec_addr <= ctx_n[vec_write_ctx];
     end else if (vec_read_right) begin
       vec_addr <= ctx_n[rec_buf] + 8'd1;
-    end else if (vec_read_top) begin
+    end else begin
       vec_addr <= ctx_n[rec_buf];
     end
+  end
+
+  always_ff @(posedge vec_data_clk) begin
+    vec_wdata <= {ctx_fcost[vec_write_ctx][1], ctx_fcost[vec_write_ctx][0],
+                  ctx_fvy[vec_write_ctx][1], ctx_fvx[vec_write_ctx][1],
+                  ctx_fvy[vec_write_ctx][0], ctx_fvx[vec_write_ctx][0]};
   end
 
   // ------------------------------------------------------------------------
@@ -501,11 +549,18 @@ module lce_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pix_serve) begin
-      pix_addr     <= ctx_n[pix_ptr];
-      last_row_buf <= pix_ptr;
-    end
+  logic pix_clk;
+
+  lce_clock_gate u_pix_gate (
+    .clk     (clk),
+    .en      (pix_serve | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (pix_clk)
+  );
+
+  always_ff @(posedge pix_clk) begin
+    pix_addr     <= ctx_n[pix_ptr];
+    last_row_buf <= pix_ptr;
   end
 
   // ------------------------------------------------------------------------
@@ -820,19 +875,26 @@ module lce_search
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (setup) begin
-        table_row     <= new_row;
-        table_vy      <= new_vy;
-        table_vph     <= new_vph;
-        table_col     <= new_col;
-        table_base    <= new_base;
-        table_vx0     <= new_vx0;
-        table_lanes   <= new_lanes;
-        table_centre  <= new_centre;
-        table_idx0    <= new_idx0;
-        table_stride2 <= (next_stage == STAGE_INTEGER);
-      end
+    logic table_clk;
+
+    lce_clock_gate u_table_gate (
+      .clk     (clk),
+      .en      (setup | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      table_row     <= new_row;
+      table_vy      <= new_vy;
+      table_vph     <= new_vph;
+      table_col     <= new_col;
+      table_base    <= new_base;
+      table_vx0     <= new_vx0;
+      table_lanes   <= new_lanes;
+      table_centre  <= new_centre;
+      table_idx0    <= new_idx0;
+      table_stride2 <= (next_stage == STAGE_INTEGER);
     end
 
     always_ff @(posedge clk) begin
@@ -845,7 +907,6 @@ module lce_search
         ch_armed[r]        <= 1'b0;
         seed_init          <= 1'b0;
         seed0_wait         <= 1'b0;
-        remaining          <= '0;
         setup              <= 1'b0;
       end else begin
         seed_init <= 1'b0;
@@ -870,15 +931,9 @@ module lce_search
 
         if (setup) begin
           ch_stage[r] <= next_stage;
-          remaining   <= (next_stage == STAGE_INTEGER) ? integer_mask : half_mask;
-        end
-
-        if (seed_init) begin
-          remaining <= {4'd0, dup_free};
         end
 
         if (issue_pass[r]) begin
-          remaining <= remaining & (remaining - 9'd1);
           if ((ch_stage[r] == STAGE_HALF) & desc_last[r]) begin
             ch_final_issued[r] <= 1'b1;
             ch_fin[r]          <= 5'(RESULT) + {4'd0, desc_vph[r]};
@@ -894,30 +949,84 @@ module lce_search
           ch_armed[r]        <= 1'b0;
           seed_init          <= ~seed_last[r];
           seed0_wait         <= 1'b1;
-          remaining          <= '0;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (start[r]) begin
-        n_low    <= next_n_low;
-        ch_px[r] <= seed_px[r];
-        ch_py[r] <= seed_py[r];
-        seeds    <= {16'd0, ctx_colvec[next_ctx][r], right_word[15:0], top_word[15:0], left_y, left_x};
-        max_cost <= (left ? best_cost[r] : 16'd0) > neighbour_cost ? (left ? best_cost[r] : 16'd0) : neighbour_cost;
+    // Pass mask. A pass issues only with a valid descriptor, so the gate opens on
+    // desc_valid rather than on the issue select, which comes too late for the gate.
+    logic remaining_clk;
+
+    lce_clock_gate u_remaining_gate (
+      .clk     (clk),
+      .en      (start[r] | seed_init | setup | desc_valid[r] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (remaining_clk)
+    );
+
+    always_ff @(posedge remaining_clk) begin
+      if (!rst_n || start[r]) begin
+        remaining <= '0;
+      end else if (issue_pass[r]) begin
+        remaining <= remaining & (remaining - 9'd1);
+      end else if (seed_init) begin
+        remaining <= {4'd0, dup_free};
+      end else if (setup) begin
+        remaining <= (next_stage == STAGE_INTEGER) ? integer_mask : half_mask;
       end
-      if (res_here & seed0_wait) begin
-        seed0_cost <= res_cost;
-      end
-      if (stage_end) begin
-        setup_from  <= ch_stage[r];
-        centre_x    <= best_vx[r];
-        centre_y    <= best_vy[r];
-        centre_iy   <= best_vy[r][7:1];
-        centre_q    <= position_of(best_vx[r][3:0]);
-        centre_span <= span_of(best_vx[r][7:3]);
-      end
+    end
+
+    // Block start, seed 0's result and stage end, each on its own gated clock
+    logic start_clk;
+    logic seed0_clk;
+    logic stage_clk;
+
+    lce_clock_gate u_start_gate (
+      .clk     (clk),
+      .en      (start[r] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (start_clk)
+    );
+
+    lce_clock_gate u_seed0_gate (
+      .clk     (clk),
+      .en      ((res_here & seed0_wait) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (seed0_clk)
+    );
+
+    lce_clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (stage_end | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    logic [7:0] px;
+    logic [7:0] py;
+
+    always_ff @(posedge start_clk) begin
+      n_low    <= next_n_low;
+      px       <= seed_px[r];
+      py       <= seed_py[r];
+      seeds    <= {16'd0, ctx_colvec[next_ctx][r], right_word[15:0], top_word[15:0], left_y, left_x};
+      max_cost <= (left ? best_cost[r] : 16'd0) > neighbour_cost ? (left ? best_cost[r] : 16'd0) : neighbour_cost;
+    end
+
+    assign ch_px[r] = px;
+    assign ch_py[r] = py;
+
+    always_ff @(posedge seed0_clk) begin
+      seed0_cost <= res_cost;
+    end
+
+    always_ff @(posedge stage_clk) begin
+      setup_from  <= ch_stage[r];
+      centre_x    <= best_vx[r];
+      centre_y    <= best_vy[r];
+      centre_iy   <= best_vy[r][7:1];
+      centre_q    <= position_of(best_vx[r][3:0]);
+      centre_span <= span_of(best_vx[r][7:3]);
     end
 
     // Next pass. Refinement passes are read from the tables in one step. Seeds take three:
@@ -1167,49 +1276,172 @@ module lce_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (fetch_start & (rec_buf == 1'(c))) begin
-        ctx_n[c]         <= rec_n;
-        ctx_number[c]    <= rec_number;
-        ctx_first_row[c] <= (rec_m == 8'd0);
-        ctx_first_col[c] <= (rec_n == 8'd0);
-        ctx_last_col[c]  <= (rec_n == last_n);
-        ctx_last[c]      <= (rec_n == last_n) & (rec_m == last_m);
-        ctx_top[c]       <= '0;
-        ctx_topright[c]  <= '0;
-      end
-      if ((vec_tag_data[0]) & (rec_buf == 1'(c))) begin
-        ctx_top[c] <= vec_rdata;
-      end
-      if ((vec_tag_data[1]) & (rec_buf == 1'(c))) begin
-        ctx_topright[c] <= vec_rdata;
-      end
-      // The co-located vectors are followed while the rows come in, so that they are in
-      // place when seed 0 issues in the cycle the rows are done.
-      if (ctx_state[c] == CTX_READY) begin
-        ctx_colvec[c][0]  <= {clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)};
-        ctx_colvec[c][1]  <= {clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)};
-        ctx_colzero[c][0] <= ({clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)} == 16'd0);
-        ctx_colzero[c][1] <= ({clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)} == 16'd0);
-      end
-      for (int r = 0; r < 2; r++) begin
-        if (final_now[r] & (ch_ctx[r] == 1'(c))) begin
-          ctx_fvx[c][r]   <= best_vx[r];
-          ctx_fvy[c][r]   <= best_vy[r];
-          ctx_fcost[c][r] <= best_cost[r];
-          ctx_pvx[c][r]   <= ch_px[r];
-          ctx_pvy[c][r]   <= ch_py[r];
-        end
-      end
-      if (res_valid & (res_kind == KIND_INTRA) & (intra_result_ctx == 1'(c))) begin
-        ctx_intra_cost[c] <= res_cost;
-        ctx_intra_mode[c] <= res_idx[1:0];
-      end
-      if (res_valid & (res_kind == KIND_BIDIR) & (bidir_result_ctx == 1'(c))) begin
-        ctx_bi_cost[c] <= res_cost;
-      end
+  // Context data, one gate for each event of each context
+  for (genvar c = 0; c < 2; c++) begin : g_ctx_data
+    logic here;
+    logic fetch_here;
+    logic top_here;
+    logic right_here;
+    logic intra_here;
+    logic bidir_here;
+
+    assign here       = (rec_buf == 1'(c));
+    assign fetch_here = fetch_start & here;
+    assign top_here   = vec_tag_data[0] & here;
+    assign right_here = vec_tag_data[1] & here;
+    assign intra_here = res_valid & (res_kind == KIND_INTRA) & (intra_result_ctx == 1'(c));
+    assign bidir_here = res_valid & (res_kind == KIND_BIDIR) & (bidir_result_ctx == 1'(c));
+
+    // Block position
+    logic        fetch_clk;
+    logic [7:0]  n;
+    logic [15:0] number;
+    logic        first_row;
+    logic        first_col;
+    logic        last_col;
+    logic        last;
+
+    lce_clock_gate u_fetch_gate (
+      .clk     (clk),
+      .en      (fetch_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
+      n         <= rec_n;
+      number    <= rec_number;
+      first_row <= (rec_m == 8'd0);
+      first_col <= (rec_n == 8'd0);
+      last_col  <= (rec_n == last_n);
+      last      <= (rec_n == last_n) & (rec_m == last_m);
     end
+
+    assign ctx_n[c]         = n;
+    assign ctx_number[c]    = number;
+    assign ctx_first_row[c] = first_row;
+    assign ctx_first_col[c] = first_col;
+    assign ctx_last_col[c]  = last_col;
+    assign ctx_last[c]      = last;
+
+    // Top and top-right words clear at the fetch and take the line word when it arrives.
+    logic        top_clk;
+    logic        right_clk;
+    logic [63:0] top;
+    logic [63:0] topright;
+
+    lce_clock_gate u_top_gate (
+      .clk     (clk),
+      .en      (fetch_here | top_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (top_clk)
+    );
+
+    lce_clock_gate u_right_gate (
+      .clk     (clk),
+      .en      (fetch_here | right_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (right_clk)
+    );
+
+    always_ff @(posedge top_clk) begin
+      top <= top_here ? vec_rdata : '0;
+    end
+
+    always_ff @(posedge right_clk) begin
+      topright <= right_here ? vec_rdata : '0;
+    end
+
+    assign ctx_top[c]      = top;
+    assign ctx_topright[c] = topright;
+
+    // The co-located vectors are followed while the rows come in, so that they are in
+    // place when seed 0 issues in the cycle the rows are done.
+    logic             colvec_clk;
+    logic [1:0][15:0] colvec;
+    logic [1:0]       colzero;
+
+    lce_clock_gate u_colvec_gate (
+      .clk     (clk),
+      .en      ((ctx_state[c] == CTX_READY) | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (colvec_clk)
+    );
+
+    always_ff @(posedge colvec_clk) begin
+      colvec[0]  <= {clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)};
+      colvec[1]  <= {clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)};
+      colzero[0] <= ({clamp(blk_col_f[15:8], VY_MAX), clamp(blk_col_f[7:0], VX_MAX)} == 16'd0);
+      colzero[1] <= ({clamp(blk_col_b[15:8], VY_MAX), clamp(blk_col_b[7:0], VX_MAX)} == 16'd0);
+    end
+
+    assign ctx_colvec[c]  = colvec;
+    assign ctx_colzero[c] = colzero;
+
+    // Final result and predictor of each reference
+    for (genvar r = 0; r < 2; r++) begin : g_final
+      logic        final_clk;
+      logic [7:0]  fvx;
+      logic [7:0]  fvy;
+      logic [15:0] fcost;
+      logic [7:0]  pvx;
+      logic [7:0]  pvy;
+
+      lce_clock_gate u_gate (
+        .clk     (clk),
+        .en      ((final_now[r] & (ch_ctx[r] == 1'(c))) | ~rst_n),
+        .test_en (scan_en),
+        .gclk    (final_clk)
+      );
+
+      always_ff @(posedge final_clk) begin
+        fvx   <= best_vx[r];
+        fvy   <= best_vy[r];
+        fcost <= best_cost[r];
+        pvx   <= ch_px[r];
+        pvy   <= ch_py[r];
+      end
+
+      assign ctx_fvx[c][r]   = fvx;
+      assign ctx_fvy[c][r]   = fvy;
+      assign ctx_fcost[c][r] = fcost;
+      assign ctx_pvx[c][r]   = pvx;
+      assign ctx_pvy[c][r]   = pvy;
+    end
+
+    // Intra and bidirectional results
+    logic        intra_clk;
+    logic        bidir_clk;
+    logic [15:0] intra_cost;
+    logic [1:0]  intra_mode;
+    logic [15:0] bi_cost;
+
+    lce_clock_gate u_intra_gate (
+      .clk     (clk),
+      .en      (intra_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (intra_clk)
+    );
+
+    always_ff @(posedge intra_clk) begin
+      intra_cost <= res_cost;
+      intra_mode <= res_idx[1:0];
+    end
+
+    lce_clock_gate u_bidir_gate (
+      .clk     (clk),
+      .en      (bidir_here | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (bidir_clk)
+    );
+
+    always_ff @(posedge bidir_clk) begin
+      bi_cost <= res_cost;
+    end
+
+    assign ctx_intra_cost[c] = intra_cost;
+    assign ctx_intra_mode[c] = intra_mode;
+    assign ctx_bi_cost[c]    = bi_cost;
   end
 
   // Bidirectional pass geometry and table bits, from the final vectors

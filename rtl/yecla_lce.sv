@@ -112,6 +112,7 @@ module yecla_lce #(
   lce_in_stream u_in (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -305,6 +306,7 @@ module yecla_lce #(
   lce_line_store u_line (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .pix_ce    (pix_ce),
     .pix_we    (pix_we),
     .pix_addr  (pix_addr),
@@ -485,6 +487,7 @@ module yecla_lce #(
   ) u_search (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .cfg_intra_en       (cfg_intra_en),
     .cfg_width          (cfg_width),
     .cfg_height         (cfg_height),

@@ -34,12 +34,16 @@ all: lint $(SIM)
 		grep -q "^PASS" $(BUILD)/core$(LANES)/$$c.log || exit 1; \
 	done
 
+# The clock gate's cell model is a plain module and is not linted with -Wall.
+GATE := lce_clock_gate.sv -v $(MODELS)/ICGx1_ASAP7_75t_R.v
+
 lint:
 	cd $(ROOT)/rtl && for lanes in 8 7; do \
-		verilator --lint-only -Wall -Wno-UNUSEDPARAM -GLANES=$$lanes lce_pkg.sv lce_search.sv || exit 1; \
+		verilator --lint-only -Wall -Wno-UNUSEDPARAM -GLANES=$$lanes lce_pkg.sv lce_search.sv $(GATE) \
+			--top-module lce_search || exit 1; \
 	done
-	cd $(ROOT)/rtl && verilator --lint-only -Wall lce_in_stream.sv
-	cd $(ROOT)/rtl && verilator --lint-only -Wall lce_sram_256x64.sv lce_line_store.sv \
+	cd $(ROOT)/rtl && verilator --lint-only -Wall lce_in_stream.sv $(GATE) --top-module lce_in_stream
+	cd $(ROOT)/rtl && verilator --lint-only -Wall lce_sram_256x64.sv lce_line_store.sv $(GATE) \
 		$(MODELS)/fakeram_256x64.v --top-module lce_line_store -Wno-DECLFILENAME
 
 $(SIM): $(RTL) $(HERE)tb_core.sv

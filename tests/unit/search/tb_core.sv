@@ -58,7 +58,7 @@ module tb_core;
   logic [7:0]  frame_lambda;
 
   lce_in_stream u_in (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en (1'b0),
     .s_axis_tdata, .s_axis_tvalid, .s_axis_tlast, .s_axis_tuser, .tready_q,
     .cfg_enable, .frame_width, .frame_height,
     .frame_start, .blk_rows_done, .blk_buf, .blk_col_f, .blk_col_b, .cols_done,
@@ -132,7 +132,7 @@ module tb_core;
   logic [3:0]             ta_cycles;
 
   lce_search #(.LANES(LANES)) u_search (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en (1'b0),
     .cfg_intra_en, .cfg_width, .cfg_height, .cfg_lambda,
     .frame_intra_en, .frame_width, .frame_height, .frame_lambda,
     .frame_start, .blk_rows_done, .blk_buf, .blk_col_f, .blk_col_b, .cols_done,
@@ -155,7 +155,7 @@ module tb_core;
   logic [63:0] last_row;
 
   lce_line_store u_line (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en (1'b0),
     .pix_ce, .pix_we, .pix_addr, .pix_wdata (last_row), .pix_rdata,
     .vec_ce, .vec_we, .vec_addr, .vec_wdata, .vec_rdata
   );
