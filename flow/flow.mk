@@ -17,6 +17,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow
+.PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -109,8 +110,35 @@ vt-report: $(BUILD)/6_final.def
 utilization: $(BUILD)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/utilization.py $(BUILD)/6_final.def --max-pct $(UTILIZATION_LIMIT)
 
+# Clock gating by unit, and the ungated load-enabled banks against the
+# specification's list
+CLOCK_GATING_NETLIST ?= $(BUILD)/6_final.v
+
+clock-gating-report: $(CLOCK_GATING_NETLIST)
+	python3 scripts/clock_gating.py $(CLOCK_GATING_NETLIST) --spec doc/specification.rst
+
+clock-gating-synth:
+	$(MAKE) --no-print-directory clock-gating-report CLOCK_GATING_NETLIST=$(BUILD)/1_synth.v
+
+# One gate of the synthesized netlist taken out and its enable put back on
+# hold muxes, which the report must find on the bank behind it
+CLOCK_GATING_BAD_GATE ?= u_search.g_chain[0].u_start_gate.u_icg
+CLOCK_GATING_BAD_BANK ?= u_search.g_chain[0].seeds
+
+clock-gating-report-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/tests
+	python3 tests/clock_gating/ungate.py $< $(BUILD)/tests/clock_gating_bad.v --gate "$(CLOCK_GATING_BAD_GATE)"
+	@python3 scripts/clock_gating.py $(BUILD)/tests/clock_gating_bad.v --spec doc/specification.rst \
+	  > $(BUILD)/tests/clock_gating_bad.log; \
+	  status=$$?; grep "^FAIL" $(BUILD)/tests/clock_gating_bad.log; \
+	  if [ $$status -eq 1 ] && grep -qF "FAIL  ungated bank $(CLOCK_GATING_BAD_BANK):" $(BUILD)/tests/clock_gating_bad.log; then \
+	    echo "PASS  the clock gating report rejects the netlist without $(CLOCK_GATING_BAD_GATE)"; \
+	  else \
+	    echo "FAIL  the clock gating report passed the netlist without $(CLOCK_GATING_BAD_GATE)"; exit 1; \
+	  fi
+
 flow-checks:
-	@status=0; for check in clock-report vt-report utilization; do \
+	@status=0; for check in clock-report vt-report utilization clock-gating-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # Synthesis to GDS and the hand-off views, then the checks above

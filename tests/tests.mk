@@ -8,8 +8,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 
 .PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround
+.PHONY: test-clock-gating
 
-test: test-model test-sram test-search check-turnaround test-function test-flow test-early
+test: test-model test-sram test-clock-gating test-search check-turnaround test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -23,6 +24,10 @@ cases:
 test-sram:
 	$(MAKE) -C tests/sram test
 	$(MAKE) -C tests/sram or-model
+
+# The clock gating report on a small netlist, where it must pass and fail
+test-clock-gating:
+	sh tests/clock_gating/run.sh $(BUILD)/tests/clock_gating
 
 # Search, streams and line store on every case, with a ragged source and long
 # output stalls, where the search's own turnaround assertion is live
@@ -41,8 +46,9 @@ check-turnaround:
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
 
-# Flow through global placement, the floorplan check and equivalence
-test-flow: place check-floorplan check-floorplan-bad equiv-place
+# Flow through global placement, the floorplan check and equivalence, with
+# the clock gating report on the synthesized netlist
+test-flow: clock-gating-synth clock-gating-report-bad place check-floorplan check-floorplan-bad equiv-place
 
 # Constraints and taps on the placed design
 test-early: $(BUILD)/3_place.def

@@ -1,0 +1,46 @@
+#!/bin/sh
+# The clock gating report on a small netlist with a gated bank, an ungated
+# bank on a hold mux and a pipeline. It must pass only when the specification
+# lists exactly the ungated bank, and fail on a cut netlist or a missing section.
+work=${1:-build/tests/clock_gating}
+netlist=$(dirname "$0")/tiny.v
+mkdir -p "$work"
+
+# Specification with a table of the given banks
+spec() {
+  file=$work/$1.rst
+  shift
+  printf 'Clock gating\n------------\n\n=================== ======\nbank                reason\n=================== ======\n' > "$file"
+  for bank in "$@"; do
+    printf '``%s`` test\n' "$bank" >> "$file"
+  done
+  printf '=================== ======\n' >> "$file"
+}
+
+spec listed u_unit.hold
+spec empty
+spec stale u_unit.hold u_unit.gone
+printf 'Clocks\n------\n\nNo gating here.\n' > "$work/none.rst"
+head -n 40 "$netlist" > "$work/cut.v"
+
+status=0
+expect() {
+  name=$1 code=$2 line=$3
+  shift 3
+  python3 scripts/clock_gating.py "$@" > "$work/$name.log" 2>&1
+  got=$?
+  if [ $got -eq "$code" ] && grep -q "^$line" "$work/$name.log"; then
+    echo "PASS  clock gating report, $name: $line"
+  else
+    cat "$work/$name.log"
+    echo "FAIL  clock gating report, $name: exit $got, expected $code and \"$line\""
+    status=1
+  fi
+}
+
+expect listed 0 "PASS  ungated bank u_unit.hold: 8 flops, 8 with a hold mux" "$netlist" --spec "$work/listed.rst"
+expect unlisted 1 "FAIL  ungated bank u_unit.hold: 8 flops, 8 with a hold mux, not listed" "$netlist" --spec "$work/empty.rst"
+expect stale 1 "FAIL  listed bank u_unit.gone" "$netlist" --spec "$work/stale.rst"
+expect cut 1 "FAIL  clock gating: unexpected end of file" "$work/cut.v" --spec "$work/listed.rst"
+expect section 1 "FAIL  clock gating: .* has no \"Clock gating\" section" "$netlist" --spec "$work/none.rst"
+exit $status
