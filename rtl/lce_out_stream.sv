@@ -74,8 +74,12 @@ module lce_out_stream (
   logic [31:0] inter_next;
   logic        summary_push;
 
-  // Only a frame taller than 135 block rows can reach the inter limit
-  assign inter_next = {1'b0, inter_sum} + 32'(blk_res_fwd_cost);
+  // Only a frame taller than 135 block rows can reach the inter limit.
+  // The addends are masked with blk_take although the gate opens only for a take or a
+  // clear: the core test releases its reset pin in the same step as a clock edge, and
+  // the simulator lets the gated flops see the release at that edge, with the gate
+  // still held open by the reset.
+  assign inter_next = {1'b0, inter_sum} + (blk_take ? 32'(blk_res_fwd_cost) : 32'd0);
 
   logic sums_clk;
 
@@ -91,7 +95,7 @@ module lce_out_stream (
       intra_sum <= '0;
       inter_sum <= '0;
     end else begin
-      intra_sum <= intra_sum + (blk_res_intra_en ? 32'(blk_res_intra_cost) : 32'd0);
+      intra_sum <= intra_sum + ((blk_take & blk_res_intra_en) ? 32'(blk_res_intra_cost) : 32'd0);
       inter_sum <= inter_next[31] ? '1 : inter_next[30:0];
     end
   end

@@ -130,11 +130,19 @@ module lce_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_take) begin
-      hold_slot <= wr_slot;
-      hold_row  <= wr_row;
-    end
+  // A taken beat's place and data, on one gate
+  logic wdata_clk;
+
+  lce_clock_gate u_wdata_gate (
+    .clk     (clk),
+    .en      (wr_take | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    hold_slot <= wr_slot;
+    hold_row  <= wr_row;
   end
 
   // SRAM pin registers
@@ -178,15 +186,6 @@ module lce_window
       pin_odd_we  <= ~read_pins & (write_held | write_new) & write_slot[0];
     end
   end
-
-  logic wdata_clk;
-
-  lce_clock_gate u_wdata_gate (
-    .clk     (clk),
-    .en      (wr_take | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (wdata_clk)
-  );
 
   always_ff @(posedge wdata_clk) begin
     pin_wdata <= wr_data;
