@@ -74,12 +74,8 @@ module lce_out_stream (
   logic [31:0] inter_next;
   logic        summary_push;
 
-  // Only a frame taller than 135 block rows can reach the inter limit.
-  // The addends are masked with blk_take although the gate opens only for a take or a
-  // clear: the core test releases its reset pin in the same step as a clock edge, and
-  // the simulator lets the gated flops see the release at that edge, with the gate
-  // still held open by the reset.
-  assign inter_next = {1'b0, inter_sum} + (blk_take ? 32'(blk_res_fwd_cost) : 32'd0);
+  // Only a frame taller than 135 block rows can reach the inter limit
+  assign inter_next = {1'b0, inter_sum} + 32'(blk_res_fwd_cost);
 
   logic sums_clk;
 
@@ -90,12 +86,17 @@ module lce_out_stream (
     .gclk    (sums_clk)
   );
 
+  // The sums keep blk_take on their enable mux behind the gate. The core test releases
+  // its reset pin in the same step as a clock edge, and the simulator lets the gated
+  // flops see the release at that edge while the reset still holds the gate open, so
+  // without the mux they would add a block at reset release. The mux select also
+  // stays at the end of the adder, where it was.
   always_ff @(posedge sums_clk) begin
     if (!rst_n || summary_push) begin
       intra_sum <= '0;
       inter_sum <= '0;
-    end else begin
-      intra_sum <= intra_sum + ((blk_take & blk_res_intra_en) ? 32'(blk_res_intra_cost) : 32'd0);
+    end else if (blk_take) begin
+      intra_sum <= intra_sum + (blk_res_intra_en ? 32'(blk_res_intra_cost) : 32'd0);
       inter_sum <= inter_next[31] ? '1 : inter_next[30:0];
     end
   end
