@@ -11,9 +11,10 @@ All units run on clk_core except ``lce_regs``. Every flop has a synchronous,
 active-low reset from the core's reset synchronizer (``rst_n`` in the tables
 below) or none, because ASAP7 has no scan flop with an asynchronous reset.
 Data registers that need no reset (pipelines whose valid bit is reset) have
-none. Wide register banks with an enable are clocked through
+none. Every bank of eight or more flops with a load enable is clocked through
 ``lce_clock_gate``, whose enable is ``en | ~rst_n`` so that the bank sees its
-reset, and whose test enable is ``scan_en``.
+reset, and whose test enable is ``scan_en``. The rule, its two late enables
+and the banks left ungated are in *Yecla-LCE specification*, "Clock gating".
 
 Units
 =====

@@ -419,6 +419,58 @@ one with ``tuser``) at ``s_axis`` until its summary beat leaves at
   clk_core cycles, which power-on always gives. A core reset that overlaps the
   register reset for that long is not reported.
 
+Clock gating
+------------
+
+Every bank of eight or more flops that loads under one enable is clocked
+through ``lce_clock_gate``, the wrapper of the kit's ICGx1 cell. The gate's
+enable is the bank's load enable ORed with the inverted reset of its own
+domain (the synchronizer's second stage), so the bank sees its reset and the
+gate is open during reset. Its test enable is ``scan_en``. The gated registers
+sit in an ``always_ff`` of their own on the gated clock and keep no enable
+mux. A register that loads in every cycle, such as a pipeline stage, needs no
+gate.
+
+The gate sits earlier in the clock tree than the flops it drives, so its
+enable has less time than their data. Enables are therefore taken from flops
+or a shallow decode of flops and ports, and from the clock domain of the
+gated clock. Two load enables come too late for a gate. The running best
+loads on its comparison with the pass result, and the search's pass mask
+changes on the scheduler's issue select. Their gates open on an earlier
+condition that covers the load (an inter result of that reference, and a
+valid descriptor of that chain), and the late condition stays on the enable
+mux behind the gate. The frame sums of the output stream also keep their
+take on a mux behind the gate, for a reason of simulation only. The core test
+releases its reset pin at a clock edge, the simulator lets the gated flops see
+the release at that edge while the reset still holds their gate open, and
+without the mux the sums would add a block there.
+
+``make clock-gating-report`` reads the final netlist and counts, for each
+unit, the flops and those whose clock comes from a clock gate through buffers
+and inverters. It fails on an ungated bank of eight or more flops (a register
+by name, without its last index) in which at least half the flops feed their
+output back to their D input through at most three AND-OR cells, unless the
+bank is listed below, and on a listed bank that the netlist does not have.
+
+The banks below are left ungated. Each is two registers of fewer than eight
+flops, one for each reference and each with its own enable, which share a
+name.
+
+======================= ===== =================================================
+bank                    flops reason
+======================= ===== =================================================
+``u_search.ch_fin``     10    countdown to a chain's final result, five flops a
+                              reference
+``u_search.ta_count``   8     turnaround count, four flops a reference
+======================= ===== =================================================
+
+One group that the report cannot see by name is also left ungated. Each
+window's read sequencer (``rows_left``, ``last_row`` and ``repeat_row``, 11
+flops) loads on the pass issue and while rows are pending. The issue is the
+scheduler's select of the same cycle, on the path that sets the window SRAM
+address at E1, so it comes too late for a gate, and the window has no earlier
+signal that covers it.
+
 Scan shift
 ----------
 
@@ -497,6 +549,18 @@ report, a review finding or a failing test. The changes for the second review
 brought the netlist to 13,672 um2, or 54.6%. The outline stays as it is, and
 the floorplan script stops if a netlist fills it by more than one point away
 from 54%.
+
+The closure review then asked for clock gating throughout, as the
+requirements ask ("full scan and clock gating throughout"). The search, the
+input stream and the line store had no clock gate, and the output stream,
+the register file, the running best and the lanes kept some wide registers on
+enable muxes. Every such bank is now gated by the rule of "Clock gating",
+without a change of function, and the share of gated flops in synthesis rose
+from 52.1% to 71.7%. The gates replace more enable muxes than they add, so
+synthesis went from 60,829 cells (13,586.7 um2) to 56,887 cells
+(13,152.7 um2). The netlist now fills 52.9% of the frozen core, which is
+below the band, so the floorplan script stops on it until the band or the
+outline is reviewed.
 
 Power grid and IR drop
 ----------------------
