@@ -86,16 +86,11 @@ module lce_out_stream (
     .gclk    (sums_clk)
   );
 
-  // The sums keep blk_take on their enable mux behind the gate. The core test releases
-  // its reset pin in the same step as a clock edge, and the simulator lets the gated
-  // flops see the release at that edge while the reset still holds the gate open, so
-  // without the mux they would add a block at reset release. The mux select also
-  // stays at the end of the adder, where it was.
   always_ff @(posedge sums_clk) begin
     if (!rst_n || summary_push) begin
       intra_sum <= '0;
       inter_sum <= '0;
-    end else if (blk_take) begin
+    end else begin
       intra_sum <= intra_sum + (blk_res_intra_en ? 32'(blk_res_intra_cost) : 32'd0);
       inter_sum <= inter_next[31] ? '1 : inter_next[30:0];
     end

@@ -411,7 +411,9 @@ module tb_core;
     $display("case %s: %0d x %0d blocks, %0d frames, %0d in, %0d out, %0d lanes",
              case_name, cfg_width, cfg_height, frames, in_beats, out_beats, LANES);
 
+    // Released between edges, as the design's reset synchronizer would
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
 
     fork
