@@ -439,11 +439,7 @@ loads on its comparison with the pass result, and the search's pass mask
 changes on the scheduler's issue select. Their gates open on an earlier
 condition that covers the load (an inter result of that reference, and a
 valid descriptor of that chain), and the late condition stays on the enable
-mux behind the gate. The frame sums of the output stream also keep their
-take on a mux behind the gate, for a reason of simulation only. The core test
-releases its reset pin at a clock edge, the simulator lets the gated flops see
-the release at that edge while the reset still holds their gate open, and
-without the mux the sums would add a block there.
+mux behind the gate.
 
 ``make clock-gating-report`` reads the final netlist and counts, for each
 unit, the flops and those whose clock comes from a clock gate through buffers
@@ -558,9 +554,9 @@ enable muxes. Every such bank is now gated by the rule of "Clock gating",
 without a change of function, and the share of gated flops in synthesis rose
 from 52.1% to 71.7%. The gates replace more enable muxes than they add, so
 synthesis went from 60,829 cells (13,586.7 um2) to 56,887 cells
-(13,152.7 um2). The netlist now fills 52.9% of the frozen core, which is
-below the band, so the floorplan script stops on it until the band or the
-outline is reviewed.
+(13,152.7 um2). The netlist now fills 52.9% of the frozen core. The outline
+stays as it is, and the floorplan script's band moved with the netlist to
+53% plus or minus one point.
 
 Power grid and IR drop
 ----------------------

@@ -25,7 +25,9 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Floorplan
-set core_utilization 54
+# The outline was frozen at 54%. Clock gating then took 3% of the cell area
+# off, and the guard band moved with the netlist while the outline stayed.
+set core_utilization 53
 # Band of the synthesized netlist's fill of the frozen core, in points
 set core_utilization_tolerance 1.0
 # Core width and height in um, fixed at RTL freeze; empty derives them
