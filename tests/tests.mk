@@ -8,9 +8,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 
 .PHONY: test test-model test-sram test-unit test-search test-function test-flow test-early cases signoff \
-  check-turnaround check-turnaround-bad turnaround-figures
+  check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
-test: test-model test-sram test-unit test-search check-turnaround check-turnaround-bad test-function test-flow test-early
+test: test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
+  test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -29,6 +30,10 @@ test-sram:
 test-unit:
 	$(MAKE) -C tests/unit -j 3 BUILD=$(abspath $(BUILD))/unit all
 	$(MAKE) -C tests/unit/search BUILD=$(abspath $(BUILD))/search LANES=8 SEED=1 all
+
+# The clock gating report on a small netlist, where it must pass and fail
+test-clock-gating:
+	sh tests/clock_gating/run.sh $(BUILD)/tests/clock_gating
 
 # Search, streams and line store on every case, with a ragged source and long
 # output stalls, where the search's own turnaround assertion is live
@@ -56,8 +61,9 @@ turnaround-figures:
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
 
-# Flow through global placement, the floorplan check and equivalence
-test-flow: place check-floorplan check-floorplan-bad equiv-place
+# Flow through global placement, the floorplan check and equivalence, with
+# the clock gating report on the synthesized netlist
+test-flow: clock-gating-synth clock-gating-report-bad place check-floorplan check-floorplan-bad equiv-place
 
 # Constraints and taps on the placed design
 test-early: $(BUILD)/3_place.def
