@@ -215,3 +215,40 @@ of the other, at the slow and at the fast corner, on top of the usual clock
 uncertainty. The chip must keep the skew between the two pins within 30 ps at
 both corners and check it in its own timing, because the block's timing views
 describe the ports only and leave these internal paths out.
+
+Hand-off views
+--------------
+
+``make handoff`` puts the views that the chip takes into one folder, with a
+manifest that names the commit and the stage each file came from.
+
+=========================== ============ ==================================================
+file                        corner, mode contents
+=========================== ============ ==================================================
+``yecla_lce.gds``                        the layout, with the kit's cells
+``yecla_lce.lef``                        abstract: pins, supply pins, obstructions
+``yecla_lce.v``                          final netlist, without fill, decap and taps
+``yecla_lce_ss.lib``        SS           timing view of the functional mode
+``yecla_lce_ff.lib``        FF           timing view of the functional mode
+``yecla_lce_ss.spef``       SS           parasitics of the final layout
+``yecla_lce_ff.spef``       FF           parasitics of the final layout
+``yecla_lce_func.sdc``      func         the block's constraints as the layout resolves them
+``yecla_lce_shift.sdc``     shift        the same for scan shift
+``vt_breakdown.txt``                     cells by threshold voltage
+=========================== ============ ==================================================
+
+The abstract closes M1 to M7 over the whole block except the sensor
+keep-out, which is open on M1 to M4. Above M4 it shows the block's own wires
+and straps there, so the chip can reach its sensor between them. The supply
+pins are the VDD and VSS straps on M8 and M9, which the chip's grid continues.
+The kit's technology LEF defines no overlap layer, so the abstract cannot cut
+the keep-out out of the block's outline, which still covers it for placement.
+
+Each Liberty file was written with its own corner alone loaded, from the
+functional SDC without ``set_driving_cell``, so the fast view carries the
+fast clock-to-output (about 0.6 of the slow one). The arcs are relative to
+the clock pin and hold the block's own tree. An input that nothing reads
+(bytes 1 and 3 of ``s_axil_wdata`` and their strobes) has no arc. The views
+leave out the paths between the two clocks inside the block, the scan shift
+mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
+the SRAMs' own timing beyond their typical view.

@@ -476,6 +476,21 @@ south-west corner beside the search logic. The register file and the AXI4-Lite
 pins are on the south edge, the output logic and its pins on the east edge,
 and clocks, resets and scan on the west edge.
 
+Signal pins sit on the die's boundary, on the vertical layer M5 along the
+north and south edges and on the horizontal layer M4 along the east and west
+edges. The interface's port table gives each port's edge. The supply pins are
+the straps of the top two layers (*Power grid and IR drop*).
+
+=============== ========
+pins            layer
+=============== ========
+north edge      M5
+east edge       M4
+south edge      M5
+west edge       M4
+VDD, VSS        M8, M9
+=============== ========
+
 The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the die's
 width and 40% of its height from the south-west corner, which puts it at
 x = 99.58 to 113.62 um and y = 52.38 to 66.69 um once its edges are snapped

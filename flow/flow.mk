@@ -16,7 +16,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_
 LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
-.PHONY: clock-report vt-report utilization flow-checks signoff-flow
+.PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -96,6 +96,54 @@ $(BUILD)/views/$(DESIGN)_view.sdc: $(SDC_FUNC)
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BUILD)/views/$(DESIGN)_view.sdc
 	$(call layout_stage,views,6_views_$*,SDC_FILE=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_CORNER=$*)
+
+$(BUILD)/views/$(DESIGN)_%.spef: $(BUILD)/views/$(DESIGN)_%.lib ;
+
+# Hand-off
+# The views and the layout as the chip takes them, with a manifest of where
+# each came from
+HANDOFF = $(BUILD)/handoff
+CLOCK_PORTS = $(shell sed -n 's/^create_clock .*\[get_ports \([a-z_]*\)\]$$/\1/p' $(SDC_FUNC))
+# Signals stay on M1 to M7, so the abstract closes all of them.
+OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc) \
+  $(HANDOFF)/vt_breakdown.txt
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(BUILD) --handoff $(HANDOFF) > $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	cp $(BUILD)/views/$(DESIGN)_$*.spef $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).lef $(BUILD)/6_final.def scripts/abstract_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_lef.py $< --def $(BUILD)/6_final.def --layers $(OBSTRUCTED_LAYERS) \
+	  $(addprefix --clock ,$(CLOCK_PORTS)) --out $@
+
+# Both modes' constraints as this layout resolves them. The port budgets'
+# reference registers are chosen at the slow corner.
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc &: $(BUILD)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call layout_stage,handoff,6_handoff,VIEW_CORNER=ss HANDOFF_DIR=$(HANDOFF))
+
+$(HANDOFF)/vt_breakdown.txt: $(BUILD)/6_final.def scripts/vt_breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/vt_breakdown.py $< > $@.new
+	mv $@.new $@
 
 # The project's own checks of the layout
 clock-report: $(BUILD)/6_final.odb
