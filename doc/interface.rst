@@ -251,4 +251,5 @@ the clock pin and hold the block's own tree. An input that nothing reads
 (bytes 1 and 3 of ``s_axil_wdata`` and their strobes) has no arc. The views
 leave out the paths between the two clocks inside the block, the scan shift
 mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
-the SRAMs' own timing beyond their typical view.
+the SRAMs' own timing beyond their typical view. ``make check-views`` checks
+what the chip relies on.

@@ -19,6 +19,7 @@ four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate
+.PHONY: check-views check-views-bad
 
 check-scan:
 	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
@@ -79,3 +80,46 @@ check-bench-fourstate:
 	  if tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $$run"; \
 	  else grep -E "ERROR|BENCH" $(CHECKS_WORK)/bench4/run.log | head -5; echo "FAIL  four-state $$run"; status=1; fi; \
 	done; exit $$status
+
+# Hand-off views as the chip reads them
+VIEWS_DIR ?= $(BUILD)/handoff
+check_views = python3 scripts/check_views.py --module $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+  --sdc $(SDC_FUNC) --interface doc/interface.rst --specification doc/specification.rst \
+  --obstructed $(OBSTRUCTED_LAYERS)
+
+check-views: $(HANDOFF_FILES)
+	$(check_views) --lef $(VIEWS_DIR)/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib
+
+# A clock pin moved to the other layer, the slow view handed off as the fast
+# one, as a session with both corners loaded would give it, and the abstract
+# as written, before it is completed. Each must fail its own checks.
+check-views-bad: $(HANDOFF_FILES)
+	@mkdir -p $(CHECKS_WORK)/views_bad
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M4 ;/LAYER M5 ;/' $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(CHECKS_WORK)/views_bad/$(DESIGN).lef
+	sed 's/$(DESIGN)_ss/$(DESIGN)_ff/' $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(CHECKS_WORK)/views_bad/$(DESIGN)_ff.lib
+	@status=0; \
+	$(check_views) --lef $(CHECKS_WORK)/views_bad/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	  --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/lef.log; \
+	  lef=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/lef.log; \
+	if [ $$lef -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/lef.log) -eq 1 ] \
+	   && grep -q '^FAIL  pins on their edge and layer: clk_core (M5 west, wants M4 west)' $(CHECKS_WORK)/views_bad/lef.log; then \
+	  echo "PASS  the views check rejects clk_core on M5"; \
+	else echo "FAIL  the views check did not reject clk_core on M5 alone"; status=1; fi; \
+	$(check_views) --lef $(VIEWS_DIR)/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	  --fast $(CHECKS_WORK)/views_bad/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/lib.log; \
+	  lib=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/lib.log | cut -c1-160; \
+	if [ $$lib -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/lib.log) -eq 1 ] \
+	   && grep -q '^FAIL  fast clock-to-output: not clearly smaller' $(CHECKS_WORK)/views_bad/lib.log; then \
+	  echo "PASS  the views check rejects the slow view handed off as the fast one"; \
+	else echo "FAIL  the views check did not reject the slow view as the fast one"; status=1; fi; \
+	$(check_views) --lef $(BUILD)/views/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	  --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/abstract.log; \
+	  abstract=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/abstract.log | cut -c1-160; \
+	if [ $$abstract -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/abstract.log) -eq 3 ] \
+	   && grep -q '^FAIL  clock pins' $(CHECKS_WORK)/views_bad/abstract.log \
+	   && grep -q '^FAIL  keep-out open' $(CHECKS_WORK)/views_bad/abstract.log \
+	   && grep -q '^FAIL  obstructions' $(CHECKS_WORK)/views_bad/abstract.log; then \
+	  echo "PASS  the views check rejects the abstract as written"; \
+	else echo "FAIL  the views check did not reject the abstract as written"; status=1; fi; \
+	exit $$status

@@ -48,11 +48,11 @@ test-flow: place check-floorplan check-floorplan-bad equiv-place
 test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
-# Everything from synthesis to GDS, the project's own checks, and the whole
-# sign-off run. Every step runs even when an earlier one fails.
-signoff: final views
+# Everything from synthesis to GDS and the hand-off, the project's own checks,
+# and the whole sign-off run. Every step runs even when an earlier one fails.
+signoff: final views handoff
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
-	  check-turnaround check-bench-fourstate || status=1; \
+	  check-turnaround check-bench-fourstate check-views check-views-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
