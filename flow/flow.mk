@@ -16,7 +16,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_
 LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
-.PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff
+.PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -97,7 +97,7 @@ $(BUILD)/views/$(DESIGN)_view.sdc: $(SDC_FUNC)
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BUILD)/views/$(DESIGN)_view.sdc
 	$(call layout_stage,views,6_views_$*,SDC_FILE=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_CORNER=$*)
 
-$(BUILD)/views/$(DESIGN)_%.spef: $(BUILD)/views/$(DESIGN)_%.lib ;
+$(BUILD)/views/$(DESIGN)_%.spef $(BUILD)/views/$(DESIGN)_%.arrival: $(BUILD)/views/$(DESIGN)_%.lib ;
 
 # Hand-off
 # The views and the layout as the chip takes them, with a manifest of where
@@ -144,6 +144,37 @@ $(HANDOFF)/vt_breakdown.txt: $(BUILD)/6_final.def scripts/vt_breakdown.py
 	@mkdir -p $(@D)
 	python3 scripts/vt_breakdown.py $< > $@.new
 	mv $@.new $@
+
+# The views timed as a cell of a wrapper, one session a corner, against the
+# port budgets of the functional SDC, beside the sign-off's own timing
+VIEW_TIMING = $(BUILD)/view_timing
+SIGNOFF_TIMING ?= $(BUILD)/signoff-slack/timing/func
+
+$(VIEW_TIMING)/$(DESIGN)_wrapper.v: $(HANDOFF)/$(DESIGN).v scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/view_wrapper.py $< --module $(DESIGN) --out $@
+
+# The view holds the derates already, and its budgets count from the arrival
+# that view_timing.tcl gives to the clocks.
+$(VIEW_TIMING)/$(DESIGN)_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v -e '^source /opt/signoff/' -e '^set_timing_derate' $< > $@
+
+$(VIEW_TIMING)/ports_%.tsv: $(VIEW_TIMING)/$(DESIGN)_wrapper.v $(VIEW_TIMING)/$(DESIGN)_func.sdc \
+    $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_%.arrival flow/view_timing.tcl
+	$(call layout_stage,view_timing,view_timing_$*,VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) VIEW_TIMING_DIR=$(VIEW_TIMING) \
+	  VIEW_ARRIVAL=$(BUILD)/views/$(DESIGN)_$*.arrival)
+
+view-timing: $(VIEW_TIMING)/ports_ss.tsv $(VIEW_TIMING)/ports_ff.tsv
+
+# The sign-off's slack check alone, unless SIGNOFF_TIMING names the timing
+# folder of a whole run
+$(BUILD)/signoff-slack/timing/func/SS/sta.tsv:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-slack
+
+views-report: view-timing $(SIGNOFF_TIMING)/SS/sta.tsv
+	@python3 scripts/views_report.py --views $(VIEW_TIMING) --signoff $(SIGNOFF_TIMING) --sdc $(SDC_FUNC) \
+	  --netlist $(HANDOFF)/$(DESIGN).v --module $(DESIGN) --manifest $(HANDOFF)/MANIFEST
 
 # The project's own checks of the layout
 clock-report: $(BUILD)/6_final.odb
