@@ -252,4 +252,5 @@ the clock pin and hold the block's own tree. An input that nothing reads
 leave out the paths between the two clocks inside the block, the scan shift
 mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
 the SRAMs' own timing beyond their typical view. ``make check-views`` checks
-what the chip relies on.
+what the chip relies on, and the run record *views-1* compares the views
+with the block's sign-off timing.

@@ -17,6 +17,7 @@ signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0        
 signoff-3       sign-off  0632b66      +24.7     0          +11.4      0         0               11,030
 signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0         0               11,244
 signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0         0               11,275
+views-1         hand-off  9efe005      +30.4     0          +11.4      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -40,3 +41,7 @@ signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0        
   on a renamed scan-out gate and was fixed in 0671670.
 * signoff-5 (``signoff-5.rst``): the same on 5408a6a, with ``--record``.
   SIGNOFF PASS and every own check passed: the design is signed off.
+* views-1 (record *views-1*): the hand-off views of the signoff-5 layout,
+  checked as the chip reads them and timed in a wrapper beside the sign-off's
+  slack check. The views agree with sign-off to within 10 ps at the inputs
+  and are 3 to 26 ps pessimistic at the outputs.

@@ -1,0 +1,188 @@
+views-1: the hand-off views against sign-off
+============================================
+
+We took the layout of the signed-off design (RTL, constraints and layout
+scripts as at ``5408a6a``), built to GDS in another build folder and copied
+whole, so no stage ran again. ``make handoff``, ``make check-views``, ``make
+check-views-bad`` and ``make views-report`` then ran on it at commit
+``9efe005``, whose manifest reads::
+
+    checkout  9efe005 (9efe005ba5c43e2b9cdff01c996f0ee629ccf5ce), clean
+    stages    every stage's recorded inputs are unchanged, so the layout is this checkout's
+
+    file                 corner/mode  sha256        stage
+    yecla_lce.gds        -            4edcab014da0  final: 6_final.gds, streamed from 6_final.def
+    yecla_lce.lef        -            9f363258744d  final: views/yecla_lce.lef from write_abstract_lef, completed by scripts/abstract_lef.py
+    yecla_lce.v          -            3f1b0a2a1a26  final: 6_final.v, without fill, decap and taps
+    yecla_lce_ss.lib     SS           885014931c79  views: ss alone loaded, functional SDC without set_driving_cell
+    yecla_lce_ff.lib     FF           e3b09fdb53ad  views: ff alone loaded, functional SDC without set_driving_cell
+    yecla_lce_ss.spef    SS           70cdff5cee1e  views: extracted from 6_final.odb
+    yecla_lce_ff.spef    FF           154c3c0f1832  views: extracted from 6_final.odb
+    yecla_lce_func.sdc   func         666033a4595f  handoff: written from 6_final.odb, budgets resolved at SS
+    yecla_lce_shift.sdc  shift        30fabc053f58  handoff: written from 6_final.odb, budgets resolved at SS
+    vt_breakdown.txt     -            d459b7c27bc6  final: scripts/vt_breakdown.py on 6_final.def
+
+The sign-off figures below come from the sign-off command's slack check on
+the same layout (``signoff run signoff/yecla_lce.toml --only slack -j 3``
+into the build folder), which gave the same worst slacks as signoff-5::
+
+    PASS  slack        36 of 36 items passed, 411 s
+    figures: period_ns=0.8417 setup_slack_ns=0.030444 hold_slack_ns=0.011392
+
+The abstract
+------------
+
+The abstract as written left gaps between the shapes it found on every
+signal layer, so a chip router could have run through the block on M1 to M7.
+It also closed the sensor keep-out on M1 to M4 with the block's own routing
+blockages, so the chip could not have seen the keep-out at all, and it
+marked both clock pins as signals. The hand-off abstract closes M1 to M7
+over the die but for the keep-out, where M1 to M4 are open and M5 to M7 show
+the block's own wires and straps, and it marks the clock pins as clocks.
+Share of the die and of the keep-out covered by obstructions, sampled on a
+0.2 um grid:
+
+====== ================= ================= ================= =================
+layer  written, die      written, keep-out hand-off, die     hand-off, keep-out
+====== ================= ================= ================= =================
+M1     90.1%             100%              99.2%             0%
+M2     91.0%             100%              99.2%             0%
+M3     85.1%             100%              99.2%             0%
+M4     85.8%             100%              99.2%             0%
+M5     66.8%             60.8%             99.7%             60.8%
+M6     71.8%             96.1%             100.0%            96.1%
+M7     44.5%             51.5%             99.6%             51.5%
+====== ================= ================= ================= =================
+
+OpenROAD reads the hand-off abstract with the kit's technology LEF as one
+block of 266 pins, VDD and VSS as supply and the two clocks as clock pins.
+
+The check
+---------
+
+``make check-views`` on the hand-off folder::
+
+    PASS  LEF pins are the netlist's ports: 264 signal pins
+    PASS  pins on their edge and layer: 264 pins as the specification and interface give
+    PASS  clock pins: clk_core, clk_cfg marked USE CLOCK
+    PASS  supply pins: VDD, VSS on M8, M9
+    PASS  keep-out open: no obstruction on M1, M2, M3, M4 in 99.58 52.38 113.62 66.69
+    PASS  obstructions: M1, M2, M3, M4, M5, M6, M7 cover the block outside the keep-out
+    PASS  slow Liberty arcs of the budgeted ports: 224 of 242 budgeted ports have their arcs;
+          18 inputs that nothing reads have none (s_axil_wdata[10], ...)
+    PASS  fast clock-to-output: 109 outputs at most 0.85 of the slow view; largest share 0.59
+          (m_axis_tdata[58] early, 216.4 against 367.8)
+    views: pass
+
+``make check-views-bad`` feeds it three broken inputs, and each fails
+exactly the checks it should::
+
+    FAIL  pins on their edge and layer: clk_core (M5 west, wants M4 west)
+    FAIL  fast clock-to-output: not clearly smaller: irq early 389.9 against 389.9, ...
+    FAIL  clock pins: not marked USE CLOCK: clk_core, clk_cfg
+    FAIL  keep-out open: obstructed on M1 (784 samples), M2 (784 samples), ...
+    FAIL  obstructions: open outside the keep-out on M1 (9828 samples), ...
+
+The first is clk_core moved to M5, the second the slow view handed off as
+the fast one, and the last three the abstract as written.
+
+The views in a wrapper
+----------------------
+
+Each corner's Liberty was read in its own session with the hand-off
+abstract, as the one cell of a wrapper, under the functional SDC's clocks,
+port budgets, load and driving cell. Its derates were left out, since the
+view's arcs already hold them. The budgets count from the clock's arrival at
+the register that the views' session chose near the mean (SS: 189.0 ps early
+and 222.7 ps late at clk_core; FF: 119.9 and 139.9 ps). ``make views-report``
+printed, with "sign-off" the slack check above and a positive difference
+where the view is the more optimistic::
+
+    ======  =========  ================  ======  =============  ========  ======  ==========
+    corner  check      port              budget  c2o / limit    sign-off  view    difference
+    ======  =========  ================  ======  =============  ========  ======  ==========
+    SS      in setup   s_axis_tvalid     340                    +73.1     +72.6   -0.6
+    SS      in setup   m_axis_tready     420                    +129.1    +127.3  -1.7
+    SS      in hold    s_axil_wdata[6]   0                      +47.3     +38.5   -8.8
+    SS      in hold    s_axil_wdata[1]   0                      +47.4     +39.3   -8.1
+    SS      out setup  m_axis_tdata[3]   420     470.9 / 585.7  +127.7    +114.8  -12.9
+    SS      out setup  m_axis_tdata[1]   420     469.3 / 585.7  +130.0    +116.3  -13.7
+    SS      out hold   s_axil_bresp[0]   0       354.3 / 238.0  +130.8    +116.2  -14.6
+    SS      out hold   s_axil_rdata[30]  0       355.3 / 238.0  +131.8    +117.3  -14.5
+    FF      in setup   m_axis_tready     420                    +247.0    +248.0  +1.0
+    FF      in setup   s_axis_tvalid     340                    +267.5    +270.0  +2.4
+    FF      in hold    s_axil_wdata[1]   0                      +11.9     +6.9    -5.0
+    FF      in hold    s_axil_wdata[19]  0                      +11.9     +6.7    -5.2
+    FF      out setup  m_axis_tvalid     420     261.6 / 516.6  +258.9    +255.0  -3.9
+    FF      out setup  m_axis_tdata[3]   420     256.6 / 516.6  +263.5    +260.0  -3.5
+    FF      out hold   s_axil_bresp[0]   0       197.8 / 148.6  +58.0     +49.2   -8.8
+    FF      out hold   s_axil_rdata[30]  0       198.6 / 148.6  +58.8     +50.0   -8.8
+    ======  =========  ================  ======  =============  ========  ======  ==========
+
+    Every compared port: view slack less sign-off slack (ps)
+
+    ======  =========  ==========  =====  =====  =====
+    corner  check      ports       least  mean   most
+    ======  =========  ==========  =====  =====  =====
+    SS      in setup   6 of 133    -7.5   -3.9   -0.6
+    SS      in hold    110 of 133  -87.3  -2.6   +6.3
+    SS      out setup  109 of 109  -26.0  -18.4  -11.0
+    SS      out hold   109 of 109  -19.9  -13.4  -8.4
+    FF      in setup   6 of 133    -3.4   -1.0   +2.4
+    FF      in hold    115 of 133  -47.2  +1.0   +7.0
+    FF      out setup  109 of 109  -14.9  -8.2   -2.5
+    FF      out hold   109 of 109  -9.0   -6.9   -3.2
+    ======  =========  ==========  =====  =====  =====
+
+The views are on the safe side of sign-off at every output, by 3 to 26 ps.
+Sign-off takes back the pessimism of the clock trunk that the launching
+register shares with the budget's reference register (17 to 24 ps on the
+paths of its SS report). The view cannot, because its arc and the budget
+meet only outside the block. The difference shrinks at FF with the shorter
+tree. At the inputs the two agree to within 10 ps where they can be
+compared, in both directions. The sign-off's table names each register's
+worst path only, so an input appears there only where it starts one (6 of
+133 inputs for setup, 110 to 115 for hold). The one outlier is
+s_axil_wvalid's hold (87 ps at SS, 47 ps at FF), whose own worst path ends
+at a register where another path is worse still, so the table shows only a
+later path of it. Timed flat in the layout tool with the sign-off's SS
+parasitics, that worst path (into ``u_regs.cfg_write_ready``) has +58.9 ps,
+7.3 ps above the view's +51.6 ps.
+The views' session also chose its reference register on its own extraction,
+about 10 ps earlier in the tree than sign-off's (205.8 against 216.2 ps at
+SS), and that shift falls on both sides of each check.
+
+What the views leave out
+------------------------
+
+* The paths between clk_core and clk_cfg inside the block. The block times
+  them with 30 ps of skew between the pins, which the chip must keep.
+* Scan shift. The views are of the functional mode, so ``scan_in`` has only
+  its functional bound of one core period (a setup arc, no hold arc) and
+  ``scan_out`` has no arc. The shift SDC's budgets of 2,000 ps are in no
+  view, and the chip cannot time scan hold at its ports from them.
+* The SRAMs' own timing, which the kit gives at a typical corner only. Their
+  paths carry a 10% derate in both views.
+* The 18 write-data inputs that nothing reads, which have no arc.
+* The block's 5% derates, which are inside the arcs. A chip that derates the
+  view's delays again counts them twice.
+* The driving cell: the views were written without one, so the chip's own
+  drivers set the input slews.
+* Antenna data, which the abstract lacks. ASAP7's sign-off has no antenna
+  rule (the check was not applicable at signoff-5).
+
+With ideal clocks the timer places the view's clock pin at the ideal latency
+less the view's own insertion delay (191 to 222 ps at SS for clk_core), so
+that a chip before its clock tree sees the block's registers at its own
+ideal latency.
+
+Not done
+--------
+
+No shift-mode views were written. ``make signoff`` was not run whole, so the
+checks ran on their own targets on the copied build, not inside a sign-off
+run. The wrapper was timed by the same timer that wrote the views, and no
+flat timing of the block inside a chip was run. The views' parasitics are
+the layout tool's own extraction, not sign-off's. The tables are to be
+regenerated from the release run with ``make views-report
+SIGNOFF_TIMING=build/signoff/yecla_lce/timing/func``.
