@@ -17,7 +17,7 @@ signoff-2       sign-off  819a3c6      +36.8     0          +11.4      0        
 signoff-3       sign-off  0632b66      +24.7     0          +11.4      0         0               11,030
 signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0         0               11,244
 signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0         0               11,275
-views-1         hand-off  9efe005      +30.4     0          +11.4      -         -               -
+views-1         hand-off  32854f2      +30.4     0          +11.4      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the

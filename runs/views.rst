@@ -5,9 +5,9 @@ We took the layout of the signed-off design (RTL, constraints and layout
 scripts as at ``5408a6a``), built to GDS in another build folder and copied
 whole, so no stage ran again. ``make handoff``, ``make check-views``, ``make
 check-views-bad`` and ``make views-report`` then ran on it at commit
-``9efe005``, whose manifest reads::
+``32854f2``, whose manifest reads::
 
-    checkout  9efe005 (9efe005ba5c43e2b9cdff01c996f0ee629ccf5ce), clean
+    checkout  32854f2 (32854f2ac2ad80bf846ba5f2755ab2f915977b9e), clean
     stages    every stage's recorded inputs are unchanged, so the layout is this checkout's
 
     file                 corner/mode  sha256        stage
@@ -19,7 +19,7 @@ check-views-bad`` and ``make views-report`` then ran on it at commit
     yecla_lce_ss.spef    SS           70cdff5cee1e  views: extracted from 6_final.odb
     yecla_lce_ff.spef    FF           154c3c0f1832  views: extracted from 6_final.odb
     yecla_lce_func.sdc   func         666033a4595f  handoff: written from 6_final.odb, budgets resolved at SS
-    yecla_lce_shift.sdc  shift        30fabc053f58  handoff: written from 6_final.odb, budgets resolved at SS
+    yecla_lce_shift.sdc  shift        0e559394683d  handoff: written from 6_final.odb, budgets resolved at SS
     vt_breakdown.txt     -            d459b7c27bc6  final: scripts/vt_breakdown.py on 6_final.def
 
 The sign-off figures below come from the sign-off command's slack check on
@@ -28,6 +28,9 @@ into the build folder), which gave the same worst slacks as signoff-5::
 
     PASS  slack        36 of 36 items passed, 411 s
     figures: period_ns=0.8417 setup_slack_ns=0.030444 hold_slack_ns=0.011392
+
+A whole sign-off run on the same build also passed (``SIGNOFF PASS
+yecla_lce: 28 passed``), and its timing folder gives the same tables.
 
 The abstract
 ------------
