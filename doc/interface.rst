@@ -247,8 +247,8 @@ the keep-out out of the block's outline, which still covers it for placement.
 Each Liberty file was written with its own corner alone loaded, from the
 functional SDC without ``set_driving_cell``, so the fast view carries the
 fast clock-to-output (about 0.6 of the slow one). The arcs are relative to
-the clock pin and hold the block's own tree and its 5% derates, so the chip
-must not derate the view's delays again. An input that nothing reads
+the clock pin and hold the block's own tree, but none of its derates. A
+derate at the chip acts on the clock-to-output arcs only. An input that nothing reads
 (bytes 1 and 3 of ``s_axil_wdata`` and their strobes) has no arc. The views
 leave out the paths between the two clocks inside the block, the scan shift
 mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and

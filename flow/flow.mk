@@ -154,8 +154,9 @@ $(VIEW_TIMING)/$(DESIGN)_wrapper.v: $(HANDOFF)/$(DESIGN).v scripts/view_wrapper.
 	@mkdir -p $(@D)
 	python3 scripts/view_wrapper.py $< --module $(DESIGN) --out $@
 
-# The view holds the derates already, and its budgets count from the arrival
-# that view_timing.tcl gives to the clocks.
+# The view is timed without the SDC's derates, which would act on its
+# clock-to-output arcs alone, and its budgets count from the arrival that
+# view_timing.tcl gives to the clocks.
 $(VIEW_TIMING)/$(DESIGN)_func.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v -e '^source /opt/signoff/' -e '^set_timing_derate' $< > $@

@@ -94,12 +94,12 @@ The views in a wrapper
 
 Each corner's Liberty was read in its own session with the hand-off
 abstract, as the one cell of a wrapper, under the functional SDC's clocks,
-port budgets, load and driving cell. Its derates were left out, since the
-view's arcs already hold them. The budgets count from the clock's arrival at
-the register that the views' session chose near the mean (SS: 189.0 ps early
-and 222.7 ps late at clk_core; FF: 119.9 and 139.9 ps). ``make views-report``
-printed, with "sign-off" the slack check above and a positive difference
-where the view is the more optimistic::
+port budgets, load and driving cell, but not its derates (see below). The
+budgets count from the clock's arrival at the register that the views'
+session chose near the mean (SS: 189.0 ps early and 222.7 ps late at
+clk_core; FF: 119.9 and 139.9 ps). ``make views-report`` printed, with
+"sign-off" the slack check above and a positive difference where the view is
+the more optimistic::
 
     ======  =========  ================  ======  =============  ========  ======  ==========
     corner  check      port              budget  c2o / limit    sign-off  view    difference
@@ -137,23 +137,45 @@ where the view is the more optimistic::
     FF      out hold   109 of 109  -9.0   -6.9   -3.2
     ======  =========  ==========  =====  =====  =====
 
-The views are on the safe side of sign-off at every output, by 3 to 26 ps.
-Sign-off takes back the pessimism of the clock trunk that the launching
-register shares with the budget's reference register (17 to 24 ps on the
-paths of its SS report). The view cannot, because its arc and the budget
-meet only outside the block. The difference shrinks at FF with the shorter
-tree. At the inputs the two agree to within 10 ps where they can be
-compared, in both directions. The sign-off's table names each register's
-worst path only, so an input appears there only where it starts one (6 of
-133 inputs for setup, 110 to 115 for hold). The one outlier is
-s_axil_wvalid's hold (87 ps at SS, 47 ps at FF), whose own worst path ends
-at a register where another path is worse still, so the table shows only a
-later path of it. Timed flat in the layout tool with the sign-off's SS
-parasitics, that worst path (into ``u_regs.cfg_write_ready``) has +58.9 ps,
-7.3 ps above the view's +51.6 ps.
-The views' session also chose its reference register on its own extraction,
-about 10 ps earlier in the tree than sign-off's (205.8 against 216.2 ps at
-SS), and that shift falls on both sides of each check.
+The views are on the safe side of sign-off at every output, by 3 to 26 ps,
+and agree with it to within 10 ps at the inputs, in both directions. The
+output gap lies between the two timers rather than in the views. Timed flat
+by the layout tool with the sign-off's own SS parasitics, and the SDC read
+after them, the block's outputs also come out under sign-off while its
+inputs agree:
+
+================== ======== ========== ========= ======
+port               check    sign-off   flat      view
+================== ======== ========== ========= ======
+m_axis_tdata[3]    setup    +127.7     +101.3    +114.8
+m_axis_tvalid      setup    +136.4     +110.1    +123.0
+s_axil_bresp[0]    hold     +130.8     +123.5    +116.2
+s_axis_tvalid      setup    +73.1      +72.6     +72.6
+m_axis_tready      setup    +129.1     +128.8    +127.3
+s_axil_wdata[6]    hold     +47.3      +46.6     +38.5
+s_axil_wvalid      hold     (+138.9)   +58.8     +51.6
+================== ======== ========== ========= ======
+
+Sign-off takes back the pessimism of the clock trunk that an output's
+launching register shares with the budget's reference register (17 to
+24 ps on the paths of its SS report), and the layout tool seemingly less of
+it. The view cannot take it back at all, because its arc and the budget meet
+only outside the block. The sign-off's table names each register's worst
+path only, so an input appears there only where it starts one (6 of 133
+inputs for setup, 110 to 115 for hold). s_axil_wvalid's hold is the one
+outlier in the summary (87 ps at SS, 47 ps at FF): its own worst path ends at
+a register where another path is worse still, so the table shows only a
+later path of it, and the flat timing above gives its own.
+
+The views' own extraction puts the clock about 10 ps earlier than the
+sign-off's (a mean arrival of 205.8 against 216.1 ps at SS). The view's arcs
+and the wrapper's reference arrival both come from it, so it falls on both
+sides of each check. The views carry none of the SDC's derates: the SS view
+written from the SDC without them is the same file in every arc. With the
+derates applied to the view in the wrapper, the outputs' mean difference
+grows to -39.6 ps (setup) and -33.2 ps (hold) at SS and to -19.9 and
+-18.0 ps at FF, while the inputs move by less than 0.3 ps, because a derate
+acts on the clock-to-output arcs and not on the setup and hold arcs.
 
 What the views leave out
 ------------------------
@@ -164,11 +186,11 @@ What the views leave out
   its functional bound of one core period (a setup arc, no hold arc) and
   ``scan_out`` has no arc. The shift SDC's budgets of 2,000 ps are in no
   view, and the chip cannot time scan hold at its ports from them.
-* The SRAMs' own timing, which the kit gives at a typical corner only. Their
-  paths carry a 10% derate in both views.
+* The SRAMs' own timing, which the kit gives at a typical corner only, and
+  the 10% derate that sign-off gives it.
 * The 18 write-data inputs that nothing reads, which have no arc.
-* The block's 5% derates, which are inside the arcs. A chip that derates the
-  view's delays again counts them twice.
+* The block's 5% derates, which the arcs do not hold. A chip that derates
+  the view moves its clock-to-output arcs but not its setup and hold arcs.
 * The driving cell: the views were written without one, so the chip's own
   drivers set the input slews.
 * Antenna data, which the abstract lacks. ASAP7's sign-off has no antenna
