@@ -141,8 +141,8 @@ The views are on the safe side of sign-off at every output, by 3 to 26 ps,
 and agree with it to within 10 ps at the inputs, in both directions. The
 output gap lies between the two timers rather than in the views. Timed flat
 by the layout tool with the sign-off's own SS parasitics, and the SDC read
-after them, the block's outputs also come out under sign-off while its
-inputs agree:
+after them (a session of its own, not a make target), the block's outputs
+also come out under sign-off while its inputs agree:
 
 ================== ======== ========== ========= ======
 port               check    sign-off   flat      view
