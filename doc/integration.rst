@@ -84,24 +84,25 @@ M5 and M6 straps at 5.4 um, the M7 straps at 10.8 um, one M9 VSS strap, and
 signal wires of the block on M5 to M7. Nothing of the block lies on M8
 there.
 
-====== ============================= ================================
-layer  drawn by the block (integ-1)  obstructed in the LEF abstract
-====== ============================= ================================
-M1-M4  0%                            100%
-M5     9.5%                          60.4%
-M6     19.2%                         96.1%
-M7     17.3%                         51.6%
-M8     0%                            0%
-M9     11.4%                         16.1%
-====== ============================= ================================
+====== ============================= ====================================
+layer  drawn by the block (integ-1)  obstructed in the hand-off abstract
+====== ============================= ====================================
+M1-M4  0%                            0% (views-1)
+M5     9.5%                          60.8% (views-1)
+M6     19.2%                         96.1% (views-1)
+M7     17.3%                         51.5% (views-1)
+====== ============================= ====================================
 
-The abstract does not show the keep-out. Its obstructions cover M1 to M4
-over the whole keep-out, and a top that reads the LEF as it is will neither
-place the sensor there nor route to it. The LEF must be given a hole over the
-keep-out on M1 to M4 before the sensor goes in. No tracks above M4 are kept
-free for the sensor's own wires, which have to leave the keep-out between the
-block's M5 to M7 wires. ``make abstract-report`` prints both columns and
-fails if the layout draws anything on M1 to M4 inside the keep-out.
+The hand-off abstract leaves M1 to M4 open over the keep-out and shows the
+block's own wires and straps there on M5 to M7, so the chip can place the
+sensor and reach it between them. Outside the keep-out it closes M1 to M7
+over the whole block. The kit's technology LEF defines no overlap layer, so
+the block's outline still covers the keep-out for placement, and the chip's
+placer must be told to put the sensor there. No tracks above M4 are kept free
+for the sensor's own wires. ``make abstract-report`` prints the covered
+shares of the hand-off abstract and fails if the layout draws anything on M1
+to M4 inside the keep-out, and ``make check-views`` fails if the abstract
+obstructs M1 to M4 there.
 
 Clocks
 ======
@@ -243,30 +244,43 @@ total  69,651
 Hand-off views
 ==============
 
-``make final`` and ``make views`` write every view into the build folder.
+``make handoff`` puts the views that the chip takes into one folder, with a
+manifest that names the commit and the stage each file came from.
 
-=================== ================================= =====================================================
-view                file                              caveats
-=================== ================================= =====================================================
-GDS                 ``6_final.gds``                   The SRAMs are empty cells named ``fakeram_256x64``,
-                                                      because the kit has no SRAM layout. DRC and LVS took
-                                                      them as black boxes.
-LEF abstract        ``views/yecla_lce.lef``           Covers the keep-out on M1 to M4 (see Sensor
-                                                      keep-out).
-final netlist       ``6_final.v``                     Scan chains stitched. Fill, decap and taps are left
-                                                      out, and so are the supply pins.
-Liberty, SS and FF  ``views/yecla_lce_ss.lib``,       Written one corner a session from the functional
-                    ``views/yecla_lce_ff.lib``        constraints without ``set_driving_cell``. Leaves out
-                                                      the paths between the two clocks inside the block.
-                                                      SRAM arcs inside rest on their typical view.
-SPEF, SS and FF     ``views/yecla_lce_ss.spef``,      Alike, because ASAP7 has one RC set.
-                    ``views/yecla_lce_ff.spef``
-SDC, func           ``views/yecla_lce.sdc``           Written by the final stage. Port budgets refer to a
-                                                      register's clock pin near the mean arrival.
-SDC, shift          the project's shift constraints   Port budgets come from the sign-off command's SDC
-                                                      helper, which the chip must replace.
-Vt breakdown        ``make vt-report``                See the table above.
-=================== ================================= =====================================================
+=========================== ============ ==================================================
+file                        corner, mode contents
+=========================== ============ ==================================================
+``yecla_lce.gds``                        the layout, with the kit's cells
+``yecla_lce.lef``                        abstract: pins, supply pins, obstructions
+``yecla_lce.v``                          final netlist, without fill, decap and taps
+``yecla_lce_ss.lib``        SS           timing view of the functional mode
+``yecla_lce_ff.lib``        FF           timing view of the functional mode
+``yecla_lce_ss.spef``       SS           parasitics of the final layout
+``yecla_lce_ff.spef``       FF           parasitics of the final layout
+``yecla_lce_func.sdc``      func         the block's constraints as the layout resolves them
+``yecla_lce_shift.sdc``     shift        the same for scan shift
+``vt_breakdown.txt``                     cells by threshold voltage
+=========================== ============ ==================================================
 
-The SRAMs' timing, power and IR share all rest on their typical view and
-abstract, and the kit gives nothing more to check them against.
+The abstract closes M1 to M7 over the whole block except the sensor
+keep-out, which is open on M1 to M4. Above M4 it shows the block's own wires
+and straps there, so the chip can reach its sensor between them. The supply
+pins are the VDD and VSS straps on M8 and M9, which the chip's grid continues.
+The kit's technology LEF defines no overlap layer, so the abstract cannot cut
+the keep-out out of the block's outline, which still covers it for placement.
+
+Each Liberty file was written with its own corner alone loaded, from the
+functional SDC without ``set_driving_cell``, so the fast view carries the
+fast clock-to-output (about 0.6 of the slow one). The arcs are relative to
+the clock pin and hold the block's own tree, but none of its derates. A
+derate at the chip acts on the clock-to-output arcs only. An input that nothing reads
+(bytes 1 and 3 of ``s_axil_wdata`` and their strobes) has no arc. The views
+leave out the paths between the two clocks inside the block, the scan shift
+mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
+the SRAMs' own timing beyond their typical view. ``make check-views`` checks
+what the chip relies on, and the run record *views-1* compares the views
+with the block's sign-off timing.
+
+The GDS holds the SRAMs as empty cells named ``fakeram_256x64``, because the
+kit has no SRAM layout, and DRC and LVS took them as black boxes. Their
+timing, power and IR share rest on their typical view and abstract.

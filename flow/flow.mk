@@ -16,7 +16,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_
 LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
-.PHONY: clock-report vt-report utilization flow-checks signoff-flow
+.PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
 .PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad
 
@@ -100,6 +100,86 @@ $(BUILD)/views/$(DESIGN)_view.sdc: $(SDC_FUNC)
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BUILD)/views/$(DESIGN)_view.sdc
 	$(call layout_stage,views,6_views_$*,SDC_FILE=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_CORNER=$*)
 
+$(BUILD)/views/$(DESIGN)_%.spef $(BUILD)/views/$(DESIGN)_%.arrival: $(BUILD)/views/$(DESIGN)_%.lib ;
+
+# Hand-off
+# The views and the layout as the chip takes them, with a manifest of where
+# each came from
+HANDOFF = $(BUILD)/handoff
+CLOCK_PORTS = $(shell sed -n 's/^create_clock .*\[get_ports \([a-z_]*\)\]$$/\1/p' $(SDC_FUNC))
+# Signals stay on M1 to M7, so the abstract closes all of them.
+OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc) \
+  $(HANDOFF)/vt_breakdown.txt
+
+handoff: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(BUILD) --handoff $(HANDOFF) > $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/views/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	cp $(BUILD)/views/$(DESIGN)_$*.spef $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).lef $(BUILD)/6_final.def scripts/abstract_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/abstract_lef.py $< --def $(BUILD)/6_final.def --layers $(OBSTRUCTED_LAYERS) \
+	  $(addprefix --clock ,$(CLOCK_PORTS)) --out $@
+
+# Both modes' constraints as this layout resolves them. The port budgets'
+# reference registers are chosen at the slow corner.
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc &: $(BUILD)/6_final.odb flow/handoff.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(call layout_stage,handoff,6_handoff,VIEW_CORNER=ss HANDOFF_DIR=$(HANDOFF))
+
+$(HANDOFF)/vt_breakdown.txt: $(BUILD)/6_final.def scripts/vt_breakdown.py
+	@mkdir -p $(@D)
+	python3 scripts/vt_breakdown.py $< > $@.new
+	mv $@.new $@
+
+# The views timed as a cell of a wrapper, one session a corner, against the
+# port budgets of the functional SDC, beside the sign-off's own timing
+VIEW_TIMING = $(BUILD)/view_timing
+SIGNOFF_TIMING ?= $(BUILD)/signoff-slack/timing/func
+
+$(VIEW_TIMING)/$(DESIGN)_wrapper.v: $(HANDOFF)/$(DESIGN).v scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/view_wrapper.py $< --module $(DESIGN) --out $@
+
+# The view is timed without the SDC's derates, which would act on its
+# clock-to-output arcs alone, and its budgets count from the arrival that
+# view_timing.tcl gives to the clocks.
+$(VIEW_TIMING)/$(DESIGN)_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v -e '^source /opt/signoff/' -e '^set_timing_derate' $< > $@
+
+$(VIEW_TIMING)/ports_%.tsv: $(VIEW_TIMING)/$(DESIGN)_wrapper.v $(VIEW_TIMING)/$(DESIGN)_func.sdc \
+    $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_%.arrival flow/view_timing.tcl
+	$(call layout_stage,view_timing,view_timing_$*,VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) VIEW_TIMING_DIR=$(VIEW_TIMING) \
+	  VIEW_ARRIVAL=$(BUILD)/views/$(DESIGN)_$*.arrival)
+
+view-timing: $(VIEW_TIMING)/ports_ss.tsv $(VIEW_TIMING)/ports_ff.tsv
+
+# The sign-off's slack check alone, unless SIGNOFF_TIMING names the timing
+# folder of a whole run
+$(BUILD)/signoff-slack/timing/func/SS/sta.tsv:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-slack
+
+views-report: view-timing $(SIGNOFF_TIMING)/SS/sta.tsv
+	@python3 scripts/views_report.py --views $(VIEW_TIMING) --signoff $(SIGNOFF_TIMING) --sdc $(SDC_FUNC) \
+	  --netlist $(HANDOFF)/$(DESIGN).v --module $(DESIGN) --manifest $(HANDOFF)/MANIFEST
+
 # The project's own checks of the layout
 clock-report: $(BUILD)/6_final.odb
 	$(LAYOUT_ENV) STAGE_DB=$(BUILD)/6_final.odb $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; \
@@ -172,17 +252,17 @@ handoff-figures-bad: $(BUILD)/3_place.odb
 
 # Pins, supply stripes and keep-out of the abstract, with the layout's own
 # shapes in the keep-out
-abstract-report: $(BUILD)/views/$(DESIGN).lef $(BUILD)/6_final.def
-	$(PYTHON_EXE) scripts/abstract_report.py $(BUILD)/views/$(DESIGN).lef --keepout-def $(BUILD)/6_final.def \
+abstract-report: $(HANDOFF)/$(DESIGN).lef $(BUILD)/6_final.def
+	$(PYTHON_EXE) scripts/abstract_report.py $(HANDOFF)/$(DESIGN).lef --keepout-def $(BUILD)/6_final.def \
 	  --platform $(PLATFORM_DIR)
 
 # One cell of the placed DEF moved into the keep-out must fail the report.
 KEEPOUT_BAD_CELL ?= u_regs.cfg_rresp\\\[0\\\]
-abstract-report-bad: $(BUILD)/views/$(DESIGN).lef $(BUILD)/3_place.def
+abstract-report-bad: $(HANDOFF)/$(DESIGN).lef $(BUILD)/3_place.def
 	@mkdir -p $(BUILD)/keepout_bad
 	sed -E '/^ *- $(KEEPOUT_BAD_CELL)\S* /s/\( [0-9]+ [0-9]+ \)/( 105000 58320 )/' $(BUILD)/3_place.def \
 	  > $(BUILD)/keepout_bad/moved.def
-	@$(PYTHON_EXE) scripts/abstract_report.py $(BUILD)/views/$(DESIGN).lef --keepout-def $(BUILD)/keepout_bad/moved.def \
+	@$(PYTHON_EXE) scripts/abstract_report.py $(HANDOFF)/$(DESIGN).lef --keepout-def $(BUILD)/keepout_bad/moved.def \
 	  --platform $(PLATFORM_DIR) > $(BUILD)/keepout_bad/run.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/keepout_bad/run.log; \
 	  if [ $$status -eq 1 ] && grep -q "draws on M1" $(BUILD)/keepout_bad/run.log; then \

@@ -18,6 +18,7 @@ signoff-3       sign-off  0632b66      +24.7     0          +11.4      0        
 signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0         0               11,244
 signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0         0               11,275
 integ-1         hand-off  5408a6a      -         -          -          -         -               -
+views-1         hand-off  32854f2      +30.4     0          +11.4      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -44,3 +45,7 @@ integ-1         hand-off  5408a6a      -         -          -          -        
 * integ-1: signoff-5's layout rebuilt, with the clock
   insertion at both corners, the leakage, the abstract's pins and keep-out,
   and the unit picture for *Yecla-LCE integration notes*.
+* views-1 (record *views-1*): the hand-off views of the signoff-5 layout,
+  checked as the chip reads them and timed in a wrapper beside the sign-off's
+  slack check. The views agree with sign-off to within 10 ps at the inputs
+  and are 3 to 26 ps pessimistic at the outputs.
