@@ -427,6 +427,23 @@ open, the reset synchronizers are bypassed by ``scan_mode`` and both clocks
 run at 100 MHz. Every flop except the synchronizers' stages is a scan flop, in
 eight chains. The stages stay plain flops, outside the chains.
 
+Enables
+-------
+
+An SRAM is enabled only in a cycle in which it writes a word or reads one that
+its consumer registers, and a clock gate opens only in a cycle in which its
+register bank takes new data. Outside reset this gives, among others:
+
+* The two SRAMs of a window pair read together, at the same row, because every
+  pass reads a span. A column beat enables only the SRAM of its slot.
+* A line SRAM's read data register loads only in the cycle after a read.
+* A lane's top-half register takes the two half sums once a candidate, in the
+  cycle after the half-sum register has taken them, so its clock gate opens
+  only in the cycle after the half-sum gate has opened.
+
+Simulation checks the first and the last at the SRAM and clock gate pins,
+whose names every build of the design keeps.
+
 Size and throughput
 ===================
 

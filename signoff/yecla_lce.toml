@@ -31,6 +31,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# The enable rules of the specification's "Enables", checked at SRAM and clock gate
+# pins, which the design's own bench may not reach
+[[extra_bench]]
+top = "yecla_lce_tb"
+files = ["tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO22x1_ASAP7_75t_R.v", "tb/models/ICGx1_ASAP7_75t_R.v",
+         "tb/yecla_lce_rules.sv", "tb/yecla_lce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=halfpel +case=halfpel", "+test=narrow +case=narrow", "+test=reset_core +case=small"]
+
 # resets
 [[crossing]]
 scheme = "synchroniser"

@@ -18,7 +18,8 @@ SCAN_BAD_POSITION ?= 800
 four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$(CHECK_SEED)),$(error \
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate \
+  check-rules-bad
 
 check-scan:
 	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
@@ -79,3 +80,7 @@ check-bench-fourstate:
 	  if tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $$run"; \
 	  else grep -E "ERROR|BENCH" $(CHECKS_WORK)/bench4/run.log | head -5; echo "FAIL  four-state $$run"; status=1; fi; \
 	done; exit $$status
+
+# The bench's enable rules on two copies of the RTL with an enable mutant each
+check-rules-bad:
+	sh tests/mutants/rules_bad.sh $(CHECKS_WORK)/rules_bad

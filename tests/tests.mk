@@ -53,6 +53,6 @@ test-early: $(BUILD)/3_place.def
 signoff: final views
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
-	  check-turnaround check-bench-fourstate || status=1; \
+	  check-turnaround check-bench-fourstate check-rules-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
