@@ -19,7 +19,7 @@ four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate \
-  check-rules-bad
+  check-rules-bad prove-mutants prove-mutants-bad
 
 check-scan:
 	SIMULATE="$(call four_state_sim,$(CHECKS_WORK)/scan/files.f,scan_shift_tb) $(FOURSTATE_SIM_NETLIST)" \
@@ -84,3 +84,19 @@ check-bench-fourstate:
 # The bench's enable rules on two copies of the RTL with an enable mutant each
 check-rules-bad:
 	sh tests/mutants/rules_bad.sh $(CHECKS_WORK)/rules_bad
+
+# Mutants of the sign-off draw that change no output, proved equivalent from reset
+PROVED_MUTANTS = best_valid line_read bidir_done_reset
+
+prove-mutants:
+	@status=0; for mutant in $(PROVED_MUTANTS); do \
+	  python3 tests/mutants/prove.py $$mutant $(CHECKS_WORK)/prove || status=1; \
+	done; exit $$status
+
+# A mutant that changes results, which the proof must refuse
+prove-mutants-bad:
+	@if python3 tests/mutants/prove.py bad_best_first $(CHECKS_WORK)/prove; then \
+	  echo "FAIL  the mutant proof passed a mutant that changes results"; exit 1; \
+	else \
+	  echo "PASS  the mutant proof refuses a mutant that changes results"; \
+	fi

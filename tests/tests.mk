@@ -9,7 +9,8 @@ SIGNOFF_RECORD ?=
 
 .PHONY: test test-model test-sram test-search test-function test-flow test-early cases signoff check-turnaround
 
-test: test-model test-sram test-search check-turnaround test-function test-flow test-early
+test: test-model test-sram test-search check-turnaround prove-mutants prove-mutants-bad test-function test-flow \
+  test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -53,6 +54,6 @@ test-early: $(BUILD)/3_place.def
 signoff: final views
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
-	  check-turnaround check-bench-fourstate check-rules-bad || status=1; \
+	  check-turnaround check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
