@@ -70,15 +70,22 @@ check-xprop-netlist:
 # that no block wrote reads as unknown and the bench fails on an unknown output bit
 BENCH_FOURSTATE_RUNS = "+test=workload +case=workload" "+test=edges +case=edges"
 
+# The extra sign-off bench with the enable rules, on its own runs
+BENCH_RULES_FOURSTATE_RUNS = "+test=halfpel +case=halfpel" "+test=narrow +case=narrow" "+test=reset_core +case=small"
+
 check-bench-fourstate:
 	@mkdir -p $(CHECKS_WORK)/bench4
 	{ sed "s|^|$(CURDIR)/|" rtl/files.f; ls $(CURDIR)/tb/models/*.v; echo $(CURDIR)/tb/yecla_lce_tb.sv; } \
 	  > $(CHECKS_WORK)/bench4/files.f
-	@status=0; for run in $(BENCH_FOURSTATE_RUNS); do \
-	  $(call four_state_sim,$(CHECKS_WORK)/bench4/files.f,yecla_lce_tb) $$run +period_ns=0.8417 \
-	    > $(CHECKS_WORK)/bench4/run.log 2>&1; \
-	  if tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $$run"; \
-	  else grep -E "ERROR|BENCH" $(CHECKS_WORK)/bench4/run.log | head -5; echo "FAIL  four-state $$run"; status=1; fi; \
+	{ grep -v "yecla_lce_tb.sv$$" $(CHECKS_WORK)/bench4/files.f; echo $(CURDIR)/tb/yecla_lce_rules.sv; \
+	  echo $(CURDIR)/tb/yecla_lce_tb.sv; } > $(CHECKS_WORK)/bench4/rules.f
+	@status=0; for run in $(BENCH_FOURSTATE_RUNS) rules $(BENCH_RULES_FOURSTATE_RUNS); do \
+	  if [ "$$run" = rules ]; then list=rules.f; continue; fi; \
+	  if $(call four_state_sim,$(CHECKS_WORK)/bench4/$${list:-files.f},yecla_lce_tb) $$run +period_ns=0.8417 \
+	    > $(CHECKS_WORK)/bench4/run.log 2>&1 \
+	  && tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $${list:+rules }$$run"; \
+	  else grep -E "ERROR|BENCH|rules:" $(CHECKS_WORK)/bench4/run.log | head -5; \
+	    echo "FAIL  four-state $${list:+rules }$$run"; status=1; fi; \
 	done; exit $$status
 
 # The bench's enable rules on two copies of the RTL with an enable mutant each
