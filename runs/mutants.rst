@@ -41,3 +41,157 @@ compares the counter with the bench's own monitor on every left pair and
 fails on any difference, but the sign-off mutant check does not run it. The
 reset bypass mutant that survived signoff-5 is caught since ``7900580`` (see
 ``signoff-5.rst``).
+
+mutants-2: enable rules and proofs
+==================================
+
+The five survivors of mutants-1 came back unchanged in a fresh run of
+``signoff run signoff/yecla_lce.toml --only lock,design,bench,coverage,mutants
+-j 3`` (28 of 30, 17 of 20, the same draw). Two of them break a power rule,
+which the specification now states in "Enables", and are caught by a check of
+that rule. The other three change no signal that a rule covers, and each has a
+complete proof that it changes no output.
+
+Where the checks live
+---------------------
+
+The mutant runs simulate the RTL as Yosys reads it, flattened into one module.
+There, a register such as ``u_search.ctx_bidir_done`` is a single escaped name,
+while the RTL runs see it as a path through ``u_search``, so no bench line can
+name it in both. The SRAM macros and the kit's clock gate cells stay instances
+of their own modules in every build, so the rules are checked at their pins,
+by modules bound to ``fakeram_256x64`` and ``ICGx1_ASAP7_75t_R``. Each bound
+module finds its role from its instance path.
+
+We first bound them into the design's own bench, and sign-off's design check
+refused it::
+
+    FAIL  design       13 of 14 items passed, 9 s
+            fail bench/inside: 2 places where the bench reaches inside the design:
+            tb/yecla_lce_rules.sv:148 bind fakeram_256x64, tb/yecla_lce_rules.sv:149
+            bind ICGx1_ASAP7_75t_R
+
+The rules therefore stand in ``tb/yecla_lce_rules.sv``, which the sign-off
+configuration adds as an extra bench: the same bench top, with the rules bound
+into it, on three short runs (halfpel, narrow, and reset_core for the reset
+guard). The design's own bench is unchanged. An extra bench counts for the
+coverage and mutant checks but not at a release, which judges the design's own
+bench alone (93.3% and 85.0% of the draw, still above the bars).
+
+The rules wait four clk_core edges after the reset pin was last seen low,
+because the core reset holds every clock gate open. A violation is an
+``$error``, so the run fails at once. A run also fails when any of the six
+SRAMs has no known role or a lane lacks either gate, and when no edge out of
+reset was checked.
+
+====================== ========================================================
+rule                   check at the pins, every clk_core edge out of reset
+====================== ========================================================
+window pair reads      even and odd SRAM of a pair both read or both don't, at
+                       the same row, and never both write
+lane top-half gate     a lane's top-half gate opens only in the cycle after its
+                       half-sum gate opened
+====================== ========================================================
+
+Failures on the mutants applied by hand
+---------------------------------------
+
+``make check-rules-bad`` copies ``rtl/`` into the build folder, applies each
+mutant there (the lane one to lane 4 alone, through a parameter of the copy)
+and runs the bench with the rules on ``+test=backpressure +case=small``. It
+passes only if the rule fails the run::
+
+    [645000] %Error: yecla_lce_rules.sv:212: Assertion failed in yecla_lce_tb.u_rules.check_windows...:
+      rules: backward window: the even SRAM reads alone (even ce 1 we 0, odd ce 1 we 1)
+    PASS  window_even_ce: the bench's enable rules reject it
+    [24000] %Error: yecla_lce_rules.sv:238: Assertion failed in yecla_lce_tb.u_rules.check_gates...:
+      rules: lane 4: the top-half clock gate opens without the half sums of the cycle before
+    PASS  lane_half_valid: the bench's enable rules reject it
+
+The four-state simulator, run by hand on the window copy with
+``+test=narrow +case=narrow``, reports the same rule and exits with 1, though
+the bench still prints BENCH PASS last. ``make check-bench-fourstate`` therefore
+judges the exit status too, and it now also runs the rules bench's three runs.
+
+Proofs
+------
+
+``make prove-mutants`` runs ``tests/mutants/prove.py`` on each of the other
+three. It builds the design twice with Yosys, once with the mutant's text
+change, and keeps whole only the units that the mutant can reach. Every other
+unit is cut out: its outputs become inputs that both copies share, and its
+inputs are compared, so the proof holds for any behaviour of the rest of the
+design, the SRAMs included. Both copies start from zeros, as in sign-off's own
+mutant proofs, with the core reset low over the first two edges and scan off.
+SymbiYosys must then prove by k-induction that every output, every input of a
+cut unit and every register of the kept units is equal in both copies at all
+times, except the registers named below. A failed or unfinished induction
+fails the target. ``make prove-mutants-bad`` gives the same script a mutant
+that changes results (the backward search's first pass no longer restarts the
+running best) and passes only if the proof fails.
+
+==== ======================== ====================== ================== ============
+#    mutant                   units kept             may differ         induction
+==== ======================== ====================== ================== ============
+10   ``lce_best``: valid      ``lce_best``, with its none               12 half
+     stuck at 1 in the        clock gate cut                            cycles
+     backward update
+13   ``lce_line_store``:      ``lce_search``,        ``vec_read``,      6 cycles
+     ``~vec_we`` stuck at 1   ``lce_line_store``     ``vec_rdata``
+     in the read enable
+94   ``lce_search``: reset    ``lce_search``,        ``ctx_bidir_done`` 3 cycles
+     value of                 ``lce_in_stream``
+     ``ctx_bidir_done``
+     stuck at 1
+==== ======================== ====================== ================== ============
+
+All three are proved, in 1 to 1.5 minutes each, and the bad mutant fails in
+the base case, a real trace from reset::
+
+    PASS  best_valid: proved by 12-induction: the mutant changes no output
+    PASS  line_read: proved by 6-induction: the mutant changes no output
+    PASS  bidir_done_reset: proved by 3-induction: the mutant changes no output
+    FAIL  bad_best_first: sby says FAIL (see .../prove/bad_best_first/sby.log)
+    PASS  the mutant proof refuses a mutant that changes results
+
+Mutant 10 needs its clock gate's output as a clock of its own, so that proof
+steps half cycles with clk_core toggling at every step. Mutant 94 needs four
+invariants, each proved with the rest: a context whose flag differs is free
+and has not issued a bidirectional pass, and the parser's block buffer
+follows the search's by exactly one ``blk_rows_done`` pulse, so rows only
+reach a context that waits for them. A first try with ``lce_search`` alone
+failed its induction on the flag invariant, because a cut ``blk_rows_done``
+may make a free context active. PDR on that miter had not finished after
+eight minutes and was stopped.
+
+Results
+-------
+
+============================== ================ ================
+sign-off mutant check          mutants-1        mutants-2
+============================== ================ ================
+all modules, caught            28 of 30         28 of 30
+control logic, caught          17 of 20         19 of 20
+survivors                      10, 13, 90,      10, 13, 94
+                               94, 98           (all three proved)
+============================== ================ ================
+
+Mutants 90 and 98 are now caught by the extra bench's narrow run. Sign-off's
+design, bench and coverage checks pass as before (14, 16 and 3 items), and
+``make check-bench-fourstate`` passes the design's two runs and the rules
+bench's three. The
+design's own bench takes 9.9 s over its twelve runs (sign-off's
+``rtl_simulation_s``) and the extra bench 2.5 s over its three.
+
+Not covered
+-----------
+
+* At a release only the design's own bench counts, so 90 and 98 would show
+  as survivors there again.
+* The rules are not run on netlists, where gate-level simulation folds the
+  clock gate cells into logic.
+* The proofs start from zeros. From an arbitrary common start, the running
+  best of mutant 10 can load a different stray value at the first reset edge,
+  before any pass has run, and its proof does not cover that start.
+* The proofs find each mutant by its text in the RTL and fail when the text is
+  gone, so an RTL change near a mutant needs the script's entry updated.
