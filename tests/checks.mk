@@ -18,7 +18,8 @@ SCAN_BAD_POSITION ?= 800
 four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$(CHECK_SEED)),$(error \
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate \
+  check-rules-bad prove-mutants prove-mutants-bad
 .PHONY: check-views check-views-bad
 
 check-scan:
@@ -70,15 +71,22 @@ check-xprop-netlist:
 # that no block wrote reads as unknown and the bench fails on an unknown output bit
 BENCH_FOURSTATE_RUNS = "+test=workload +case=workload" "+test=edges +case=edges"
 
+# The extra sign-off bench with the enable rules, on its own runs
+BENCH_RULES_FOURSTATE_RUNS = "+test=halfpel +case=halfpel" "+test=narrow +case=narrow" "+test=reset_core +case=small"
+
 check-bench-fourstate:
 	@mkdir -p $(CHECKS_WORK)/bench4
 	{ sed "s|^|$(CURDIR)/|" rtl/files.f; ls $(CURDIR)/tb/models/*.v; echo $(CURDIR)/tb/yecla_lce_tb.sv; } \
 	  > $(CHECKS_WORK)/bench4/files.f
-	@status=0; for run in $(BENCH_FOURSTATE_RUNS); do \
-	  $(call four_state_sim,$(CHECKS_WORK)/bench4/files.f,yecla_lce_tb) $$run +period_ns=0.8417 \
-	    > $(CHECKS_WORK)/bench4/run.log 2>&1; \
-	  if tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $$run"; \
-	  else grep -E "ERROR|BENCH" $(CHECKS_WORK)/bench4/run.log | head -5; echo "FAIL  four-state $$run"; status=1; fi; \
+	{ grep -v "yecla_lce_tb.sv$$" $(CHECKS_WORK)/bench4/files.f; echo $(CURDIR)/tb/yecla_lce_rules.sv; \
+	  echo $(CURDIR)/tb/yecla_lce_tb.sv; } > $(CHECKS_WORK)/bench4/rules.f
+	@status=0; for run in $(BENCH_FOURSTATE_RUNS) rules $(BENCH_RULES_FOURSTATE_RUNS); do \
+	  if [ "$$run" = rules ]; then list=rules.f; continue; fi; \
+	  if $(call four_state_sim,$(CHECKS_WORK)/bench4/$${list:-files.f},yecla_lce_tb) $$run +period_ns=0.8417 \
+	    > $(CHECKS_WORK)/bench4/run.log 2>&1 \
+	  && tail -1 $(CHECKS_WORK)/bench4/run.log | grep -q "^BENCH PASS"; then echo "PASS  four-state $${list:+rules }$$run"; \
+	  else grep -E "ERROR|BENCH|rules:" $(CHECKS_WORK)/bench4/run.log | head -5; \
+	    echo "FAIL  four-state $${list:+rules }$$run"; status=1; fi; \
 	done; exit $$status
 
 # Hand-off views as the chip reads them
@@ -123,3 +131,23 @@ check-views-bad: $(HANDOFF_FILES)
 	  echo "PASS  the views check rejects the abstract as written"; \
 	else echo "FAIL  the views check did not reject the abstract as written"; status=1; fi; \
 	exit $$status
+
+# The bench's enable rules on two copies of the RTL with an enable mutant each
+check-rules-bad:
+	sh tests/mutants/rules_bad.sh $(CHECKS_WORK)/rules_bad
+
+# Mutants of the sign-off draw that change no output, proved equivalent from reset
+PROVED_MUTANTS = best_valid line_read bidir_done_reset
+
+prove-mutants:
+	@status=0; for mutant in $(PROVED_MUTANTS); do \
+	  python3 tests/mutants/prove.py $$mutant $(CHECKS_WORK)/prove || status=1; \
+	done; exit $$status
+
+# A mutant that changes results, which the proof must refuse
+prove-mutants-bad:
+	@if python3 tests/mutants/prove.py bad_best_first $(CHECKS_WORK)/prove; then \
+	  echo "FAIL  the mutant proof passed a mutant that changes results"; exit 1; \
+	else \
+	  echo "PASS  the mutant proof refuses a mutant that changes results"; \
+	fi

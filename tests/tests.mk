@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
 test: test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
-  test-function test-flow test-early
+  prove-mutants prove-mutants-bad test-function test-flow test-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -74,6 +74,7 @@ test-early: $(BUILD)/3_place.def
 signoff: final views handoff
 	status=0; \
 	$(MAKE) -k flow-checks check-floorplan check-scan check-scan-bad check-xprop check-xprop-bad \
-	  check-turnaround check-turnaround-bad check-bench-fourstate check-views check-views-bad || status=1; \
+	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
+	  check-views check-views-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
