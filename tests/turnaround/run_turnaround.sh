@@ -17,7 +17,13 @@ mkdir -p "$work" "$figures"
 rtl=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + ['tb/models/fakeram_256x64.v']))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-python3 -c "import json; [print(p) for p in json.load(open('design.json'))['bench']['plusargs']]" > "$work/runs.txt"
+# The bench's runs, then those of the extra benches of the same top that are not among them
+python3 -c "
+import json, tomllib
+runs = json.load(open('design.json'))['bench']['plusargs']
+for extra in tomllib.load(open('signoff/yecla_lce.toml', 'rb')).get('extra_bench', []):
+    runs += [p for p in extra['plusargs'] if extra['top'] == 'yecla_lce_tb' and p not in runs]
+print('\\n'.join(runs))" > "$work/runs.txt"
 
 # The monitor's package must come before the bench, which reads it.
 if ! verilator --binary --timing --assert -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
