@@ -599,10 +599,10 @@ the register file, the running best and the lanes kept some wide registers on
 enable muxes. Every such bank is now gated by the rule of "Clock gating",
 without a change of function, and the share of gated flops in synthesis rose
 from 52.1% to 71.7%. The gates replace more enable muxes than they add, so
-synthesis went from 60,829 cells (13,586.7 um2) to 56,887 cells
-(13,152.7 um2). The netlist now fills 52.9% of the frozen core. The outline
-stays as it is, and the floorplan script's band moved with the netlist to
-53% plus or minus one point.
+synthesis went from 60,823 to 58,148 cells, and the netlist now fills 53.6%
+of the frozen core instead of 54.6%. The outline stays as it is, and the
+floorplan script's band moved with the netlist to 53% plus or minus one
+point.
 
 Power grid and IR drop
 ----------------------
