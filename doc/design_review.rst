@@ -127,3 +127,50 @@ already settled by the specification and pass their new tests.
      - The order of the two averages of a diagonal half-pel sample was open, and the readings give different values.
      - Already specified: vertical first, then horizontal, for search and the bidirectional prediction.
      - Model tests and the unit test ``tb_diagonal`` with upper pixels 0, 0 and lower pixels 1, 3 (sample 2).
+
+Closure review
+==============
+
+Before hand-off, the signed-off design of run signoff-5 was read again as an
+integrator would read it, and five items were still open. Each was answered
+by a change or a new check, and the hand-off views added a sixth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-18
+     - medium
+     - The requirements ask for clock gating throughout, but the search (about 2,400 flops), the input stream and the line store had no clock gate, and other units kept wide registers on enable muxes. Only 52.1% of the flops were gated.
+     - Every bank of eight or more flops with a load enable is clocked through ``lce_clock_gate``, with ``scan_en`` on its test enable (specification, "Clock gating"). Two small banks stay ungated with their reasons listed. 71.7% of the flops are gated and synthesis went from 60,823 to 58,148 cells.
+     - ``make clock-gating-report`` on the final netlist, in ``make signoff``. It failed on the netlist of signoff-5 with 117 ungated load-enabled banks.
+   * - DR-19
+     - medium
+     - Five mutants survived the sign-off mutant check, and four of them rested on an argument that they change no output.
+     - The window pairs' SRAMs read together and the lanes' top-half gate opens only after the half sums: both rules are in the specification ("Enables") and checked in the enable rules bench. The others have complete proofs of equivalence from reset.
+     - The enable rules bench (an extra sign-off bench, ``make check-rules-bad``) and ``make prove-mutants`` (``prove-mutants-bad`` must fail), each shown failing on its mutant applied by hand.
+   * - DR-20
+     - medium
+     - The bench accepted any MAX_TURNAROUND from the model's figure up to 6, so the sign-off mutant check could not see a wrong turnaround counter.
+     - The bench compares the register exactly with the turnaround that the monitor measured for the same run, kept in ``tests/turnaround/figures``.
+     - The sign-off bench, and ``make check-turnaround-bad``, where the counter mutant applied by hand fails 10 of 12 runs.
+   * - DR-21
+     - low
+     - No case held the output stalled right up to a block's E0, and none stretched the drain past one cycle while the next header waited.
+     - The ``stalls`` case does both, in one frame each, and its turnaround stays at 6.
+     - ``test=stalls`` in the bench and in ``make check-turnaround``.
+   * - DR-22
+     - low
+     - The datapath unit tests and the eight-lane core test were not run in CI.
+     - ``make test-unit`` runs them, and ``make test`` includes it.
+     - CI (``.ci/run``).
+   * - DR-23
+     - high
+     - The LEF abstract as the layout tool wrote it closed the sensor keep-out on M1 to M4, left gaps in the obstructions through which a chip router could run, and marked the clock pins as signals.
+     - The hand-off abstract closes M1 to M7 over the block except the keep-out, leaves M1 to M4 open there, and marks the clock pins (*Yecla-LCE integration notes*, Hand-off views).
+     - ``make check-views``, in ``make signoff``, with ``check-views-bad`` failing on the abstract as written.
