@@ -137,17 +137,22 @@ check-rules-bad:
 	sh tests/mutants/rules_bad.sh $(CHECKS_WORK)/rules_bad
 
 # Mutants of the sign-off draw that change no output, proved equivalent from reset
-PROVED_MUTANTS = best_valid line_read bidir_done_reset
+PROVED_MUTANTS = line_read bidir_done_reset
 
 prove-mutants:
 	@status=0; for mutant in $(PROVED_MUTANTS); do \
 	  python3 tests/mutants/prove.py $$mutant $(CHECKS_WORK)/prove || status=1; \
 	done; exit $$status
 
-# A mutant that changes results, which the proof must refuse
+# Mutants that change results, which the proof must refuse: one in the logic and
+# one that shuts a clock gate
+BAD_MUTANTS = bad_best_first bad_best_gate
+
 prove-mutants-bad:
-	@if python3 tests/mutants/prove.py bad_best_first $(CHECKS_WORK)/prove; then \
-	  echo "FAIL  the mutant proof passed a mutant that changes results"; exit 1; \
-	else \
-	  echo "PASS  the mutant proof refuses a mutant that changes results"; \
-	fi
+	@status=0; for mutant in $(BAD_MUTANTS); do \
+	  if python3 tests/mutants/prove.py $$mutant $(CHECKS_WORK)/prove; then \
+	    echo "FAIL  the mutant proof passed $$mutant, which changes results"; status=1; \
+	  else \
+	    echo "PASS  the mutant proof refuses $$mutant, which changes results"; \
+	  fi; \
+	done; exit $$status

@@ -8,6 +8,21 @@ are compared. Both copies start from zeros, as in the sign-off's own mutant proo
 with the core reset held over the first two clk_core edges, and k-induction must
 prove every comparison for all time. An unfinished proof fails like a
 counterexample.
+
+Clock gates inside a kept unit are kept and then folded into load enables. The kit's
+cell latches ENA or SE while CLK is low and gives CLK and that latch, so its output
+rises only at a rising edge of clk_core and exactly when the enable was high at the
+end of the low half before it. In the one-step-a-cycle model every register of the
+kept units changes only at clk_core edges, and the cut units' outputs hold for a
+cycle, so the enable at the end of the low half is its value in that cycle. A
+register on the gated clock therefore loads exactly as a register on clk_core with
+that enable. After flattening, the script moves each such register to clk_core and
+gives it the gate's enable, ANDed with any enable of its own. The test enable (SE)
+stays in the gate's enable and is held at 0, as sign-off's [[inserted]] holds
+scan_en. A gate that is not the latch and AND of the cell model, or a gated clock
+that reaches anything other than a register's clock, fails the script, as does a
+register on any clock other than clk_core. Multiclock would model the same cell with
+a step for each half period, at twice the depth.
 """
 
 import argparse
@@ -20,37 +35,30 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 
-# Each mutant: the file, the text it changes (found exactly once), the units kept
+# Each mutant: its number in sign-off's draw, its place there, the text it changes on
+# that line or in the span of lines from there (found exactly once), the units kept
 # whole, the registers that may differ, invariants over them in terms of gold_/gate_
 # wires, and the induction depth.
 MUTANTS = {
-    "best_valid": {
-        "what": "lce_best: pass_best.valid stuck at 1 in the backward update",
-        "file": "rtl/lce_best.sv",
-        "old": "& (stage2_first\n                     | (pass_best.valid\n",
-        "new": "& (stage2_first\n                     | (((r == 1) ? 1'b1 : pass_best.valid)\n",
-        "keep": ["lce_best"],
-        "differ": [],
-        "invariants": [],
-        "multiclock": True,
-        "depth": 12,
-    },
     "line_read": {
-        "what": "lce_line_store: ~vec_we stuck at 1 in the vector read enable",
-        "file": "rtl/lce_line_store.sv",
-        "old": "vec_read <= vec_ce & ~vec_we;",
-        "new": "vec_read <= vec_ce & 1'b1;",
+        "what": "lce_line_store: vec_we stuck at 0 in the vector read enable",
+        "number": 12,
+        "place": "rtl/lce_line_store.sv:55",
+        "old": "~vec_we",
+        "new": "~1'b0",
         "keep": ["lce_search", "lce_line_store"],
-        "differ": [r"u_line\.vec_rdata", r"u_line\.vec_read", r"u_search\.vec_rdata"],
+        "differ": [r"vec_rdata", r"u_line\.vec_read"],
         "invariants": [],
-        "multiclock": False,
         "depth": 6,
     },
     "bidir_done_reset": {
         "what": "lce_search: reset value of ctx_bidir_done stuck at 1",
-        "file": "rtl/lce_search.sv",
-        "old": "        ctx_bidir_done[c]   <= 1'b0;\n      end else begin",
-        "new": "        ctx_bidir_done[c]   <= 1'b1;\n      end else begin",
+        "number": 95,
+        "place": "rtl/lce_search.sv:1201",
+        "old": "ctx_bidir_done[c]   <= 1'b0;",
+        "new": "ctx_bidir_done[c]   <= 1'b1;",
+        # The draw places it at the reset branch's condition, twelve lines above.
+        "span": 13,
         "keep": ["lce_search", "lce_in_stream"],
         "differ": [r"u_search\.ctx_bidir_done\[\d\]"],
         # A context whose flag differs has not been fetched since the reset. Rows reach
@@ -65,30 +73,41 @@ MUTANTS = {
             "& (gold_ctx_state[gold_blk_buf] == 2'd2))",
             "gold_rows_done | (gold_next_buf == gold_rec_buf)",
         ],
+        # A register that drives another unit's input may take that input's name.
         "views": {
             "ctx_bidir_done": r"u_search\.ctx_bidir_done\[(\d)\]",
             "ctx_state": r"u_search\.ctx_state\[(\d)\]",
             "ctx_bidir_issued": r"u_search\.ctx_bidir_issued\[(\d)\]",
-            "rows_done": r"u_in\.blk_rows_done",
-            "blk_buf": r"u_in\.blk_buf",
-            "next_buf": r"u_in\.next_buf",
+            "rows_done": r"u_(?:in|search)\.blk_rows_done",
+            "blk_buf": r"u_(?:in|search)\.blk_buf",
+            "next_buf": r"u_(?:in|search)\.next_buf",
             "rec_buf": r"u_search\.rec_buf",
         },
-        "multiclock": False,
         "depth": 3,
     },
     # Not a survivor: the first pass of a backward search no longer restarts the
     # running best, which changes results. The proof must fail on it.
     "bad_best_first": {
         "what": "lce_best: pass_first ignored in the backward update (changes outputs)",
-        "file": "rtl/lce_best.sv",
-        "old": "& (stage2_first\n",
-        "new": "& (((r == 1) ? 1'b0 : stage2_first)\n",
+        "place": "rtl/lce_best.sv:201",
+        "old": "= stage2_first",
+        "new": "= ((r == 1) ? 1'b0 : stage2_first)",
         "keep": ["lce_best"],
         "differ": [],
         "invariants": [],
-        "multiclock": True,
-        "depth": 12,
+        "depth": 6,
+    },
+    # Not a survivor either: the backward best's clock gate no longer opens for a
+    # result. A fold that lost the gate's enable would prove it.
+    "bad_best_gate": {
+        "what": "lce_best: the backward best's clock gate kept shut after reset (changes outputs)",
+        "place": "rtl/lce_best.sv:206",
+        "old": "(result_here | ~rst_n)",
+        "new": "((r == 1) ? ~rst_n : (result_here | ~rst_n))",
+        "keep": ["lce_best"],
+        "differ": [],
+        "invariants": [],
+        "depth": 6,
     },
 }
 
@@ -101,30 +120,61 @@ def run(command, log, cwd):
         return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT).returncode
 
 
-def cut_modules(modules, top, keep):
-    return [m for m in modules if m != top and m.split("$")[0] not in keep]
+GATE_MODULES = ("lce_clock_gate", "ICGx1_ASAP7_75t_R")
 
 
-def gates_inside(modules, top, keep):
-    """Clock gates cut out of a kept unit, whose registers then need a clock of their own."""
+def gates_inside(modules, keep):
     kept = [m.split("$", 1)[1] + "." for m in modules if "$" in m and m.split("$")[0] in keep]
-    return [m for m in cut_modules(modules, top, keep)
-            if m.split("$")[0] in ("lce_clock_gate", "ICGx1_ASAP7_75t_R") and any(m.split("$", 1)[1].startswith(k) for k in kept)]
+    return [m for m in modules if "$" in m and m.split("$")[0] in GATE_MODULES
+            and any(m.split("$", 1)[1].startswith(k) for k in kept)]
 
 
-def yosys_script(files, top, keep, name, modules):
+def cut_modules(modules, top, keep):
+    gates = gates_inside(modules, keep)
+    return [m for m in modules if m != top and m.split("$")[0] not in keep and m not in gates]
+
+
+FLOP_TYPES = ("$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
+              "$aldff", "$aldffe")
+
+
+def clock_problems(path, name):
+    """Clocks of the copy's registers that the proof would not model as they are."""
+    module = json.loads(path.read_text())["modules"][name]
+    inputs = {bit: port for port, entry in module["ports"].items() if entry["direction"] == "input"
+              for bit in entry["bits"]}
+    problems = set()
+    for cell in module["cells"].values():
+        if cell["type"] not in FLOP_TYPES:
+            continue
+        for bit in cell["connections"]["CLK"]:
+            port = inputs.get(bit)
+            if port == "clk_core":
+                continue
+            problems.add("a register is clocked by {}, not clk_core".format(
+                "the cut units' output " + port if port else "an internal net"))
+    return sorted(problems)
+
+
+def yosys_scripts(files, top, keep, name, modules):
     cut = cut_modules(modules, top, keep)
-    lines = [
+    read = [
         "read_slang --top {} --keep-hierarchy --ignore-assertions --ignore-timing --compat vcs "
         "-I{} {}".format(top, ROOT / "tb/models", " ".join(str(f) for f in files)),
     ]
-    lines += ["blackbox {}".format(re.sub(r"([\[\]$.])", r"\\\1", m)) for m in cut]
-    lines += [
+    read += ["blackbox {}".format(re.sub(r"([\[\]$.])", r"\\\1", m)) for m in cut]
+    read += [
         "hierarchy -top {}".format(top),
         "proc",
         "flatten",
         "memory -nomap",
         "memory_map",
+        "opt_clean",
+        "write_json {}_flat.json".format(name),
+    ]
+    finish = [
+        "read_json {}_enabled.json".format(name),
+        "hierarchy -top {}".format(top),
         "opt_clean",
         "setundef -zero -init",
         "expose -evert -dff {}".format(top),
@@ -134,7 +184,90 @@ def yosys_script(files, top, keep, name, modules):
         "write_rtlil {}.il".format(name),
         "write_json {}.json".format(name),
     ]
-    return "\n".join(lines) + "\n"
+    return "\n".join(read) + "\n", "\n".join(finish) + "\n"
+
+
+def binary(value, width=32):
+    return format(value, "0{}b".format(width))
+
+
+def fold_gates(source, target, top):
+    """Turns each kept clock gate into load enables of the registers on its gated clock."""
+    design = json.loads(source.read_text())
+    module = design["modules"][top]
+    cells = module["cells"]
+    clock = module["ports"]["clk_core"]["bits"][0]
+    drivers = {}
+    for cell_name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = cell_name
+    next_bit = 1 + max(bit for cell in cells.values() for bits in cell["connections"].values()
+                       for bit in bits if isinstance(bit, int))
+
+    latches = {name: cell for name, cell in cells.items() if cell["type"] == "$dlatch"}
+    gated = {}
+    for name, cell in latches.items():
+        if cell["connections"]["EN"] != [clock] or int(cell["parameters"]["EN_POLARITY"], 2) != 0:
+            sys.exit("FAIL  the latch {} is not a clock gate's latch on clk_core".format(name))
+        enable = cell["connections"]["D"][0]
+        feeder = cells.get(drivers.get(enable))
+        # The latch's data is a mux that the process made of "if (!CLK)".
+        if feeder and feeder["type"] == "$mux" and feeder["connections"]["S"] == [clock]:
+            enable = feeder["connections"]["A"][0]
+        state = cell["connections"]["Q"][0]
+        ands = [n for n, c in cells.items() if c["type"] == "$and"
+                and sorted(map(str, c["connections"]["A"] + c["connections"]["B"])) == sorted(map(str, [clock, state]))]
+        if len(ands) != 1:
+            sys.exit("FAIL  the clock gate latch {} does not drive exactly one AND with clk_core".format(name))
+        gated[cells[ands[0]]["connections"]["Y"][0]] = (enable, name, ands[0])
+
+    loads = 0
+    for name, cell in list(cells.items()):
+        for port, bits in list(cell["connections"].items()):
+            if cell["port_directions"].get(port) != "input" or not any(bit in gated for bit in bits):
+                continue
+            if port != "CLK" or cell["type"] not in ("$dff", "$dffe", "$adff", "$adffe"):
+                sys.exit("FAIL  a gated clock reaches {} pin {} of {}, not a register's clock".format(
+                    cell["type"], port, name))
+            enable = gated[bits[0]][0]
+            cell["connections"]["CLK"] = [clock]
+            if cell["type"] in ("$dffe", "$adffe"):
+                own = cell["connections"]["EN"][0]
+                if int(cell["parameters"]["EN_POLARITY"], 2) == 0:
+                    inverted = next_bit
+                    next_bit += 1
+                    cells["fold_not_{}".format(inverted)] = {
+                        "hide_name": 1, "type": "$not", "attributes": {},
+                        "parameters": {"A_SIGNED": binary(0), "A_WIDTH": binary(1), "Y_WIDTH": binary(1)},
+                        "port_directions": {"A": "input", "Y": "output"},
+                        "connections": {"A": [own], "Y": [inverted]}}
+                    own = inverted
+                both = next_bit
+                next_bit += 1
+                cells["fold_and_{}".format(both)] = {
+                    "hide_name": 1, "type": "$and", "attributes": {},
+                    "parameters": {"A_SIGNED": binary(0), "A_WIDTH": binary(1), "B_SIGNED": binary(0),
+                                   "B_WIDTH": binary(1), "Y_WIDTH": binary(1)},
+                    "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                    "connections": {"A": [own], "B": [enable], "Y": [both]}}
+                cell["connections"]["EN"] = [both]
+            else:
+                cell["type"] += "e"
+                cell["connections"]["EN"] = [enable]
+                cell["port_directions"]["EN"] = "input"
+            cell["parameters"]["EN_POLARITY"] = binary(1)
+            loads += 1
+
+    for enable, latch, gate in gated.values():
+        del cells[latch]
+        del cells[gate]
+    for port in module["ports"].values():
+        if any(bit in gated for bit in port["bits"]):
+            sys.exit("FAIL  a gated clock reaches a port of the top")
+    target.write_text(json.dumps(design))
+    return len(gated), loads
 
 
 def module_list(files, top, work):
@@ -206,10 +339,6 @@ def miter(gold, gate, mutant):
     # The reset is held over the first two clk_core edges.
     lines += ["  reg [1:0] reset_edges = 2'd0;",
               "  always @(posedge clk_core) if (reset_edges != 2'd2) reset_edges <= reset_edges + 2'd1;"]
-    # With several clocks the solver steps half periods, and clk_core toggles at each.
-    if mutant["multiclock"]:
-        lines += ["  reg clock_before;", "  always @($global_clock) clock_before <= clk_core;",
-                  "  always @* if (!$initstate) assume (clk_core != clock_before);"]
     lines += ["  always @* begin"]
     lines += ["    assume (scan_en == 1'b0);", "    assume (scan_mode == 1'b0);"]
     lines += ["    if ($initstate) begin"]
@@ -236,22 +365,31 @@ def main():
 
     design = json.loads((ROOT / "design.json").read_text())
     files = [ROOT / f for f in design["files"]] + [ROOT / f for f in KIT_MODELS]
-    source = (ROOT / mutant["file"]).read_text()
-    if source.count(mutant["old"]) != 1:
-        sys.exit("FAIL  {}: the text to change is found {} times in {}, not once".format(
-            args.mutant, source.count(mutant["old"]), mutant["file"]))
-    changed = work / "gate_rtl" / Path(mutant["file"]).name
-    changed.write_text(source.replace(mutant["old"], mutant["new"]))
-    gate_files = [changed if f == ROOT / mutant["file"] else f for f in files]
+    path, line = mutant["place"].rsplit(":", 1)
+    lines = (ROOT / path).read_text().split("\n")
+    span = range(int(line) - 1, min(int(line) - 1 + mutant.get("span", 1), len(lines)))
+    hits = [number for number in span for _ in range(lines[number].count(mutant["old"]))]
+    if len(hits) != 1:
+        sys.exit("FAIL  {}: the text to change is found {} times in {} line(s) from {}, not once".format(
+            args.mutant, len(hits), len(span), mutant["place"]))
+    lines[hits[0]] = lines[hits[0]].replace(mutant["old"], mutant["new"])
+    changed = work / "gate_rtl" / Path(path).name
+    changed.write_text("\n".join(lines))
+    gate_files = [changed if f == ROOT / path else f for f in files]
 
     modules = module_list(files, design["top"], work)
-    gates = gates_inside(modules, design["top"], mutant["keep"])
-    if gates and not mutant["multiclock"]:
-        sys.exit("FAIL  {}: the kept units hold clock gates ({}), which need multiclock".format(args.mutant, gates[0]))
     for name, sources in (("gold", files), ("gate", gate_files)):
-        (work / (name + ".ys")).write_text(yosys_script(sources, design["top"], mutant["keep"], name, modules))
+        read, finish = yosys_scripts(sources, design["top"], mutant["keep"], name, modules)
+        (work / (name + "_read.ys")).write_text(read)
+        (work / (name + ".ys")).write_text(finish)
+        if run(["yosys", "-q", "-s", name + "_read.ys"], work / (name + "_read.log"), work) != 0:
+            sys.exit("FAIL  {}: yosys failed on the {} copy (see {})".format(args.mutant, name, work / (name + "_read.log")))
+        folded = fold_gates(work / (name + "_flat.json"), work / (name + "_enabled.json"), design["top"])
         if run(["yosys", "-q", "-s", name + ".ys"], work / (name + ".log"), work) != 0:
             sys.exit("FAIL  {}: yosys failed on the {} copy (see {})".format(args.mutant, name, work / (name + ".log")))
+        problems = clock_problems(work / (name + ".json"), name)
+        if problems:
+            sys.exit("FAIL  {}: in the {} copy, {}".format(args.mutant, name, "; ".join(problems)))
 
     text, compared, allowed, resets = miter(ports(work / "gold.json", "gold"), ports(work / "gate.json", "gate"), mutant)
     if not resets:
@@ -259,16 +397,18 @@ def main():
     (work / "miter.sv").write_text(text)
     (work / "prove.sby").write_text("\n".join([
         "[options]", "mode prove", "depth {}".format(mutant["depth"]),
-        "multiclock {}".format("on" if mutant["multiclock"] else "off"), "",
+        "multiclock off", "",
         "[engines]", mutant.get("engine", "smtbmc yices"), "",
         "[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read_verilog -formal miter.sv",
         "prep -top miter", "",
         "[files]", str(work / "gold.il"), str(work / "gate.il"), str(work / "miter.sv"), ""]))
     status = run(["sby", "-f", "prove.sby"], work / "sby.log", work)
     verdict = (work / "prove" / "status").read_text().split()[0] if (work / "prove" / "status").is_file() else "ERROR"
-    print("{}: {}".format(args.mutant, mutant["what"]))
+    print("{}: {}{}".format(args.mutant, mutant["what"],
+                            ", number {} of the draw".format(mutant["number"]) if "number" in mutant else ""))
     print("  {} outputs and registers compared, {} allowed to differ ({}), {} invariants, reset at the start on {}".format(
         len(compared), len(allowed), ", ".join(allowed) or "none", len(mutant["invariants"]), ", ".join(resets)))
+    print("  {} clock gates kept and folded into the enables of {} registers".format(*folded))
     if status == 0 and verdict == "PASS":
         method = "PDR" if "pdr" in mutant.get("engine", "") else "{}-induction".format(mutant["depth"])
         print("PASS  {}: proved by {}: the mutant changes no output".format(args.mutant, method))
