@@ -202,3 +202,106 @@ Not covered
   before any pass has run, and its proof does not cover that start.
 * The proofs find each mutant by its text in the RTL and fail when the text is
   gone, so an RTL change near a mutant needs the script's entry updated.
+
+mutants-3: the draw on the clock-gated RTL
+==========================================
+
+The RTL now gates the clock of every load-enabled bank of eight or more flops
+(specification, "Clock gating"). On ``f85c185``, ``signoff run
+signoff/yecla_lce.toml --only lock,design,bench,coverage,mutants -j 6`` passed
+all five checks, and the mutant check caught 29 of 30 over all modules and 19
+of 20 in control logic. The gating rewrote the backward update of
+``lce_best``, so mutant 10 of mutants-2 is no longer drawn, and its proof was
+dropped. Number 10 is now a mutant in ``lce_pkg`` that sign-off's own proof
+finds equivalent. The other four survivors of mutants-2 came back, two of them
+under new numbers.
+
+==== ============================================== ==================================
+#    mutant                                         answer
+==== ============================================== ==================================
+12   ``lce_line_store``: ``vec_we`` stuck at 0 in   proved, ``line_read``
+     ``~vec_we``, in the logic of ``vec_read``      (13 in mutants-2)
+90   ``lce_lane`` (lane 4): ``half_valid`` stuck    caught by the extra bench's narrow
+     at 1                                           run (enable rules)
+95   ``lce_search``: reset value of                 proved, ``bidir_done_reset``
+     ``ctx_bidir_done`` stuck at 1                  (94 in mutants-2)
+98   ``lce_window`` (backward): ``~write_slot[0]``  caught by the extra bench's narrow
+     stuck at 1 in the even SRAM's enable           run (enable rules)
+==== ============================================== ==================================
+
+Sign-off's own equivalence proof did not clear 12 and 95, so it counts them as
+survivors. The design's own bench alone catches 29 of 30 and 17 of 20 (96.7%
+and 85.0%), so 90 and 98 still rest on the extra bench.
+
+Proofs through the clock gates
+------------------------------
+
+Both proofs keep units that now hold clock gates, so the script had refused
+them. It now keeps the gates of the kept units and folds each into load
+enables. The kit's cell latches its enable while CLK is low and gives CLK AND
+the latch, so the gated clock rises only at a clk_core edge whose enable was
+high at the end of the low half. In a model with one step a cycle, where the
+cut units' outputs hold for the cycle, a register on that clock loads exactly
+as a register on clk_core with the gate's enable. The script moves every such
+register to clk_core with that enable, and the test enable stays in it, held
+at 0 as ``[[inserted]]`` holds scan_en. It fails on a gate of another shape,
+on a gated clock that reaches anything but a register's clock, and on a
+register left on any other clock. A first try with multiclock instead, which
+steps half cycles at depth 12, had reached step 8 of the base case of
+``line_read`` after three minutes and was stopped.
+
+Each mutant is now found at the draw's place, the file and line of
+``mutants.csv``. The reset value of mutant 95 stands twelve lines below the
+place that the draw gives (the reset branch's condition), so that entry
+searches a span of 13 lines, and the text must be found exactly once.
+
+================= ========================== =============== ==================== ========= ========
+mutant            units kept                 gates folded    may differ           induction time
+================= ========================== =============== ==================== ========= ========
+``line_read``     ``lce_search``,            34 gates,       ``vec_read``,        6 cycles  84 s
+                  ``lce_line_store``         166 registers   ``vec_rdata``
+``bidir_done_``   ``lce_search``,            36 gates,       ``ctx_bidir_done``   3 cycles  94 s
+``reset``         ``lce_in_stream``          174 registers
+================= ========================== =============== ==================== ========= ========
+
+The times are for the whole script, of which the solver took 66 s and 71 s.
+``make prove-mutants`` ran both in 3 min 8 s. ``vec_rdata`` is now a gated
+bank that loads on ``vec_read``, so the mutant's extra reads load it too. The
+proof shows that ``lce_search`` never samples it in a cycle where the two
+copies differ.
+
+``make prove-mutants-bad`` now gives the script two mutants that change
+results, and passes only if both proofs fail. ``bad_best_gate`` keeps the
+backward best's clock gate shut after reset, so a fold that lost a gate's
+enable would prove it::
+
+    FAIL  bad_best_first: sby says FAIL (see .../prove/bad_best_first/sby.log)
+    PASS  the mutant proof refuses bad_best_first, which changes results
+    FAIL  bad_best_gate: sby says FAIL (see .../prove/bad_best_gate/sby.log)
+    PASS  the mutant proof refuses bad_best_gate, which changes results
+
+Both fail in the base case at step 5, on ``u_best.g_ref[1].vx`` and ``vy``.
+Run by hand, the fold also refused a netlist in which an inverter was added on
+a gated clock::
+
+    FAIL  a gated clock reaches $not pin A of stray, not a register's clock
+
+Enable rules
+------------
+
+``make check-rules-bad`` still passes on the gated RTL, in 1 min 16 s. Both
+hand-made copies fail on their rule, ``backward window: the even SRAM reads
+alone`` and ``lane 4: the top-half clock gate opens without the half sums of
+the cycle before``. With no mutant on, the extra bench's runs passed in the
+sign-off run above.
+
+Not covered
+-----------
+
+* The fold rests on the cut units' outputs holding for a cycle of clk_core, as
+  every proof here always has. Units on clk_cfg are cut, and their outputs
+  reach the kept units as such inputs.
+* The check that every register ends on clk_core was not seen to fail on a bad
+  input, and the stray-clock refusal was shown by hand only.
+* ``make check-bench-fourstate`` was not run for this record.
+* The proofs still start from zeros, as in mutants-2.
