@@ -9,12 +9,10 @@ and its GDS. This document gives what the chip team needs to place, feed,
 clock, reset and test it. The ports and registers are described in
 *Yecla-LCE interface* and the function in *Yecla-LCE specification*.
 
-Every figure names the run that gave it. Run signoff-5 is the signed-off
-design. Run integ-1 measured what signoff-5 did not report, on a rebuild of
-signoff-5's commit with the same RTL and flow, whose Vt counts and clock
-arrivals at the slow corner equal signoff-5's. The figures of integ-1 come
-from ``make handoff-figures`` and ``make abstract-report`` and should be
-taken again on the release build.
+Every figure names the run that gave it. Run signoff-6 is the signed-off
+layout of release 1.0. Run integ-2 measured what signoff-6 does not report,
+with ``make handoff-figures`` and ``make abstract-report`` on the same build
+folder, right after it.
 
 Outline and pins
 ================
@@ -24,23 +22,23 @@ Pins on the west and east edges are on M4 and those on the north and south
 edges on M5. Each pin is a 0.084 x 0.024 um shape at the edge. The table
 gives each group's span along its edge, from the south-west corner (x on the
 north and south edges, y on the west and east edges), taken from the LEF
-abstract of run integ-1.
+abstract of run integ-2.
 
 ====================================================== ===== ====== ===== ================
 pins                                                   count edge   layer position (um)
 ====================================================== ===== ====== ===== ================
-``s_axis_tdata[63:0]``, tvalid, tready, tlast, tuser   68    north  M5    74.22 to 83.92
-``m_axis_tdata[63:0]``, tvalid, tready, tlast          67    east   M4    60.68 to 78.06
+``s_axis_tdata[63:0]``, tvalid, tready, tlast, tuser   68    north  M5    74.22 to 80.65
+``m_axis_tdata[63:0]``, tvalid, tready, tlast          67    east   M4    84.78 to 91.50
 ``s_axil_*`` (all other bits), ``irq``                 101   south  M5    47.63 to 57.23
 ``s_axil_wdata[8:9,30:31]``, ``s_axil_wstrb[1,3]``     6     south  M5    176.36 to 176.84
 ``scan_out[7:0]``                                      8     west   M4    46.19 to 46.86
 ``scan_in[7:5]``                                       3     west   M4    46.96 to 47.15
-``clk_core``                                           1     west   M4    56.17
-``scan_en``                                            1     west   M4    66.83
-``rst_core_n``                                         1     west   M4    78.73
-``scan_mode``                                          1     west   M4    84.30
-``clk_cfg``                                            1     west   M4    87.85
-``rst_cfg_n``                                          1     west   M4    90.16
+``clk_core``                                           1     west   M4    63.28
+``scan_en``                                            1     west   M4    66.73
+``rst_core_n``                                         1     west   M4    85.36
+``scan_mode``                                          1     west   M4    88.52
+``rst_cfg_n``                                          1     west   M4    91.60
+``clk_cfg``                                            1     west   M4    95.82
 ``scan_in[4:0]``                                       5     west   M4    147.08 to 147.95
 ====================================================== ===== ====== ===== ================
 
@@ -69,8 +67,8 @@ VSS    M8    7       y = 4.16 + 21.6 k, k < 7   x = 2.16 to 175.50
 
 The static IR drop limit of 2% of the supply on each rail is the block's own
 share, counted from its M9 pins. The drop in the top's grid up to those pins
-comes on top of it and must be budgeted at the top. Run signoff-5 measured
-1.32% on VDD and 1.09% on VSS, with the SRAMs modelled as the specification's
+comes on top of it and must be budgeted at the top. Run signoff-6 measured
+1.09% on VDD and 1.02% on VSS, with the SRAMs modelled as the specification's
 "Power grid and IR drop" gives, since the kit has no SRAM power model.
 
 Sensor keep-out
@@ -84,14 +82,18 @@ M5 and M6 straps at 5.4 um, the M7 straps at 10.8 um, one M9 VSS strap, and
 signal wires of the block on M5 to M7. Nothing of the block lies on M8
 there.
 
-====== ============================= ====================================
-layer  drawn by the block (integ-1)  obstructed in the hand-off abstract
-====== ============================= ====================================
-M1-M4  0%                            0% (views-1)
-M5     9.5%                          60.8% (views-1)
-M6     19.2%                         96.1% (views-1)
-M7     17.3%                         51.5% (views-1)
-====== ============================= ====================================
+====== ===================== ====================================
+layer  drawn by the block    obstructed in the hand-off abstract
+====== ===================== ====================================
+M1-M4  0%                    0%
+M5     12.1%                 69.8%
+M6     18.8%                 88.5%
+M7     16.0%                 24.6%
+M8     0%                    0%
+M9     11.4%                 16.1%
+====== ===================== ====================================
+
+These are the shares of the keep-out's area in run integ-2.
 
 The hand-off abstract leaves M1 to M4 open over the keep-out and shows the
 block's own wires and straps there on M5 to M7, so the chip can place the
@@ -125,12 +127,12 @@ gates are not counted as sinks.
 clock     sinks  SS (ps), earliest / latest  FF (ps), earliest / latest
                  / mean                      / mean
 ========= ====== =========================== ===========================
-clk_core  13,369 206.9 / 225.6 / 215.6       126.4 / 144.9 / 134.4
-clk_cfg   134    215.0 / 223.0 / 222.3       129.6 / 136.0 / 135.0
+clk_core  13,369 215.3 / 239.6 / 222.0       126.9 / 143.9 / 134.3
+clk_cfg   134    210.9 / 232.8 / 221.7       131.5 / 144.9 / 138.1
 ========= ====== =========================== ===========================
 
-These are figures of run integ-1, and those at the slow corner equal
-signoff-5's clock report. The timing views already carry the insertion in
+These are figures of run integ-2, and those at the slow corner equal
+signoff-6's clock report. The timing views already carry the insertion in
 their arcs. The top's tree builder can take the mean as the clock pin's
 insertion delay, so that it clocks the top's registers at the block's ports
 in step with the block's own.
@@ -201,7 +203,7 @@ clk_core flops. The scan flop has only an inverted output and timing repair
 adds inverters. The polarity of each chain therefore comes from tracing the
 final netlist and can change with a new layout. ``make check-scan`` traces the
 chains, shifts 64 bits through each and prints lengths and polarities. On
-signoff-5 every chain gave its bits back after 1,686 or 1,687 cycles. Only
+signoff-6 every chain gave its bits back after 1,686 or 1,687 cycles. Only
 shift is constrained and checked. Capture timing and test patterns are left
 to the chip's test flow.
 
@@ -211,14 +213,14 @@ Power
 ======================================== ============= =========== =========
 figure                                   corner        value       run
 ======================================== ============= =========== =========
-sustained workload at 1.188 GHz          TT            77.2 mW     signoff-5
-leakage, standard cells                  SS, 0.63 V,   0.71 mW     integ-1
+sustained workload at 1.188 GHz          TT            73.7 mW     signoff-6
+leakage, standard cells                  SS, 0.63 V,   0.82 mW     integ-2
                                          100 °C
-leakage, standard cells                  TT, 0.70 V,   0.096 mW    integ-1
+leakage, standard cells                  TT, 0.70 V,   0.115 mW    integ-2
                                          25 °C
-leakage, standard cells                  FF, 0.77 V,   0.060 mW    integ-1
+leakage, standard cells                  FF, 0.77 V,   0.073 mW    integ-2
                                          0 °C
-leakage, six SRAMs (typical view)        any           0.77 mW     integ-1
+leakage, six SRAMs (typical view)        any           0.77 mW     integ-2
 ======================================== ============= =========== =========
 
 The workload is the bench's sustained one, two rows of 240 blocks. The SRAMs
@@ -230,15 +232,15 @@ Vt breakdown
 ============
 
 Counted over the final layout's standard cells, without fill, decap, taps
-and the six SRAMs (run signoff-5, ``make vt-report``).
+and the six SRAMs (run signoff-6, ``make vt-report``).
 
 ====== ====== ======
 Vt     cells  share
 ====== ====== ======
-SLVT   6,259  9.0%
-LVT    20,851 29.9%
-RVT    42,541 61.1%
-total  69,651
+SLVT   8,007  11.9%
+LVT    18,389 27.3%
+RVT    41,035 60.9%
+total  67,431
 ====== ====== ======
 
 Hand-off views
@@ -278,7 +280,7 @@ derate at the chip acts on the clock-to-output arcs only. An input that nothing 
 leave out the paths between the two clocks inside the block, the scan shift
 mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
 the SRAMs' own timing beyond their typical view. ``make check-views`` checks
-what the chip relies on, and the run record *views-1* compares the views
+what the chip relies on, and the run record *views-2* compares the views of release 1.0
 with the block's sign-off timing.
 
 The GDS holds the SRAMs as empty cells named ``fakeram_256x64``, because the

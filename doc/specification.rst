@@ -565,19 +565,20 @@ sides of it and the sample bus crosses it above M4.
 .. figure:: placement.png
    :alt: placement of yecla_lce with each top-level unit in its own colour
 
-   Placement of run integ-1 on the signoff-5 layout (``make picture-units``),
-   with each top-level unit in its own colour and each lane's number at the
-   middle of its registers. Cells without a hierarchical name take the unit
-   of the cells they share small nets with.
+   Placement of run signoff-6, the layout of release 1.0 (``make
+   picture-units``), with each top-level unit in its own colour and each
+   lane's number at the middle of its registers. Cells without a hierarchical
+   name take the unit of the cells they share small nets with.
 
 The SRAMs, the keep-out and the pin groups landed as planned, but the lanes
-did not form one band under the window pairs: lanes 1 and 3 lie around and
-beside the forward pair, lanes 0 and 6 under the backward pair, and lanes 2, 4
-and 5 in the south-east quarter, so the keep-out has lanes to its north, east
-and south and the lane feed, best-cost and intra units to its west. The forward
-interpolator sits east of its pair instead of in its channel, and the output
-logic lies south of centre beside the register file, away from its pins on the
-east edge.
+did not form one band under the window pairs. Lane 1 lies between the forward
+pair's SRAMs, lanes 4 and 0 around the backward pair, and lanes 5, 6, 2 and 3
+in the east and south-east, so the keep-out has lanes to its north, east and
+south and the lane feed, best-cost and intra units to its west. The two
+interpolators lie under the north edge, one between the pairs and one under
+the backward pair's western SRAM, rather than each in its own pair's
+channel. The output logic lies south of centre beside the register file,
+away from its pins on the east edge.
 
 RTL freeze
 ----------

@@ -19,6 +19,10 @@ signoff-4       sign-off  1b1b77c      +21.9     0          +11.7      0        
 signoff-5       sign-off  5408a6a      +30.4     0          +11.4      0         0               11,275
 integ-1         hand-off  5408a6a      -         -          -          -         -               -
 views-1         hand-off  32854f2      +30.4     0          +11.4      -         -               -
+signoff-6       sign-off  f3d2cb5      +28.9     0          +10.8      0         0               11,089
+release-1.0     release   f3d2cb5      +28.9     0          +10.8      0         0               11,089
+integ-2         hand-off  f3d2cb5      -         -          -          -         -               -
+views-2         hand-off  f3d2cb5      +28.9     0          +10.8      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -49,3 +53,12 @@ views-1         hand-off  32854f2      +30.4     0          +11.4      -        
   checked as the chip reads them and timed in a wrapper beside the sign-off's
   slack check. The views agree with sign-off to within 10 ps at the inputs
   and are 3 to 26 ps pessimistic at the outputs.
+* signoff-6 (``signoff-6.rst``): ``make signoff`` with ``--record`` from a
+  clean clone of f3d2cb5, after clock gating throughout and the closure
+  review's checks. SIGNOFF PASS and every own check passed.
+* release-1.0 (``release-1.0.rst``): ``make handoff`` and ``signoff run
+  --release`` in the same clone, right after signoff-6.
+* integ-2 (``integ-2.rst``): the integration notes' clock insertion, leakage,
+  pins and keep-out figures and the unit picture, on signoff-6's build.
+* views-2 (record *views-2* in ``views.rst``): the views of release 1.0 timed
+  in the wrapper against signoff-6's slack check.

@@ -46,7 +46,7 @@ port registers to mean arrival (SS)       8.5 ps         5.6 ps
 SLVT, RVT share of cells                  10.6%, 61.5%   9.0%, 61.1%
 static IR drop VDD, VSS                   1.09%, 1.09%   1.32%, 1.09%
 power, workload at TT                     77.3 mW        77.2 mW
-coverage, lines and branches              99.9%, 99.3%  99.9%, 99.3%
+coverage, lines and branches              99.9%, 99.3%   99.9%, 99.3%
 mutants, all and control                  27/30, 17/20   27/30, 17/20
 ========================================= ============== ==============
 
