@@ -147,7 +147,7 @@ by a change or a new check, and the hand-off views added a sixth.
    * - DR-18
      - medium
      - The requirements ask for clock gating throughout, but the search (about 2,400 flops), the input stream and the line store had no clock gate, and other units kept wide registers on enable muxes. Only 52.1% of the flops were gated.
-     - Every bank of eight or more flops with a load enable is clocked through ``lce_clock_gate``, with ``scan_en`` on its test enable (specification, "Clock gating"). Two small banks stay ungated with their reasons listed. 71.7% of the flops are gated and synthesis went from 60,823 to 58,148 cells.
+     - Every bank of eight or more flops with a load enable is clocked through ``lce_clock_gate``, with ``scan_en`` on its test enable (specification, "Clock gating"). Three groups of registers stay ungated, with their reasons listed in the specification and in the report. 71.7% of the flops are gated and synthesis went from 60,823 to 58,148 cells.
      - ``make clock-gating-report`` on the final netlist, in ``make signoff``. It failed on the netlist of signoff-5 with 117 ungated load-enabled banks.
    * - DR-19
      - medium

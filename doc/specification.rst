@@ -444,25 +444,27 @@ and inverters. It fails on an ungated bank of eight or more flops (a register
 by name, without its last index) in which at least half the flops feed their
 output back to their D input through at most three AND-OR cells, unless the
 bank is listed below, and on a listed bank that the netlist does not have.
+Registers that share one enable are listed together as
+``UNIT.{FIRST,SECOND,...}``, and the report fails if one of them has no
+ungated flops.
 
-The banks below are left ungated. Each is two registers of fewer than eight
-flops, one for each reference and each with its own enable, which share a
-name.
+The banks below are left ungated. The first two are each two registers of
+fewer than eight flops, one for each reference and each with its own enable,
+which share a name. The third is each window's read sequencer, three
+registers that share one enable. It loads on the pass issue and while rows
+are pending, and the issue is the scheduler's select of the same cycle, on
+the path that sets the window SRAM address at E1. The enable therefore comes
+too late for a gate, and the window has no earlier signal that covers it.
 
-======================= ===== =================================================
-bank                    flops reason
-======================= ===== =================================================
-``u_search.ch_fin``     10    countdown to a chain's final result, five flops a
-                              reference
-``u_search.ta_count``   8     turnaround count, four flops a reference
-======================= ===== =================================================
-
-One group that the report cannot see by name is also left ungated. Each
-window's read sequencer (``rows_left``, ``last_row`` and ``repeat_row``, 11
-flops) loads on the pass issue and while rows are pending. The issue is the
-scheduler's select of the same cycle, on the path that sets the window SRAM
-address at E1, so it comes too late for a gate, and the window has no earlier
-signal that covers it.
+=============================================== ===== ==========================================
+bank                                            flops reason
+=============================================== ===== ==========================================
+``u_search.ch_fin``                             10    countdown to a chain's final result, five
+                                                      flops a reference
+``u_search.ta_count``                           8     turnaround count, four flops a reference
+``u_win_*.{rows_left,last_row,repeat_row}``     11    read sequencer of each window, loaded by
+                                                      the same cycle's pass issue
+=============================================== ===== ==========================================
 
 Scan shift
 ----------

@@ -115,3 +115,18 @@ Not checked or left open
 * The mutant proofs start from zeros and assume that the units they cut out
   hold their outputs for a whole clk_core cycle.
 * Power was measured at TT only, from a run without cell delays.
+
+After the run
+-------------
+
+The specification had left each window's read sequencer ungated in prose
+(three registers of 4, 6 and 1 flops that share one enable), where the clock
+gating report could not list it. The report now takes such a group as
+``UNIT.{FIRST,SECOND,...}`` in the specification's table, and its test
+shows a listed group passing and a group with a missing register failing.
+Run on this run's final netlist, unchanged otherwise, it gives::
+
+    PASS  ungated group u_win_bwd.{rows_left,last_row,repeat_row}: 11 flops, 11 with a hold mux
+    PASS  ungated group u_win_fwd.{rows_left,last_row,repeat_row}: 11 flops, 11 with a hold mux
+    PASS  clock gating of 6_final.v: 9671 of 13496 flops gated (71.7%), 3 listed banks
+

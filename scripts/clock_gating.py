@@ -364,12 +364,23 @@ def main():
             counts[0] += 1
             counts[1] += feedback
     large = {bank: counts for bank, counts in banks.items() if counts[0] >= BANK_SIZE}
-    listed = {bank: pattern(bank) for bank in exceptions}
+    listed = {bank: pattern(bank) for bank in exceptions if "{" not in bank}
+    groups = {}
+    for entry in exceptions:
+        match = re.fullmatch(r"(.+)\.\{([\w,]+)\}", entry) if "{" in entry else None
+        if match:
+            names = match.group(2).split(",")
+            groups[entry] = (names, re.compile(
+                "^(" + ".*".join(re.escape(part) for part in match.group(1).split("*")) + r")\.("
+                + "|".join(re.escape(name) for name in names) + ")$"))
+        elif "{" in entry:
+            groups[entry] = None
     status = 0
     print()
     for bank in sorted(large):
         flops_in_bank, hold = large[bank]
         excused = [name for name, rule in listed.items() if rule.match(bank)]
+        excused += [name for name, group in groups.items() if group and group[1].match(bank)]
         if excused:
             print(f"PASS  ungated bank {bank}: {flops_in_bank} flops, {hold} with a hold mux, "
                   f"listed as {excused[0]}")
@@ -382,6 +393,36 @@ def main():
         if not any(rule.match(bank) for bank in large):
             print(f"FAIL  listed bank {name} is not an ungated bank of {BANK_SIZE} or more flops")
             status = 1
+
+    # Listed groups: registers of fewer than eight flops each that share one
+    # enable, written as UNIT.{first,second,...}
+    for entry, group in groups.items():
+        if group is None:
+            print(f"FAIL  listed group {entry} is not written as UNIT.{{REGISTER,...}}")
+            status = 1
+            continue
+        names, rule = group
+        found = defaultdict(lambda: [0, 0, set()])
+        for bank, (flops_in_bank, hold) in banks.items():
+            hit = rule.match(bank)
+            if hit:
+                counts = found[hit.group(1)]
+                counts[0] += flops_in_bank
+                counts[1] += hold
+                counts[2].add(hit.group(2))
+        if not found:
+            print(f"FAIL  listed group {entry} has no ungated flops in the netlist")
+            status = 1
+        for prefix in sorted(found):
+            flops_in_group, hold, seen = found[prefix]
+            missing = [name for name in names if name not in seen]
+            group = f"{prefix}.{{{','.join(names)}}}"
+            if missing:
+                print(f"FAIL  listed group {group}: no ungated flops of {', '.join(missing)}")
+                status = 1
+            else:
+                print(f"PASS  ungated group {group}: {flops_in_group} flops, {hold} with a hold mux, "
+                      f"listed as {entry}")
     verdict = "PASS" if status == 0 else "FAIL"
     print(f"{verdict}  clock gating of {args.netlist}: {gated} of {total} flops gated "
           f"({100.0 * gated / total:.1f}%), {len(exceptions)} listed banks")

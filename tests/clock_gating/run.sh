@@ -1,7 +1,8 @@
 #!/bin/sh
 # The clock gating report on a small netlist with a gated bank, an ungated
 # bank on a hold mux and a pipeline. It must pass only when the specification
-# lists exactly the ungated bank, and fail on a cut netlist or a missing section.
+# lists exactly the ungated bank, alone or as a group, and fail on a cut
+# netlist, a missing section or a group with a register it lacks.
 work=${1:-build/tests/clock_gating}
 netlist=$(dirname "$0")/tiny.v
 mkdir -p "$work"
@@ -20,6 +21,8 @@ spec() {
 spec listed u_unit.hold
 spec empty
 spec stale u_unit.hold u_unit.gone
+spec group 'u_*.{hold}'
+spec group_stale 'u_*.{hold,gone}'
 printf 'Clocks\n------\n\nNo gating here.\n' > "$work/none.rst"
 head -n 40 "$netlist" > "$work/cut.v"
 
@@ -41,6 +44,8 @@ expect() {
 expect listed 0 "PASS  ungated bank u_unit.hold: 8 flops, 8 with a hold mux" "$netlist" --spec "$work/listed.rst"
 expect unlisted 1 "FAIL  ungated bank u_unit.hold: 8 flops, 8 with a hold mux, not listed" "$netlist" --spec "$work/empty.rst"
 expect stale 1 "FAIL  listed bank u_unit.gone" "$netlist" --spec "$work/stale.rst"
+expect group 0 "PASS  ungated group u_unit.{hold}: 8 flops, 8 with a hold mux" "$netlist" --spec "$work/group.rst"
+expect group_stale 1 "FAIL  listed group u_unit.{hold,gone}: no ungated flops of gone" "$netlist" --spec "$work/group_stale.rst"
 expect cut 1 "FAIL  clock gating: unexpected end of file" "$work/cut.v" --spec "$work/listed.rst"
 expect section 1 "FAIL  clock gating: .* has no \"Clock gating\" section" "$netlist" --spec "$work/none.rst"
 exit $status
