@@ -545,15 +545,16 @@ north and south edges and on the horizontal layer M4 along the east and west
 edges. The interface's port table gives each port's edge. The supply pins are
 the straps of the top two layers (*Power grid and IR drop*).
 
-=============== ========
-pins            layer
-=============== ========
-north edge      M5
-east edge       M4
-south edge      M5
-west edge       M4
-VDD, VSS        M8, M9
-=============== ========
+======================== ========
+pins                     layer
+======================== ========
+north edge               M5
+east edge                M4
+south edge               M5
+west edge                M4
+VDD, VSS                 M8, M9
+VDD, VSS in the keep-out M5, M6
+======================== ========
 
 The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the die's
 width and 40% of its height from the south-west corner, which puts it at
@@ -563,6 +564,43 @@ routing blockages on M1 to M4, and the straps on M5 and above cross it. The
 floorplan script derives its place from the outline by query. It falls inside
 the lane band under the window pairs, so the placer spreads the lanes on both
 sides of it and the sample bus crosses it above M4.
+
+Sensor corridor
+---------------
+
+The chip reaches the sensor through a corridor that the block keeps free of
+its own wires. The abstract closes M1 to M7 everywhere else, and M8 and M9
+carry the top's supply, so without it the sensor would have no route out.
+The corridor runs on the vertical layers M5 and M7 from the die's south edge
+straight up across the keep-out (about 52 um below it), centred in x on the
+keep-out and between two of the block's straps on each layer. Inside the
+keep-out an M6 landing of the corridor's width, between two M6 straps, lets
+the chip's M7 wires drop to M5 and on to M1 to M4.
+
+Each strip is 20 track pitches wide (0.96 um on M5, 1.28 um on M7). A wire of
+the chip needs 72 nm to the abstract's obstruction on either side, the kit's
+spacing to wide metal, so 16 pitches would leave only 12 M5 tracks, while 20
+leave 17 on each layer. The corridor is sized for 16 sensor signals, which
+the chip team must confirm (*Yecla-LCE integration notes*, Sensor corridor).
+The grid's step, after the straps are built, finds the gaps by query: each
+strip starts on the track nearest to a centred start, and the landing takes
+the lowest gap between two M6 straps that both lie inside the keep-out. The
+straps keep their pitch, so the corridor fits between them rather than moving
+them. Routing blockages keep the block's signal and clock wires off the
+openings, and cells and M1 to M4 wiring under the strips are unchanged.
+
+======= ===== ======================= =================
+opening layer x (um)                  y (um)
+======= ===== ======================= =================
+strip   M5    106.092 to 107.052      0 to 66.69
+strip   M7    105.936 to 107.216      0 to 66.69
+landing M6    105.936 to 107.216      57.201 to 61.929
+======= ===== ======================= =================
+
+The M5 strip lies between the straps at x = 105.31 and 110.40 um and the M7
+strip between those at 101.43 and 110.89 um. The M5 and M6 straps that cross
+the keep-out also feed the sensor, so the abstract gives their segments
+inside the keep-out as further shapes of the VDD and VSS pins.
 
 .. figure:: placement.png
    :alt: placement of yecla_lce with each top-level unit in its own colour

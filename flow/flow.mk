@@ -15,7 +15,8 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_
   PLATFORM_DIR=$(PLATFORM_DIR)
 LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad \
+  check-floorplan-routed check-floorplan-routed-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
 .PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad
@@ -109,6 +110,8 @@ HANDOFF = $(BUILD)/handoff
 CLOCK_PORTS = $(shell sed -n 's/^create_clock .*\[get_ports \([a-z_]*\)\]$$/\1/p' $(SDC_FUNC))
 # Signals stay on M1 to M7, so the abstract closes all of them.
 OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+# The sensor takes its supply from the straps that cross the keep-out.
+STRAP_PIN_LAYERS = M5 M6
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc) \
   $(HANDOFF)/vt_breakdown.txt
 
@@ -135,7 +138,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/views/$(DESIGN)_%.lib
 $(HANDOFF)/$(DESIGN).lef: $(BUILD)/views/$(DESIGN).lef $(BUILD)/6_final.def scripts/abstract_lef.py
 	@mkdir -p $(@D)
 	python3 scripts/abstract_lef.py $< --def $(BUILD)/6_final.def --layers $(OBSTRUCTED_LAYERS) \
-	  $(addprefix --clock ,$(CLOCK_PORTS)) --out $@
+	  --strap-pins $(STRAP_PIN_LAYERS) $(addprefix --clock ,$(CLOCK_PORTS)) --out $@
 
 # Both modes' constraints as this layout resolves them. The port budgets'
 # reference registers are chosen at the slow corner.
@@ -297,3 +300,12 @@ check-floorplan: $(BUILD)/3_place.odb
 
 check-floorplan-bad: $(BUILD)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/floorplan/moved_macro.sh $(BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/floorplan/corridor_bad.sh placed $(BUILD)
+
+# The same on the routed layout, whose wires must keep off the corridor
+check-floorplan-routed: $(BUILD)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/$(DESIGN).cfg.tcl \
+	  --routed $(BUILD)/6_final.def
+
+check-floorplan-routed-bad: $(BUILD)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/floorplan/corridor_bad.sh routed $(BUILD)

@@ -19,6 +19,11 @@ if {$overflow} {
   puts "route: stopped, global routing has overflow; see $congestion"
   exit 1
 }
+report_wire_length -summary -global_route
+with_output_to_variable lengths { report_wire_length -summary -global_route }
+set handle [open $reports/5_1_grt_wirelength.rpt w]
+puts $handle [string trim $lengths]
+close $handle
 
 # Repair on global routes
 # Only what misses its margin is repaired, and the touched nets are routed
@@ -46,6 +51,34 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $electrical} {
   puts [format "route: after repair setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 stage_report 5_1_grt
+
+# Paths near the sensor corridor
+# Worst paths through cells within 10 um of the keep-out, or of the corridor's
+# widest strip below it, by which the corridor's cost is judged. The areas
+# follow from the keep-out alone, so a layout without the corridor is
+# measured alike.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {10 * $dbu}]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set centre [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+set half [expr {$margin + $corridor_pitches * [[[ord::get_db_tech] findLayer [lindex $corridor_layers end]] getPitch] / 2}]
+set areas [list \
+  [list [expr {[$keepout xMin] - $margin}] [expr {[$keepout yMin] - $margin}] \
+        [expr {[$keepout xMax] + $margin}] [expr {[$keepout yMax] + $margin}]] \
+  [list [expr {$centre - $half}] 0 [expr {$centre + $half}] [$keepout yMin]]]
+set near {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+  lassign [$inst getLocation] x y
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend near [$inst getName]; break }
+  }
+}
+puts "route: [llength $near] cells within 10 um of the keep-out or the corridor"
+report_checks -path_delay max -through [get_pins -of_objects [get_cells $near]] -group_path_count 5 -sort_by_slack \
+  > $reports/5_1_grt_corridor_setup.rpt
 
 # Detailed route
 set drc_report $reports/5_route_drc.rpt

@@ -41,6 +41,15 @@ set line_channel 10.0
 set keepout_size 14.0
 set keepout_centre {0.60 0.40}
 set keepout_layers {M1 M2 M3 M4}
+# Sensor corridor
+# The chip's wires reach the sensor on the vertical layers above M4, from the
+# die's south edge across the keep-out, and drop through a landing on M6
+# inside it. Each strip is 20 pitches wide, so that 16 signals fit with the
+# wide-metal spacing to the abstract's obstruction on both sides.
+set corridor_layers {M5 M7}
+set corridor_landing_layer M6
+set corridor_pitches 20
+set corridor_signals 16
 set window_srams {
   u_win_fwd*u_even*u_mem MY
   u_win_fwd*u_odd*u_mem R0

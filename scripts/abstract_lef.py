@@ -6,7 +6,9 @@ import re
 import sys
 
 
-def die_and_keepout(def_text):
+def die_and_openings(def_text):
+    """Die, keep-out and the routing blockages: the keep-out's own layers and
+    the corridor's strips and landing, by layer."""
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text, re.M)
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.S | re.M)
@@ -19,22 +21,82 @@ def die_and_keepout(def_text):
         return tuple(int(match.group(first + index)) / scale for index in range(4))
 
     placement = [microns(match, 1) for match in re.finditer(r"- PLACEMENT\s+" + box, section.group(1))]
-    layers = {}
-    for match in re.finditer(r"- LAYER (\S+)\s+" + box, section.group(1)):
-        layers.setdefault(microns(match, 2), []).append(match.group(1))
     if len(placement) != 1:
         raise ValueError(f"expected one placement blockage (the keep-out), found {len(placement)}")
     keepout = placement[0]
-    if keepout not in layers:
+    keepout_layers, openings = [], {}
+    for match in re.finditer(r"- LAYER (\S+)\s+" + box, section.group(1)):
+        rect = microns(match, 2)
+        if rect == keepout:
+            keepout_layers.append(match.group(1))
+        else:
+            openings.setdefault(match.group(1), []).append(rect)
+    if not keepout_layers:
         raise ValueError("no routing blockage matches the keep-out's placement blockage")
-    return microns(die, 1), keepout, layers[keepout]
+    return microns(die, 1), keepout, keepout_layers, openings
 
 
-def frame(outer, hole):
-    """The outer box less the hole, as four rectangles."""
-    x0, y0, x1, y1 = outer
-    hx0, hy0, hx1, hy1 = hole
-    return [(x0, y0, x1, hy0), (x0, hy1, x1, y1), (x0, hy0, hx0, hy1), (hx1, hy0, x1, hy1)]
+def strap_segments(def_text, layers, keepout):
+    """{net: [(layer, rect)]} of the VDD and VSS straps on the given layers,
+    cut to the keep-out."""
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", def_text, re.S | re.M)
+    if not section:
+        raise ValueError("the DEF has no SPECIALNETS")
+    segments = {}
+    for statement in section.group(1).split(";\n"):
+        head = re.match(r"\s*- (\S+)", statement)
+        if not head or head.group(1) not in ("VDD", "VSS"):
+            continue
+        for match in re.finditer(r"(M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            if layer not in layers:
+                continue
+            half = int(width) / scale / 2
+            x0, y0 = int(x0) / scale, int(y0) / scale
+            x1 = x0 if x1 == "*" else int(x1) / scale
+            y1 = y0 if y1 == "*" else int(y1) / scale
+            if y0 == y1:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            inside = clip(rect, keepout)
+            if inside:
+                segments.setdefault(head.group(1), []).append((layer, inside))
+    return segments
+
+
+def subtract(outer, holes):
+    """The outer box less the holes, as rectangles: the grid cut by every
+    hole edge, rows of free cells merged across and then upwards."""
+    xs = sorted({outer[0], outer[2]} | {value for hole in holes for value in (hole[0], hole[2])
+                                         if outer[0] < value < outer[2]})
+    ys = sorted({outer[1], outer[3]} | {value for hole in holes for value in (hole[1], hole[3])
+                                         if outer[1] < value < outer[3]})
+    runs = []
+    for y0, y1 in zip(ys, ys[1:]):
+        row, start = [], None
+        for x0, x1 in zip(xs, xs[1:]):
+            free = not any(hole[0] <= x0 and x1 <= hole[2] and hole[1] <= y0 and y1 <= hole[3] for hole in holes)
+            if free and start is None:
+                start = x0
+            if not free and start is not None:
+                row.append((start, x0))
+                start = None
+        if start is not None:
+            row.append((start, xs[-1]))
+        runs.append((y0, y1, row))
+    rects, open_runs = [], {}
+    for y0, y1, row in runs:
+        following = {}
+        for span in row:
+            following[span] = open_runs.pop(span, y0)
+        for (x0, x1), bottom in open_runs.items():
+            rects.append((x0, bottom, x1, y0))
+        open_runs = following
+    for (x0, x1), bottom in open_runs.items():
+        rects.append((x0, bottom, x1, ys[-1]))
+    return rects
 
 
 def clip(rect, box):
@@ -72,8 +134,11 @@ def read_obstructions(body):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract as written")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die and the keep-out")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="final DEF, for the die, the keep-out, the corridor and the straps")
     parser.add_argument("--layers", nargs="+", required=True, help="signal layers obstructed over the whole die")
+    parser.add_argument("--strap-pins", nargs="*", default=[],
+                        help="layers whose straps in the keep-out become supply pin shapes")
     parser.add_argument("--clock", action="append", default=[], help="clock port, marked USE CLOCK")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -82,10 +147,17 @@ def main():
         with open(args.lef) as handle:
             lef = handle.read()
         with open(args.def_file) as handle:
-            die, keepout, keepout_layers = die_and_keepout(handle.read())
-    except (OSError, ValueError) as error:
+            def_text = handle.read()
+        die, keepout, keepout_layers, openings = die_and_openings(def_text)
+        straps = strap_segments(def_text, args.strap_pins, keepout)
+    except (OSError, ValueError, AttributeError) as error:
         print(f"abstract: {error}")
         return 2
+    for layer in args.strap_pins:
+        for net in ("VDD", "VSS"):
+            if not any(found == layer for found, _ in straps.get(net, [])):
+                print(f"abstract: no {net} strap on {layer} crosses the keep-out")
+                return 2
 
     # Clock ports
     for clock in args.clock:
@@ -95,11 +167,23 @@ def main():
             print(f"abstract: no signal pin {clock} in {args.lef}")
             return 2
 
+    # Strap segments in the keep-out, as further supply pin shapes
+    for net, segments in straps.items():
+        lines = ["    PORT"]
+        for layer in args.strap_pins:
+            lines.append(f"      LAYER {layer} ;")
+            lines.extend("   " + rect_line(rect) for found, rect in segments if found == layer)
+        lines.append("    END")
+        pattern = rf"(  PIN {net}\n(?:    .*\n)*?)(  END {net}\n)"
+        lef, count = re.subn(pattern, lambda match: match.group(1) + "\n".join(lines) + "\n" + match.group(2), lef)
+        if count != 1:
+            print(f"abstract: no supply pin {net} in {args.lef}")
+            return 2
+
     # Obstructions
-    # The abstract as written leaves gaps between the shapes it found, and
-    # closes the keep-out with the block's own routing blockages. The chip
-    # must see the signal layers closed everywhere but in the keep-out, where
-    # its sensor goes.
+    # The abstract as written leaves gaps between the shapes it found. The
+    # chip must see the signal layers closed everywhere except the keep-out on
+    # its own layers, the corridor's strips and landing, and the strap pins.
     match = re.search(r"^  OBS\n(.*?)^  END\n", lef, re.S | re.M)
     if not match:
         print(f"abstract: no OBS section in {args.lef}")
@@ -112,14 +196,11 @@ def main():
     for layer in args.layers:
         if layer not in order:
             order.append(layer)
-        found = shapes.get(layer, [])
+        holes = list(openings.get(layer, []))
         if layer in keepout_layers:
-            shapes[layer] = frame(die, keepout)
-        else:
-            # Above the keep-out the chip reaches its sensor between the
-            # block's own wires, so those stay as they were written.
-            inside = [rect for rect in (clip(shape, keepout) for shape in found) if rect]
-            shapes[layer] = frame(die, keepout) + inside
+            holes.append(keepout)
+        holes.extend(rect for segments in straps.values() for found, rect in segments if found == layer)
+        shapes[layer] = subtract(die, holes)
     lines = ["  OBS"]
     for layer in order:
         lines.append(f"    LAYER {layer} ;")
@@ -129,8 +210,12 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(lef)
+    opened = "; ".join(f"{layer} " + ", ".join(" ".join(number(value) for value in rect) for rect in rects)
+                       for layer, rects in sorted(openings.items()))
     print(f"abstract: {args.out}: {', '.join(args.layers)} obstructed over the die, keep-out "
           f"{' '.join(number(value) for value in keepout)} open on {', '.join(keepout_layers)}, "
+          f"corridor open on {opened or 'no layer'}, "
+          f"{sum(len(segments) for segments in straps.values())} strap pin shapes on {', '.join(args.strap_pins) or 'no layer'}, "
           f"clock pins {', '.join(args.clock) or 'none'}")
     return 0
 

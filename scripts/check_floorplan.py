@@ -93,6 +93,22 @@ def layer_pitch(path, name):
     raise ValueError(f"{path} gives no pitch for {name}")
 
 
+def layer_rules(path, name):
+    """Pitch, width and the spacing to wide metal of a routing layer."""
+    with open(path) as lef:
+        text = lef.read()
+    body = re.search(rf"^LAYER {name}\s*$(.*?)^END {name}\s*$", text, re.S | re.M)
+    if not body:
+        raise ValueError(f"{path} has no layer {name}")
+    pitch = re.search(r"^\s*PITCH ([\d.]+)", body.group(1), re.M)
+    width = re.search(r"^\s*WIDTH ([\d.]+)", body.group(1), re.M)
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH [\d.]+(.*?);", body.group(1), re.S)
+    if not (pitch and width and table):
+        raise ValueError(f"{path} gives no pitch, width or spacing table for {name}")
+    spacings = [float(value) for value in re.findall(r"WIDTH [\d.]+ ([\d.]+)", table.group(1))]
+    return float(pitch.group(1)), float(width.group(1)), max(spacings)
+
+
 def netlist_masters(path):
     """Master of each instance in a flat structural Verilog netlist."""
     masters = []
@@ -119,6 +135,7 @@ class Def:
         self.blockages = []
         self.vias = {}
         self.wires = []
+        self.tracks = {}
         self.units = 1000.0
         self.die = None
         self.read(path)
@@ -140,6 +157,9 @@ class Def:
                                text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
             self.rows.append((x / self.units, y / self.units, (x + count_x * step_x) / self.units, y / self.units))
+        for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+            axis, start, count, step, layer = track.groups()
+            self.tracks[(layer, axis)] = (int(start) / self.units, int(count), int(step) / self.units)
         self.read_vias(self.section(text, "VIAS"))
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
@@ -210,6 +230,12 @@ class Def:
             points, last = [], None
             index = 0
             while index < len(words):
+                if words[index] == "RECT" and last is not None:
+                    # A patch, given as offsets from the last point
+                    dx0, dy0, dx1, dy1 = (int(words[index + offset]) / self.units for offset in (2, 3, 4, 5))
+                    self.wires.append((net, layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)))
+                    index += 7
+                    continue
                 if words[index] == "(":
                     x, y = words[index + 1], words[index + 2]
                     x = last[0] if x == "*" else int(x) / self.units
@@ -484,6 +510,86 @@ def check_chains(report, config, design):
     report.item("scan coverage", not unchained, f"{len(chained)} of {len(flops)} scan flops in a chain")
 
 
+def check_corridor(report, config, design, tech, routed):
+    """The sensor corridor: a strip on each of its layers from the die's south
+    edge across the keep-out, and a landing inside the keep-out, each between
+    straps and wide enough for the signals with the wide-metal spacing to
+    the abstract's obstruction on both sides."""
+    keepouts = [rect for kind, rect in design.blockages if kind == "placement"]
+    if len(keepouts) != 1:
+        report.item("corridor", False, f"{len(keepouts)} placement blockages, wanted the keep-out alone")
+        return
+    keepout = keepouts[0]
+    centre = (keepout[0] + keepout[2]) / 2
+    pitches = int(config["corridor_pitches"])
+    signals = int(config["corridor_signals"])
+    straps = {}
+    for net, layer, rect in design.wires:
+        if net in ("VDD", "VSS") and rect[0] < rect[2] and rect[1] < rect[3]:
+            straps.setdefault(layer, []).append(rect)
+
+    openings = []
+    for layer in tcl_list(config["corridor_layers"]):
+        pitch, width, spacing = layer_rules(tech, layer)
+        strips = [rect for kind, rect in design.blockages if kind == layer and rect != keepout
+                  and rect[1] <= design.die[1] + 1e-6 and rect[3] >= keepout[3] - 1e-6]
+        if len(strips) != 1:
+            report.item(f"corridor {layer}", False, f"{len(strips)} routing blockages from the south edge across the keep-out")
+            continue
+        strip = strips[0]
+        openings.append((layer, strip))
+        start, count, step = design.tracks.get((layer, "X"), (0.0, 0, 0.0))
+        usable = [start + index * step for index in range(count)
+                  if strip[0] + spacing + width / 2 - 1e-6 <= start + index * step <= strip[2] - spacing - width / 2 + 1e-6]
+        crossing = [rect for rect in straps.get(layer, []) if overlaps(rect, strip)]
+        beside = [rect for rect in straps.get(layer, []) if rect[1] < keepout[3] and rect[3] > keepout[1]]
+        west = [rect for rect in beside if rect[2] <= strip[0] + 1e-6]
+        east = [rect for rect in beside if rect[0] >= strip[2] - 1e-6]
+        wanted = pitches * pitch
+        ok = (abs(strip[2] - strip[0] - wanted) < 1e-3 and abs((strip[0] + strip[2]) / 2 - centre) <= pitch / 2 + 1e-6
+              and len(usable) >= signals and not crossing and west and east)
+        report.item(f"corridor {layer}", ok,
+                    f"x {strip[0]:.3f} to {strip[2]:.3f}, y {strip[1]:.2f} to {strip[3]:.2f} um; {strip[2] - strip[0]:.3f} um "
+                    f"wide (wanted {wanted:.3f}), centre {(strip[0] + strip[2]) / 2 - centre:+.3f} um off the keep-out's; "
+                    f"{len(usable)} usable tracks at {spacing:g} um from each side (wanted {signals}); "
+                    f"{len(crossing)} straps inside, {'straps' if west and east else 'no strap'} on both sides")
+
+    layer = config["corridor_landing_layer"]
+    landings = [rect for kind, rect in design.blockages if kind == layer and rect != keepout and covers(keepout, rect)]
+    if len(landings) != 1:
+        report.item(f"corridor landing {layer}", False, f"{len(landings)} routing blockages inside the keep-out")
+    else:
+        landing = landings[0]
+        openings.append((layer, landing))
+        spans = all(landing[0] <= strip[0] + 1e-6 and strip[2] <= landing[2] + 1e-6 for _, strip in openings[:-1])
+        rows = [rect for rect in straps.get(layer, []) if rect[0] <= landing[0] and rect[2] >= landing[2]]
+        below = any(abs(rect[3] - landing[1]) < 1e-3 and rect[1] >= keepout[1] - 1e-6 for rect in rows)
+        above = any(abs(rect[1] - landing[3]) < 1e-3 and rect[3] <= keepout[3] + 1e-6 for rect in rows)
+        crossing = [rect for rect in rows if overlaps(rect, landing)]
+        report.item(f"corridor landing {layer}", spans and below and above and not crossing,
+                    f"x {landing[0]:.3f} to {landing[2]:.3f}, y {landing[1]:.3f} to {landing[3]:.3f} um; "
+                    f"{'spans' if spans else 'does not span'} the strips; strap {'below' if below else 'missing below'} "
+                    f"and {'above' if above else 'missing above'} inside the keep-out; {len(crossing)} straps inside")
+
+    if routed is None:
+        print("info  corridor wiring: not checked, this DEF is placed only (check-floorplan-routed reads the routed one)")
+        return
+    found = []
+    for layer, opening in openings:
+        _, width, _ = layer_rules(tech, layer)
+        for net, wire_layer, rect in routed.wires:
+            if wire_layer != layer:
+                continue
+            # Regular wires and vias are read as centre lines and points.
+            half = width / 2 if rect[0] == rect[2] or rect[1] == rect[3] else 0.0
+            grown = (rect[0] - half, rect[1] - half, rect[2] + half, rect[3] + half)
+            if overlaps(grown, opening):
+                found.append(f"{plain(net)} on {layer} at ({rect[0]:.3f} {rect[1]:.3f})")
+    report.item("corridor wiring", not found and bool(openings),
+                f"no wire of the block in the {len(openings)} openings of the routed DEF" if not found
+                else f"{len(found)} wires in the corridor, such as {found[:3]}")
+
+
 def check_layers(report, config, design):
     order = [f"M{index}" for index in range(1, 10)]
     signal = tcl_list(config["signal_layers"])
@@ -502,6 +608,7 @@ def main():
     parser.add_argument("--settings", default="flow/yecla_lce.cfg.tcl", help="layout settings")
     parser.add_argument("--def", dest="def_file", help="placed DEF (default: 3_place.def in the stage folder)")
     parser.add_argument("--netlist", help="synthesized netlist (default: 1_synth.v in the stage folder)")
+    parser.add_argument("--routed", help="routed DEF, whose wires must keep off the corridor")
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
@@ -513,6 +620,7 @@ def main():
         config = settings(arguments.settings)
         sizes = lef_sizes(lefs)
         design = Def(arguments.def_file or os.path.join(arguments.build, "3_place.def"))
+        routed = Def(arguments.routed) if arguments.routed else None
     except (OSError, subprocess.CalledProcessError, AttributeError, ValueError) as error:
         report.item("inputs", False, str(error))
         return 1
@@ -524,6 +632,7 @@ def main():
     srams = check_macros(report, config, design, core, sizes, layer_pitch(tech, "M4"))
     check_pins(report, config, design, srams)
     check_chains(report, config, design)
+    check_corridor(report, config, design, tech, routed)
     check_layers(report, config, design)
     print(f"{'FAIL' if report.failed else 'PASS'}  floorplan check: {report.failed} items failed")
     return 1 if report.failed else 0

@@ -72,23 +72,77 @@ def port_edges(interface):
 def pin_layers(specification):
     """({edge: layer}, supply pin names, supply layers, keep-out box, keep-out layers)"""
     text = read(specification)
-    edges, supply_names, supply_layers = {}, [], []
+    edges, supply_names, supply_layers, strap_layers = {}, [], [], []
     for pins, layers in table_with(text, ["pins", "layer"], specification):
         match = re.fullmatch(r"(north|east|south|west) edge", pins)
         if match:
             edges[match.group(1)] = layers
+        elif pins.endswith(" in the keep-out"):
+            strap_layers = [layer.strip() for layer in layers.split(",")]
         else:
             supply_names = [name.strip() for name in pins.split(",")]
             supply_layers = [layer.strip() for layer in layers.split(",")]
-    if len(edges) != 4 or not supply_names:
-        raise Unreadable(f"the pin table of {specification} lacks an edge or the supply pins")
+    if len(edges) != 4 or not supply_names or not strap_layers:
+        raise Unreadable(f"the pin table of {specification} lacks an edge, the supply pins or their keep-out layers")
     box = re.search(r"x = ([\d.]+) to ([\d.]+) um\s+and\s+y = ([\d.]+) to ([\d.]+) um", text)
     layers = re.search(r"routing blockages on (M\d+) to (M\d+)", text)
     if not box or not layers:
         raise Unreadable(f"no keep-out coordinates or blocked layers in {specification}")
     x0, x1, y0, y1 = (float(value) for value in box.groups())
     low, high = (int(layer[1:]) for layer in layers.groups())
-    return edges, supply_names, supply_layers, (x0, y0, x1, y1), [f"M{n}" for n in range(low, high + 1)]
+    return (edges, supply_names, supply_layers, strap_layers, (x0, y0, x1, y1),
+            [f"M{n}" for n in range(low, high + 1)])
+
+
+def corridor_openings(specification):
+    """[(opening, layer, rect)] from the specification's corridor table."""
+    openings = []
+    for row in table_with(read(specification), ["opening", "layer", "x (um)", "y (um)"], specification):
+        spans = [re.fullmatch(r"([\d.]+) to ([\d.]+)", cell) for cell in row[2:4]]
+        if not all(spans):
+            raise Unreadable(f"unreadable corridor row in {specification}: {' '.join(row)}")
+        (x0, x1), (y0, y1) = ((float(value) for value in span.groups()) for span in spans)
+        openings.append((row[0], row[1], (x0, y0, x1, y1)))
+    if not openings:
+        raise Unreadable(f"the corridor table of {specification} is empty")
+    return openings
+
+
+# Layout
+
+def supply_straps(path, layers):
+    """The layout's keep-out, and {(net, layer): [rect]} of the VDD and VSS
+    stripes of a DEF on the given layers, cut to it."""
+    text = read(path)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    blockages = re.findall(r"- PLACEMENT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not section or len(blockages) != 1:
+        raise Unreadable(f"{path} has no UNITS, no SPECIALNETS or not one placement blockage")
+    scale = float(units.group(1))
+    box = tuple(int(value) / scale for value in blockages[0])
+    straps = {}
+    for statement in section.group(1).split(";"):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in ("VDD", "VSS"):
+            continue
+        for index, word in enumerate(words):
+            # A via on a stripe is given as one point and its name.
+            if word not in ("ROUTED", "NEW") or words[index + 1] not in layers or words[index + 5] != "STRIPE" \
+               or words[index + 10] != "(":
+                continue
+            half = float(words[index + 2]) / scale / 2
+            x0, y0 = float(words[index + 7]) / scale, float(words[index + 8]) / scale
+            x1 = x0 if words[index + 11] == "*" else float(words[index + 11]) / scale
+            y1 = y0 if words[index + 12] == "*" else float(words[index + 12]) / scale
+            if y0 == y1:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            cut = (max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3]))
+            if cut[0] < cut[2] and cut[1] < cut[3]:
+                straps.setdefault((words[1], words[index + 1]), []).append(cut)
+    return box, straps
 
 
 # Netlist
@@ -358,7 +412,8 @@ def listed(names, limit=4):
 def check_lef(report, args, ports):
     size, pins, obstructions = lef_macro(args.lef, args.module)
     edges_of_ports = port_edges(args.interface)
-    layer_of_edge, supply_names, supply_layers, keepout, keepout_layers = pin_layers(args.specification)
+    layer_of_edge, supply_names, supply_layers, strap_layers, keepout, keepout_layers = pin_layers(args.specification)
+    openings = corridor_openings(args.specification)
 
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     missing, extra = set(ports) - set(signal), set(signal) - set(ports)
@@ -389,46 +444,104 @@ def check_lef(report, args, ports):
                 f"{', '.join(clocks)} marked USE CLOCK" if clocks and not unmarked
                 else f"not marked USE CLOCK: {', '.join(unmarked) or 'no create_clock in the SDC'}")
 
+    # Supply pins: the top's straps, and the block's own straps where they
+    # cross the keep-out, for the sensor
     supply_problems = []
     for name in supply_names:
         pin = pins.get(name)
         if not pin or pin["use"] not in ("POWER", "GROUND"):
             supply_problems.append(f"{name} is no supply pin")
             continue
-        layers = {layer for layer, _ in pin["shapes"]}
+        layers = {layer for layer, rect in pin["shapes"] if layer not in strap_layers}
         if layers != set(supply_layers):
             supply_problems.append(f"{name} on {', '.join(sorted(layers)) or 'nothing'}")
     report.item("supply pins", not supply_problems,
                 f"{', '.join(supply_names)} on {', '.join(supply_layers)}" if not supply_problems
                 else "; ".join(supply_problems) + f" (wants {', '.join(supply_layers)})")
 
-    # Keep-out: open on its layers, and the signal layers closed everywhere else
+    layout_keepout, straps = supply_straps(args.layout_def, strap_layers)
+    lacking, astray, buried = [], [], []
+    if any(abs(a - b) > KEEPOUT_TOLERANCE for a, b in zip(layout_keepout, keepout)):
+        astray.append(f"the layout's keep-out {' '.join(f'{value:g}' for value in layout_keepout)} is not the specification's")
+    for name in supply_names:
+        shapes = [(layer, rect) for layer, rect in pins.get(name, {}).get("shapes", []) if layer in strap_layers]
+        for layer in strap_layers:
+            wanted = straps.get((name, layer), [])
+            if not wanted:
+                lacking.append(f"{name} {layer} (no strap in the layout)")
+            for rect in wanted:
+                if not any(found == layer and all(abs(a - b) <= EDGE_TOLERANCE for a, b in zip(rect, shape))
+                           for found, shape in shapes):
+                    lacking.append(f"{name} {layer} {' '.join(f'{value:g}' for value in rect)}")
+        for layer, rect in shapes:
+            if not inside(rect, layout_keepout):
+                astray.append(f"{name} {layer} outside the keep-out")
+            if any(name_ == layer and overlap(rect, box) for name_, box in obstructions):
+                buried.append(f"{name} {layer} {' '.join(f'{value:g}' for value in rect)}")
+    count = sum(len(rects) for rects in straps.values())
+    report.item("strap pins in the keep-out", not lacking and not astray and not buried,
+                f"{count} strap segments on {', '.join(strap_layers)} are pin shapes, none under an obstruction"
+                if not lacking and not astray and not buried
+                else "; ".join(filter(None, [f"missing {listed(lacking)}" if lacking else "",
+                                             f"astray {listed(astray)}" if astray else "",
+                                             f"obstructed {listed(buried)}" if buried else ""])))
+
+    # Sensor corridor: each strip and the landing free of obstructions
+    closed = []
+    for opening, layer, rect in openings:
+        hits = [box for name, box in obstructions if name == layer and overlap(box, rect)]
+        if hits:
+            closed.append(f"{opening} {layer} ({len(hits)} obstructions, such as "
+                          f"{' '.join(f'{value:g}' for value in hits[0])})")
+    report.item("corridor open", not closed,
+                "; ".join(f"{opening} {layer} {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g}"
+                          for opening, layer, rect in openings) if not closed else listed(closed, 6))
+
+    # Keep-out: open on its layers, and the signal layers closed everywhere
+    # else, the corridor and the strap pins apart
     x0, y0, x1, y1 = keepout
     inner = (x0 + KEEPOUT_TOLERANCE, y0 + KEEPOUT_TOLERANCE, x1 - KEEPOUT_TOLERANCE, y1 - KEEPOUT_TOLERANCE)
-    outer = (x0 - KEEPOUT_TOLERANCE, y0 - KEEPOUT_TOLERANCE, x1 + KEEPOUT_TOLERANCE, y1 + KEEPOUT_TOLERANCE)
     blocked_inside, open_outside = [], []
     for layer in args.obstructed:
+        allowed = [rect for _, found, rect in openings if found == layer]
+        allowed += [rect for name in supply_names for found, rect in pins.get(name, {}).get("shapes", [])
+                    if found == layer and found in strap_layers]
+        if layer in keepout_layers:
+            allowed.append(keepout)
+        allowed = [(a - KEEPOUT_TOLERANCE, b - KEEPOUT_TOLERANCE, c + KEEPOUT_TOLERANCE, d + KEEPOUT_TOLERANCE)
+                   for a, b, c, d in allowed]
         grid, columns, rows = covered([rect for name, rect in obstructions if name == layer], size)
-        inside = outside = 0
+        blocked = unblocked = 0
         for row in range(rows):
             y = (row + 0.5) * SAMPLE_STEP
             for column in range(columns):
                 x = (column + 0.5) * SAMPLE_STEP
                 hit = grid[row * columns + column]
-                if inner[0] < x < inner[2] and inner[1] < y < inner[3]:
-                    inside += hit
-                elif not (outer[0] <= x <= outer[2] and outer[1] <= y <= outer[3]):
-                    outside += not hit
-        if layer in keepout_layers and inside:
-            blocked_inside.append(f"{layer} ({inside} samples)")
-        if outside:
-            open_outside.append(f"{layer} ({outside} samples)")
+                if layer in keepout_layers and inner[0] < x < inner[2] and inner[1] < y < inner[3]:
+                    blocked += hit
+                elif not any(a <= x <= c and b <= y <= d for a, b, c, d in allowed):
+                    unblocked += not hit
+        if blocked:
+            blocked_inside.append(f"{layer} ({blocked} samples)")
+        if unblocked:
+            open_outside.append(f"{layer} ({unblocked} samples)")
     report.item("keep-out open", not blocked_inside,
                 f"no obstruction on {', '.join(keepout_layers)} in {x0:g} {y0:g} {x1:g} {y1:g}" if not blocked_inside
                 else f"obstructed on {', '.join(blocked_inside)}")
     report.item("obstructions", not open_outside,
-                f"{', '.join(args.obstructed)} cover the block outside the keep-out" if not open_outside
-                else f"open outside the keep-out on {', '.join(open_outside)}, every {SAMPLE_STEP} um")
+                f"{', '.join(args.obstructed)} cover the block outside the keep-out, the corridor and the strap pins"
+                if not open_outside
+                else f"open elsewhere on {', '.join(open_outside)}, every {SAMPLE_STEP} um")
+
+
+def overlap(a, b):
+    return a[0] < b[2] - EDGE_TOLERANCE and b[0] < a[2] - EDGE_TOLERANCE and \
+        a[1] < b[3] - EDGE_TOLERANCE and b[1] < a[3] - EDGE_TOLERANCE
+
+
+def inside(rect, box):
+    return all(rect[index] >= box[index] - EDGE_TOLERANCE for index in (0, 1)) and \
+        all(rect[index] <= box[index] + EDGE_TOLERANCE for index in (2, 3))
 
 
 def check_liberty(report, args, ports, read_bits):
@@ -503,6 +616,7 @@ def main():
     parser.add_argument("--interface", required=True, help="document with the port table")
     parser.add_argument("--specification", required=True, help="document with the pin layers and keep-out")
     parser.add_argument("--obstructed", nargs="+", required=True, help="layers the abstract must close")
+    parser.add_argument("--layout-def", required=True, help="final DEF, for the straps that cross the keep-out")
     args = parser.parse_args()
 
     report = Report()

@@ -93,14 +93,15 @@ check-bench-fourstate:
 VIEWS_DIR ?= $(BUILD)/handoff
 check_views = python3 scripts/check_views.py --module $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
   --sdc $(SDC_FUNC) --interface doc/interface.rst --specification doc/specification.rst \
-  --obstructed $(OBSTRUCTED_LAYERS)
+  --obstructed $(OBSTRUCTED_LAYERS) --layout-def $(BUILD)/6_final.def
 
 check-views: $(HANDOFF_FILES)
 	$(check_views) --lef $(VIEWS_DIR)/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib
 
 # A clock pin moved to the other layer, the slow view handed off as the fast
-# one, as a session with both corners loaded would give it, and the abstract
-# as written, before it is completed. Each must fail its own checks.
+# one, as a session with both corners loaded would give it, the abstract as
+# written, before it is completed, the completed one without its strap pins,
+# and one with an obstruction in the corridor. Each must fail its own checks.
 check-views-bad: $(HANDOFF_FILES)
 	@mkdir -p $(CHECKS_WORK)/views_bad
 	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M4 ;/LAYER M5 ;/' $(VIEWS_DIR)/$(DESIGN).lef \
@@ -124,12 +125,31 @@ check-views-bad: $(HANDOFF_FILES)
 	$(check_views) --lef $(BUILD)/views/$(DESIGN).lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
 	  --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/abstract.log; \
 	  abstract=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/abstract.log | cut -c1-160; \
-	if [ $$abstract -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/abstract.log) -eq 3 ] \
+	if [ $$abstract -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/abstract.log) -eq 5 ] \
 	   && grep -q '^FAIL  clock pins' $(CHECKS_WORK)/views_bad/abstract.log \
+	   && grep -q '^FAIL  strap pins in the keep-out' $(CHECKS_WORK)/views_bad/abstract.log \
+	   && grep -q '^FAIL  corridor open' $(CHECKS_WORK)/views_bad/abstract.log \
 	   && grep -q '^FAIL  keep-out open' $(CHECKS_WORK)/views_bad/abstract.log \
 	   && grep -q '^FAIL  obstructions' $(CHECKS_WORK)/views_bad/abstract.log; then \
 	  echo "PASS  the views check rejects the abstract as written"; \
 	else echo "FAIL  the views check did not reject the abstract as written"; status=1; fi; \
+	python3 tests/views/break_abstract.py no-strap-pins $(VIEWS_DIR)/$(DESIGN).lef $(CHECKS_WORK)/views_bad/straps.lef \
+	  || status=1; \
+	$(check_views) --lef $(CHECKS_WORK)/views_bad/straps.lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	  --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/straps.log; \
+	  straps=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/straps.log | cut -c1-160; \
+	if [ $$straps -eq 1 ] && grep -q '^FAIL  strap pins in the keep-out: missing VDD M5' $(CHECKS_WORK)/views_bad/straps.log; then \
+	  echo "PASS  the views check rejects the abstract without the strap pins"; \
+	else echo "FAIL  the views check did not reject the abstract without the strap pins"; status=1; fi; \
+	python3 tests/views/break_abstract.py closed-corridor $(VIEWS_DIR)/$(DESIGN).lef $(CHECKS_WORK)/views_bad/corridor.lef \
+	  M7 106 20 107 21 || status=1; \
+	$(check_views) --lef $(CHECKS_WORK)/views_bad/corridor.lef --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	  --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(CHECKS_WORK)/views_bad/corridor.log; \
+	  corridor=$$?; grep '^FAIL' $(CHECKS_WORK)/views_bad/corridor.log | cut -c1-160; \
+	if [ $$corridor -eq 1 ] && [ $$(grep -c '^FAIL' $(CHECKS_WORK)/views_bad/corridor.log) -eq 1 ] \
+	   && grep -q '^FAIL  corridor open: strip M7 (1 obstructions' $(CHECKS_WORK)/views_bad/corridor.log; then \
+	  echo "PASS  the views check rejects an obstruction in the M7 strip"; \
+	else echo "FAIL  the views check did not reject an obstruction in the M7 strip"; status=1; fi; \
 	exit $$status
 
 # The bench's enable rules on two copies of the RTL with an enable mutant each
