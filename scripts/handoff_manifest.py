@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--handoff", required=True)
+    parser.add_argument("--record", default="runs/signoff.csv",
+                        help="the sign-off record, which a recorded run rewrites after the layout is built")
     args = parser.parse_args()
 
     try:
@@ -74,7 +76,17 @@ def main():
 
     print(f"Hand-off of {args.design}")
     print()
-    print(f"checkout  {describe} ({commit}), {'modified' if dirty else 'clean'}")
+    changed = sorted(line.split(None, 1)[1] for line in dirty.splitlines() if line.strip())
+    if not changed:
+        state = "clean"
+    elif changed == [args.record]:
+        # A recorded sign-off run appends its figures to the record once the
+        # layout is built, and no stage reads it.
+        state = (f"clean but for {args.record}, which the recorded sign-off run rewrote "
+                 "after the layout was built; no stage reads it")
+    else:
+        state = f"modified: {', '.join(changed)}"
+    print(f"checkout  {describe} ({commit}), {state}")
     if stale:
         print(f"stages    inputs changed since these stages ran: {', '.join(stale)}")
     else:
