@@ -83,11 +83,16 @@ def read_def(path):
         if found and "USE POWER" not in entry and "USE GROUND" not in entry:
             pins.append((found.group(1), int(found.group(2)) / scale, int(found.group(3)) / scale))
 
-    keepouts = []
+    keepouts, corridor = [], []
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if blockages:
         for found in re.finditer(r"PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", blockages.group(1)):
             keepouts.append([int(v) / scale for v in found.groups()])
+        # Routing blockages other than the keep-out's own are the corridor.
+        for found in re.finditer(r"LAYER\s+\S+\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", blockages.group(1)):
+            box = [int(v) / scale for v in found.groups()]
+            if box not in keepouts and box not in corridor:
+                corridor.append(box)
 
     nets = []
     for entry in section(text, "NETS").split(";\n"):
@@ -96,7 +101,7 @@ def read_def(path):
             continue
         members = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry) if inst != "PIN"]
         nets.append((found.group(1), members))
-    return die, components, pins, keepouts, nets
+    return die, components, pins, keepouts, corridor, nets
 
 
 def unit_of_name(name):
@@ -165,7 +170,7 @@ def draw(args):
     lef_files = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     lef_files.append(os.path.join(platform, "lef", "fakeram_256x64.lef"))
     sizes = read_sizes(lef_files)
-    die, components, pins, keepouts, nets = read_def(args.def_file)
+    die, components, pins, keepouts, corridor, nets = read_def(args.def_file)
     labels, seeded = assign_units(components, nets)
     if not keepouts:
         raise ValueError("no placement blockage, so no keep-out to draw")
@@ -222,6 +227,8 @@ def draw(args):
         insert(("frame",), box)
     for box in keepouts:
         insert(("keepout",), box)
+    for box in corridor:
+        insert(("corridor",), box)
     insert(("die",), die)
 
     # Pins are a few tens of nm, so each is drawn as a marker of 1.2 um.
@@ -278,7 +285,10 @@ def draw(args):
     y -= 0.5 * swatch
     for keys, text in (((("macro", OTHER), ("frame",)), "SRAM, hatched"),
                        (((("keepout",),)), "sensor keep-out"),
+                       (((("corridor",),)), "sensor corridor") if corridor else ((), ""),
                        (((("pin",),)), "signal pins")):
+        if not keys:
+            continue
         for key in keys:
             if key == ("pin",):
                 insert(key, (legend_x + swatch / 2 - marker, y + swatch / 2 - marker,
@@ -308,7 +318,7 @@ def draw(args):
         view.insert_layer(view.end_layers(), node)
 
     # Dither patterns: 0 solid, 1 hollow, 5 diagonal hatch
-    for key in sorted(layers, key=lambda key: ("die", "cell", "macro", "frame", "keepout", "pin", "tag", "text").index(key[0])):
+    for key in sorted(layers, key=lambda key: ("die", "cell", "macro", "frame", "keepout", "corridor", "pin", "tag", "text").index(key[0])):
         kind = key[0]
         if kind == "cell":
             colour = LANE_SHADES[key[2]] if key[1] == 1 else UNITS[key[1]][2]
@@ -319,6 +329,8 @@ def draw(args):
             show(key, 0x000000, 0x000000, dither=1, line=2 if kind == "frame" else 1)
         elif kind == "keepout":
             show(key, 0xFFFFFF, 0xD00000, line=3)
+        elif kind == "corridor":
+            show(key, 0xD00000, 0xD00000, line=1)
         elif kind == "tag":
             show(key, 0xFFFFFF, 0x000000)
         else:
@@ -335,7 +347,8 @@ def draw(args):
         return 1
 
     view.max_hier()
-    view_box = db.DBox(die[0] - 0.09 * width, die[1] - 0.1 * height, legend_x + 0.56 * width, die[3] + 0.1 * height)
+    view_box = db.DBox(die[0] - 0.09 * width, min(die[1] - 0.1 * height, y + swatch), legend_x + 0.56 * width,
+                       die[3] + 0.1 * height)
     pixels_high = round(args.width * view_box.height() / view_box.width())
     view.save_image_with_options(args.out, args.width, pixels_high, 0, 2, 0, view_box, False)
     print(f"unit picture: wrote {args.out}")
