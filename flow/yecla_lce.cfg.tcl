@@ -121,6 +121,8 @@ set small_clock_sinks 10
 # Hold margin of the repairs. Sign-off's extraction read shift hold at the
 # scan inputs 6 ps worse than the flow's.
 set hold_margin 10
-set setup_margin 0
+# Setup is repaired to 20 ps, so that a layout change such as the sensor
+# corridor does not eat the margin that 1.0 had at sign-off.
+set setup_margin 20
 # Slew target of the repairs, 10% under the kit's 320 ps
 set repair_max_slew 290
