@@ -174,3 +174,40 @@ by a change or a new check, and the hand-off views added a sixth.
      - The LEF abstract as the layout tool wrote it closed the sensor keep-out on M1 to M4, left gaps in the obstructions through which a chip router could run, and marked the clock pins as signals.
      - The hand-off abstract closes M1 to M7 over the block except the keep-out, leaves M1 to M4 open there, and marks the clock pins (*Yecla-LCE integration notes*, Hand-off views).
      - ``make check-views``, in ``make signoff``, with ``check-views-bad`` failing on the abstract as written.
+
+Release 1.1 review
+==================
+
+Release 1.1 changes the layout alone, so that the chip can reach the sensor,
+find each interface's pins together and make a late fix in metal. Its plan
+was reviewed before the change, and the review left four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-24
+     - high
+     - A corridor exactly 16 pitches wide (0.768 um on M5) keeps only 12 M5 tracks at the 72 nm spacing that the abstract's obstruction needs on both sides, and the chip's M7 wires could not reach M4, since the M6 landing inside the keep-out was 88.5% obstructed in 1.0's abstract.
+     - Strips of 20 pitches on M5 and M7 (0.96 and 1.28 um), 17 usable tracks each, and an M6 landing of their width between two M6 straps inside the keep-out, all kept free by routing blockages and left open in the abstract (specification, "Sensor corridor").
+     - ``make check-floorplan`` measures the strips, their tracks and the landing, and ``make check-floorplan-routed`` fails on any wire of the block in them; ``check-floorplan-bad`` (corridor moved onto a strap) and ``check-floorplan-routed-bad`` (a wire added in the M5 strip) fail. ``make check-views`` fails when the abstract obstructs an opening (``check-views-bad``, an M7 obstruction).
+   * - DR-25
+     - high
+     - A spare flop with its clock pin tied low is an unclocked register and fails sign-off's constrained check, and one wired later to the nearest clock leaf lands on a gated branch about seven times in ten.
+     - Spare flops get no dont_touch, and their clock pins join ``clk_core`` before the tree is built, on branches without a clock gate. Spare gates keep dont_touch.
+     - SPARES_TEST
+   * - DR-26
+     - medium
+     - The sensor was to take its supply from the block's straps over the keep-out, but the abstract showed them there as obstructions, so the chip's via from M4 onto a strap would land in an obstruction and count as a short.
+     - The abstract gives the M5 and M6 strap segments inside the keep-out as further VDD and VSS pin shapes, cut out of the obstructions, and the integration notes give the drop at those straps and the sensor current that the 2% share still allows.
+     - ``make check-views`` fails when the shapes are missing or obstructed (``check-views-bad``, the abstract without them). The drop at the keep-out's straps comes from the sign-off IR run of RELEASE_RUN (*Yecla-LCE integration notes*, Sensor supply).
+   * - DR-27
+     - low
+     - The allowance of 10 ps below 1.0 would have let hold fall from +10.8 to +0.8 ps, while flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone.
+     - The 10 ps allowance is for setup only. Hold stays at +6 ps or more in every mode at FF.
+     - HOLD_FIGURES

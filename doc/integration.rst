@@ -79,32 +79,64 @@ x = 99.576 to 113.616 um and y = 52.380 to 66.690 um. The block has no rows,
 cells, rails or wires on M1 to M4 there, and the sensor may use the base
 layers and M1 to M4 inside it. Above M4 the block's own metal crosses it: the
 M5 and M6 straps at 5.4 um, the M7 straps at 10.8 um, one M9 VSS strap, and
-signal wires of the block on M5 to M7. Nothing of the block lies on M8
-there.
+signal wires of the block on M5 to M7, except in the corridor below. Nothing
+of the block lies on M8 there.
 
 ====== ===================== ====================================
 layer  drawn by the block    obstructed in the hand-off abstract
 ====== ===================== ====================================
 M1-M4  0%                    0%
-M5     12.1%                 69.8%
-M6     18.8%                 88.5%
-M7     16.0%                 24.6%
+M5     10.1%                 88.0%
+M6     17.4%                 88.9%
+M7     17.0%                 90.9%
 M8     0%                    0%
 M9     11.4%                 16.1%
 ====== ===================== ====================================
 
-These are the shares of the keep-out's area in run integ-2.
+These are the shares of the keep-out's area in run ABSTRACT_RUN.
 
-The hand-off abstract leaves M1 to M4 open over the keep-out and shows the
-block's own wires and straps there on M5 to M7, so the chip can place the
-sensor and reach it between them. Outside the keep-out it closes M1 to M7
-over the whole block. The kit's technology LEF defines no overlap layer, so
-the block's outline still covers the keep-out for placement, and the chip's
-placer must be told to put the sensor there. No tracks above M4 are kept free
-for the sensor's own wires. ``make abstract-report`` prints the covered
-shares of the hand-off abstract and fails if the layout draws anything on M1
-to M4 inside the keep-out, and ``make check-views`` fails if the abstract
-obstructs M1 to M4 there.
+The hand-off abstract leaves M1 to M4 open over the keep-out, and on M5 to M7
+only the corridor and the strap pins described below. Everywhere else it
+closes M1 to M7 over the whole block. The kit's technology LEF defines no
+overlap layer, so the block's outline still covers the keep-out for
+placement, and the chip's placer must be told to put the sensor there.
+``make abstract-report`` prints the covered shares of the hand-off abstract
+and fails if the layout draws anything on M1 to M4 inside the keep-out, and
+``make check-views`` fails if the abstract obstructs M1 to M4 there.
+
+Sensor corridor
+---------------
+
+The chip's wires reach the sensor through a corridor on M5 and M7, from the
+die's south edge straight up across the keep-out, and drop to M1 to M4
+through an M6 landing inside it. The block's own wires keep off these
+openings, and the abstract leaves them open.
+
+======= ===== ======================= ================= ==============
+opening layer x (um)                  y (um)            usable tracks
+======= ===== ======================= ================= ==============
+strip   M5    106.092 to 107.052      0 to 66.69        17
+strip   M7    105.936 to 107.216      0 to 66.69        17
+landing M6    105.936 to 107.216      57.201 to 61.929  M7 to M5 vias
+======= ===== ======================= ================= ==============
+
+A track counts as usable when a minimum-width wire on it keeps 72 nm, the
+kit's spacing to wide metal, from the obstruction on both sides. The corridor
+is sized for 16 sensor signals. That number is our assumption and must be
+confirmed by the chip team before the chip's floorplan is fixed. Horizontal
+wires of the chip on M4 and M6 can cross the corridor anywhere below the
+keep-out. Below the keep-out, cells and M1 to M4 wiring of the block lie
+under the strips, so the chip's wires must stay on M5 and M7 there.
+
+Strap pins
+----------
+
+The sensor is fed from the block's M5 and M6 straps that cross the keep-out.
+The abstract gives their segments inside the keep-out as further shapes of
+the VDD and VSS pins (three VDD and three VSS straps on M5, two of each on
+M6), so that the chip's vias from M4 onto them are no shorts. ``make
+check-views`` fails when these shapes are missing or lie under an
+obstruction.
 
 Clocks
 ======
