@@ -297,3 +297,4 @@ check-floorplan: $(BUILD)/3_place.odb
 
 check-floorplan-bad: $(BUILD)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/floorplan/moved_macro.sh $(BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/floorplan/shuffled_pins.sh $(BUILD)

@@ -51,10 +51,28 @@ set line_srams {
   u_line*u_pix*u_mem MY
   u_line*u_vec*u_mem R0
 }
-set pins_north {s_axis_*}
-set pins_east {m_axis_*}
-set pins_south {s_axil_* irq}
-set pins_west {clk_* rst_* scan_*}
+
+# Pins
+# Each group is a name, its edge and its ports in order of rising x or y
+# along the edge, every bus from bit 0. Buses in braces alternate bit by bit.
+set pin_groups {
+  stream_in  north {s_axis_tdata s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser}
+  stream_out east  {m_axis_tdata m_axis_tvalid m_axis_tready m_axis_tlast}
+  config     south {s_axil_awaddr s_axil_awvalid s_axil_awready
+                    s_axil_wdata s_axil_wstrb s_axil_wvalid s_axil_wready
+                    s_axil_bresp s_axil_bvalid s_axil_bready
+                    s_axil_araddr s_axil_arvalid s_axil_arready
+                    s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready irq}
+  clocks     west  {clk_core clk_cfg rst_core_n rst_cfg_n}
+  scan       west  {scan_en scan_mode {scan_in scan_out}}
+}
+# Pin pitch in tracks, and the space between groups on one edge in um
+set pin_pitch 2
+set pin_group_gap 1.0
+# An obstruction on these layers that reaches an edge closes its stretch of
+# that edge to pins, with a margin on each side.
+set pin_clear_layers {M5 M7}
+set pin_clear_margin 1.0
 
 # Power grid
 set rail_width 0.018

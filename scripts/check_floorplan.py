@@ -114,6 +114,7 @@ class Def:
     def __init__(self, path):
         self.components = {}
         self.pins = {}
+        self.pin_widths = {}
         self.nets = {}
         self.rows = []
         self.blockages = []
@@ -182,6 +183,10 @@ class Def:
             place = re.search(r"\+\s*(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
             location = (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None
             self.pins[name] = (net, location)
+            shape = re.search(r"\+\s*LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+            if shape:
+                x0, y0, x1, y1 = (int(value) / self.units for value in shape.groups())
+                self.pin_widths[name] = min(x1 - x0, y1 - y0)
 
     def read_blockages(self, section):
         for statement in self.statements(section):
@@ -321,23 +326,47 @@ def side_of(location, die):
     return min(distances, key=distances.get)
 
 
+def along_edge(location, edge):
+    return location[0] if edge in ("north", "south") else location[1]
+
+
+def pin_groups(config, ports):
+    """The groups of the settings as (name, edge, ports in order, pairs that
+    must stand side by side). Buses in braces alternate bit by bit."""
+    buses = {}
+    for port in ports:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", port)
+        bus, bit = (match.group(1), int(match.group(2))) if match else (port, 0)
+        buses.setdefault(bus, []).append((bit, port))
+    words = tcl_list(config["pin_groups"])
+    if len(words) % 3:
+        raise ValueError("pin_groups is not a list of name, edge and ports")
+    groups = []
+    for name, edge, members in zip(words[0::3], words[1::3], words[2::3]):
+        order, pairs = [], []
+        for member in tcl_list(members):
+            bits = [[port for _, port in sorted(buses.get(bus, []))] for bus in member.split()]
+            if not bits[0] or len({len(each) for each in bits}) != 1:
+                raise ValueError(f"group {name}: {member} names no port or buses of unequal width")
+            for row in zip(*bits):
+                order += row
+                pairs += zip(row, row[1:])
+        groups.append((name, edge, order, pairs))
+    return groups
+
+
 def check_pins(report, config, design, srams):
-    wanted = {}
-    for side in ("north", "east", "south", "west"):
-        for pattern in tcl_list(config[f"pins_{side}"]):
-            wanted[pattern] = side
-    wrong, unplaced, unknown = [], [], []
-    for name, (net, location) in design.pins.items():
-        if location is None:
-            unplaced.append(name)
-            continue
-        sides = [side for pattern, side in wanted.items() if fnmatch.fnmatchcase(plain(name), pattern)]
-        if not sides:
-            if net not in ("VDD", "VSS"):
-                unknown.append(plain(name))
-            continue
-        if side_of(location, design.die) != sides[0]:
-            wrong.append(f"{plain(name)} on {side_of(location, design.die)}")
+    ports = {plain(name): location for name, (net, location) in design.pins.items() if net not in ("VDD", "VSS")}
+    try:
+        groups = pin_groups(config, ports)
+    except ValueError as error:
+        report.item("pin groups", False, str(error))
+        return
+    edge_of = {port: edge for _, edge, order, _ in groups for port in order}
+    wrong = [f"{port} on {side_of(location, design.die)}" for port, location in ports.items()
+             if location and port in edge_of and side_of(location, design.die) != edge_of[port]]
+    unplaced = [port for port, location in ports.items() if location is None]
+    unknown = [port for port in ports if port not in edge_of]
     report.item("pin sides", not wrong and not unplaced and not unknown,
                 f"{len(design.pins)} pins; {len(wrong)} on the wrong edge, {len(unplaced)} unplaced, {len(unknown)} without an edge"
                 + (f": {(wrong + unplaced + unknown)[:4]}" if wrong or unplaced or unknown else ""))
@@ -347,13 +376,68 @@ def check_pins(report, config, design, srams):
     east = [box for pattern, box in srams.items() if pattern in pairs[4:8:2]]
     if len(west) == 2 and len(east) == 2:
         left, right = max(box[2] for box in west), min(box[0] for box in east)
-        outside = [plain(name) for pattern, side in wanted.items() if side == "north"
-                   for name, (net, location) in design.pins.items()
-                   if location and fnmatch.fnmatchcase(plain(name), pattern) and not left <= location[0] <= right]
+        outside = [port for port, edge in edge_of.items()
+                   if edge == "north" and ports[port] and not left <= ports[port][0] <= right]
         report.item("stream pins between the window pairs", not outside,
                     f"x from {left:.2f} to {right:.2f} um" + (f"; outside: {outside[:4]}" if outside else ""))
     else:
         report.item("stream pins between the window pairs", False, "window SRAMs not found")
+
+    # Every group must be one run of its edge's pins, in the order of the
+    # settings from the low end of the edge.
+    for name, edge, order, pairs in groups:
+        row = [port for _, port in sorted((along_edge(location, edge), port) for port, location in ports.items()
+                                          if location and side_of(location, design.die) == edge)]
+        faults = []
+        missing = [port for port in order if port not in row]
+        if missing:
+            faults.append(f"{len(missing)} not on the {edge} edge, such as {missing[0]}")
+        else:
+            members = set(order)
+            first, last = min(row.index(port) for port in order), max(row.index(port) for port in order)
+            strangers = [port for port in row[first:last + 1] if port not in members]
+            if strangers:
+                faults.append(f"{', '.join(strangers[:3])} between its pins")
+            found = [port for port in row if port in members]
+            wrong_place = [(seen, port) for seen, port in zip(found, order) if seen != port]
+            if wrong_place:
+                faults.append(f"{wrong_place[0][0]} where {wrong_place[0][1]} belongs ({len(wrong_place)} out of order)")
+            apart = [f"{one} not beside {other}" for one, other in pairs if abs(row.index(one) - row.index(other)) != 1]
+            faults += apart[:2]
+        spots = [along_edge(ports[port], edge) for port in order if ports[port]]
+        span = f", {min(spots):.2f} to {max(spots):.2f} um" if spots else ""
+        report.item(f"pin group {name}", not faults, f"{len(order)} pins on the {edge} edge{span}"
+                    + (f"; {'; '.join(faults)}" if faults else ", contiguous and in order"))
+
+
+def check_pin_clearance(report, config, design):
+    """No pin under an obstruction of the listed layers that reaches the die's
+    edge, or within the margin beside it."""
+    layers = set(tcl_list(config["pin_clear_layers"]))
+    margin = float(config["pin_clear_margin"])
+    die = design.die
+    closed = []
+    for kind, rect in design.blockages:
+        if kind not in layers:
+            continue
+        reaches = {"north": rect[3] >= die[3] - 1e-6, "south": rect[1] <= die[1] + 1e-6,
+                   "east": rect[2] >= die[2] - 1e-6, "west": rect[0] <= die[0] + 1e-6}
+        for edge in (edge for edge, touches in reaches.items() if touches):
+            low, high = (rect[0], rect[2]) if edge in ("north", "south") else (rect[1], rect[3])
+            closed.append((edge, kind, low - margin, high + margin))
+    inside = []
+    for name, (net, location) in design.pins.items():
+        if net in ("VDD", "VSS") or location is None:
+            continue
+        half = design.pin_widths.get(name, 0.0) / 2
+        edge = side_of(location, die)
+        spot = along_edge(location, edge)
+        inside += [f"{plain(name)} at {spot:.3f} um near {kind} {low + margin:.2f} to {high - margin:.2f}"
+                   for side, kind, low, high in closed if side == edge and spot + half > low and spot - half < high]
+    count = f"1 obstruction on {' or '.join(sorted(layers))} reaches" if len(closed) == 1 else \
+        f"{len(closed)} obstructions on {' or '.join(sorted(layers))} reach"
+    report.item("pins clear of edge obstructions", not inside, f"{count} an edge, margin {margin:g} um"
+                + (f"; {len(inside)} pins inside, such as {inside[0]}" if inside else ""))
 
 
 def check_macros(report, config, design, core, sizes, pitch):
@@ -523,6 +607,7 @@ def main():
     check_keepout(report, config, design, core, sizes)
     srams = check_macros(report, config, design, core, sizes, layer_pitch(tech, "M4"))
     check_pins(report, config, design, srams)
+    check_pin_clearance(report, config, design)
     check_chains(report, config, design)
     check_layers(report, config, design)
     print(f"{'FAIL' if report.failed else 'PASS'}  floorplan check: {report.failed} items failed")
