@@ -18,7 +18,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
-.PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad
+.PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad pin-table
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -147,6 +147,14 @@ $(HANDOFF)/vt_breakdown.txt: $(BUILD)/6_final.def scripts/vt_breakdown.py
 	@mkdir -p $(@D)
 	python3 scripts/vt_breakdown.py $< > $@.new
 	mv $@.new $@
+
+# The pins that moved since release 1.0, for the chip team, from that
+# release's abstract (PINS_BEFORE) and the hand-off's
+PIN_TABLE ?= doc/pin_moves.rst
+
+pin-table: $(HANDOFF)/$(DESIGN).lef scripts/pin_table.py
+	$(if $(PINS_BEFORE),,$(error PINS_BEFORE must name the LEF abstract of release 1.0))
+	python3 scripts/pin_table.py $(PINS_BEFORE) $(HANDOFF)/$(DESIGN).lef --since "release 1.0" --out $(PIN_TABLE)
 
 # The views timed as a cell of a wrapper, one session a corner, against the
 # port budgets of the functional SDC, beside the sign-off's own timing
