@@ -12,40 +12,49 @@ clock, reset and test it. The ports and registers are described in
 Every figure names the run that gave it. Run signoff-6 is the signed-off
 layout of release 1.0. Run integ-2 measured what signoff-6 does not report,
 with ``make handoff-figures`` and ``make abstract-report`` on the same build
-folder, right after it.
+folder, right after it. Run pins-1 is the layout for release 1.1, which
+places the pins in groups and is not signed off yet. The pin figures come from
+pins-1 and the others from release 1.0.
 
 Outline and pins
 ================
 
 The outline is 177.66 x 148.77 um, with its origin at the south-west corner.
 Pins on the west and east edges are on M4 and those on the north and south
-edges on M5. Each pin is a 0.084 x 0.024 um shape at the edge. The table
-gives each group's span along its edge, from the south-west corner (x on the
-north and south edges, y on the west and east edges), taken from the LEF
-abstract of run integ-2.
+edges on M5. Each pin is a 0.084 x 0.024 um shape at the edge, on a routing
+track, with one free track between neighbours (a pitch of 0.096 um).
+
+Each interface is one group of pins in bit order, with nothing else between
+them. Along the north and south edges the pins run from west to east, and
+along the west and east edges from south to north. The specification's
+"Floorplan" gives the order inside each group. In short, the streams run from
+``tdata[0]`` to ``tdata[63]`` and then their control pins, AXI4-Lite runs
+channel by channel (aw, w, b, ar, r) with ``irq`` last, and the scan group
+starts with ``scan_en`` and ``scan_mode`` and then pairs ``scan_in[k]`` with
+``scan_out[k]`` from chain 0 to chain 7. Bytes 1 and 3 of the write data and
+their strobes, which no register reads (*Yecla-LCE interface*, Registers),
+keep their places in the south group.
+
+The table gives each group's span along its edge, from the south-west corner
+(x on the north and south edges, y on the west and east edges), taken from
+the LEF abstract of run pins-1.
 
 ====================================================== ===== ====== ===== ================
 pins                                                   count edge   layer position (um)
 ====================================================== ===== ====== ===== ================
-``s_axis_tdata[63:0]``, tvalid, tready, tlast, tuser   68    north  M5    74.22 to 80.65
-``m_axis_tdata[63:0]``, tvalid, tready, tlast          67    east   M4    84.78 to 91.50
-``s_axil_*`` (all other bits), ``irq``                 101   south  M5    47.63 to 57.23
-``s_axil_wdata[8:9,30:31]``, ``s_axil_wstrb[1,3]``     6     south  M5    176.36 to 176.84
-``scan_out[7:0]``                                      8     west   M4    46.19 to 46.86
-``scan_in[7:5]``                                       3     west   M4    46.96 to 47.15
-``clk_core``                                           1     west   M4    63.28
-``scan_en``                                            1     west   M4    66.73
-``rst_core_n``                                         1     west   M4    85.36
-``scan_mode``                                          1     west   M4    88.52
-``rst_cfg_n``                                          1     west   M4    91.60
-``clk_cfg``                                            1     west   M4    95.82
-``scan_in[4:0]``                                       5     west   M4    147.08 to 147.95
+``s_axis_tdata[0:63]``, tvalid, tready, tlast, tuser   68    north  M5    74.22 to 80.65
+``m_axis_tdata[0:63]``, tvalid, tready, tlast          67    east   M4    85.12 to 91.45
+``s_axil_*``, ``irq``                                  107   south  M5    47.58 to 57.76
+clk_core, clk_cfg, rst_core_n, rst_cfg_n               4     west   M4    79.31 to 79.60
+scan_en, scan_mode, ``scan_in``, ``scan_out``          18    west   M4    80.75 to 82.38
 ====================================================== ===== ====== ===== ================
 
-The pin placer put six pins of bytes 1 and 3 of the write data, which no
-register reads (*Yecla-LCE interface*, Registers), in the south-east corner,
-and five scan inputs in the north-west corner, away from their groups. The
-top's router has to reach them there.
+Release 1.0 had the same edges, but its pin placer ordered the pins of the
+north, east and south edges by name, put six unread write data and strobe
+pins in the south-east corner and five scan inputs in the north-west corner. Almost every
+pin has moved since. *Yecla-LCE pins moved since release 1.0* lists each of
+them with its old and new place, and ``make pin-table PINS_BEFORE=FILE``
+writes that list again from release 1.0's abstract.
 
 Supply
 ======

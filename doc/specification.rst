@@ -555,6 +555,37 @@ west edge       M4
 VDD, VSS        M8, M9
 =============== ========
 
+Each interface is one group of pins on its edge, with nothing else between
+them. Along every edge the pins run away from the south-west corner (west to
+east on the north and south edges, south to north on the west and east
+edges), and every bus starts at bit 0. Pins stand on every second track
+(0.096 um), which leaves a free track between neighbours for the router, and
+groups that share an edge are 1 um apart. Unread inputs keep their places in
+their group.
+
+====== ========================= =====================================================
+edge   stretch                   pins in order along the edge
+====== ========================= =====================================================
+north  between the window pairs  ``s_axis_tdata[0]`` to ``[63]``, tvalid, tready,
+                                 tlast, tuser
+east   the core's height         ``m_axis_tdata[0]`` to ``[63]``, tvalid, tready,
+                                 tlast
+south  east of the line SRAMs    AXI4-Lite channel by channel in the RTL's port
+                                 order (awaddr, awvalid, awready, wdata, wstrb,
+                                 wvalid, wready, bresp, bvalid, bready, araddr,
+                                 arvalid, arready, rdata, rresp, rvalid, rready),
+                                 then irq
+west   above the line SRAMs      clk_core, clk_cfg, rst_core_n, rst_cfg_n
+west   north of the clock group  scan_en, scan_mode, then ``scan_in[k]`` and
+                                 ``scan_out[k]`` side by side from k = 0 to 7
+====== ========================= =====================================================
+
+The placement script puts each edge's groups where the cells that their
+ports reach lay in the first placement, as near as the stretch allows. A
+stretch of edge under a routing obstruction on M5 or M7 that reaches the
+die's edge takes no pins, and neither does 1 um on each side of it, to keep
+room for a corridor that the floorplan may gain there.
+
 The keep-out for the SoC's sensor is 14 x 14 um, centred at 60% of the die's
 width and 40% of its height from the south-west corner, which puts it at
 x = 99.58 to 113.62 um and y = 52.38 to 66.69 um once its edges are snapped

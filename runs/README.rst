@@ -23,6 +23,7 @@ signoff-6       sign-off  f3d2cb5      +28.9     0          +10.8      0        
 release-1.0     release   f3d2cb5      +28.9     0          +10.8      0         0               11,089
 integ-2         hand-off  f3d2cb5      -         -          -          -         -               -
 views-2         hand-off  f3d2cb5      +28.9     0          +10.8      -         -               -
+pins-1          hand-off  b8583a6      +24.7     0          +10.8      0         0               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -62,3 +63,6 @@ views-2         hand-off  f3d2cb5      +28.9     0          +10.8      -        
   pins and keep-out figures and the unit picture, on signoff-6's build.
 * views-2 (record *views-2* in ``views.rst``): the views of release 1.0 timed
   in the wrapper against signoff-6's slack check.
+* pins-1 (``pins-1.rst``): the pins in one group for each interface, taken
+  to GDS and the hand-off views. Slack is from the sign-off's slack check
+  alone, and the whole sign-off run is still to come.
