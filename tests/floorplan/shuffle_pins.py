@@ -21,7 +21,8 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("output")
     parser.add_argument("--swap", nargs=2, action="append", metavar=("PIN", "OTHER"),
-                        default=[["s_axil_wdata[3]", "s_axil_wdata[4]"], ["scan_out[1]", "scan_in[2]"]])
+                        help="pins whose places are swapped (default: s_axil_wdata[3] and [4], "
+                             "scan_out[1] and scan_in[2])")
     parser.add_argument("--move", default="rst_cfg_n", help="pin moved between the first two scan pins")
     parser.add_argument("--under", default="s_axil_bresp[0]", help="pin that the M5 obstruction covers")
     arguments = parser.parse_args()
@@ -30,7 +31,7 @@ def main():
         text = source.read()
     try:
         places = {}
-        for pair in arguments.swap:
+        for pair in arguments.swap or [["s_axil_wdata[3]", "s_axil_wdata[4]"], ["scan_out[1]", "scan_in[2]"]]:
             spots = [locate(text, pin).groups() for pin in pair]
             places[pair[0]], places[pair[1]] = spots[1], spots[0]
         en, mode = (locate(text, pin).groups() for pin in ("scan_en", "scan_mode"))
