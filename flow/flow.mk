@@ -19,7 +19,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
   check-floorplan-routed check-floorplan-routed-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
-.PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad pin-table
+.PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad pin-table sensor-supply sensor-supply-bad
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_2_pdn.odb
@@ -280,6 +280,42 @@ abstract-report-bad: $(HANDOFF)/$(DESIGN).lef $(BUILD)/3_place.def
 	    echo "PASS  the abstract report rejects a cell inside the keep-out"; \
 	  else \
 	    echo "FAIL  the abstract report took a cell inside the keep-out"; exit 1; \
+	  fi
+
+# Supply of the sensor: the drop at the keep-out's straps from a sign-off
+# run's ir folder, their resistance from probe currents on this layout, and
+# the current that the IR drop limit leaves for the sensor
+SENSOR_IR ?= build/signoff/$(DESIGN)/ir
+SENSOR_DIR = $(BUILD)/sensor
+SUPPLY_VOLTS ?= 0.7
+SENSOR_PROBE_AMPS ?= 0.001
+SENSOR_ARGS = --report $(SENSOR_IR)/../report.json --def $(SENSOR_IR)/../layout/final.def --probe $(SENSOR_DIR) \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --limits signoff/$(DESIGN).limits.toml --volts $(SUPPLY_VOLTS)
+SENSOR_PROBE = $(SENSOR_DIR)/resistance.tsv $(foreach net,VDD VSS,$(SENSOR_DIR)/$(net).taps.tsv $(SENSOR_DIR)/$(net).transfer.tsv)
+
+sensor-supply: $(SENSOR_PROBE)
+	python3 scripts/sensor_supply.py --ir $(SENSOR_IR) $(SENSOR_ARGS)
+
+$(SENSOR_PROBE) &: $(BUILD)/6_final.odb scripts/sensor_probe.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(BUILD)/logs
+	@rm -rf $(SENSOR_DIR)
+	$(LAYOUT_ENV) STAGE_DB=$(BUILD)/6_final.odb SENSOR_DIR=$(SENSOR_DIR) SUPPLY_VOLTS=$(SUPPLY_VOLTS) \
+	  PROBE_AMPS=$(SENSOR_PROBE_AMPS) $(PNR) scripts/sensor_probe.tcl > $(BUILD)/logs/sensor_probe.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/sensor_probe.log; exit 1)
+
+# The run's VDD voltage file cut off in the middle of a line must fail the
+# figures.
+SENSOR_BAD = $(BUILD)/sensor_bad
+sensor-supply-bad: $(SENSOR_PROBE)
+	@rm -rf $(SENSOR_BAD) && mkdir -p $(SENSOR_BAD)/ir
+	head -c 4000000 $(SENSOR_IR)/VDD.voltage.csv > $(SENSOR_BAD)/ir/VDD.voltage.csv
+	for file in VDD.current.csv VSS.voltage.csv VSS.current.csv; do ln -s $(abspath $(SENSOR_IR))/$$file $(SENSOR_BAD)/ir/; done
+	@python3 scripts/sensor_supply.py --ir $(SENSOR_BAD)/ir $(SENSOR_ARGS) > $(SENSOR_BAD)/run.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(SENSOR_BAD)/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  .*VDD.voltage.csv" $(SENSOR_BAD)/run.log; then \
+	    echo "PASS  the sensor supply figures reject a cut-off voltage file"; \
+	  else \
+	    echo "FAIL  the sensor supply figures took a cut-off voltage file"; exit 1; \
 	  fi
 
 # Placement with each top-level unit in its own colour
