@@ -147,6 +147,48 @@ M6), so that the chip's vias from M4 onto them are no shorts. ``make
 check-views`` fails when these shapes are missing or lie under an
 obstruction.
 
+Sensor supply
+-------------
+
+The sensor takes VDD and VSS from the block's M5 and M6 straps inside the
+keep-out. It reaches them through its own vias from M4 onto the M5 straps,
+which the block's vias join to M6. Three M5 straps of each net cross the
+keep-out, and each meets two M6 straps of its net there. The sensor's current
+adds to the block's own drop, so it must leave the block within its 2% share
+(14 mV at 0.7 V) at every pin and at these straps.
+
+``make sensor-supply`` gives the figures. The sign-off writes voltages at
+instance pins only, so the drop at the straps comes from a model of the grid
+from M5 up, loaded with the sign-off's own currents into M5 and fed at the M9
+pins. Its via currents agree with the sign-off's to within 3% (median). The
+resistance R is measured with the router's grid analysis, fed over the M9
+pins as the sign-off feeds it. A probe draws 1 mA at one point of one strap
+at a time, at the strap's ends in the keep-out, at the M6 crossings and
+halfway between, and R is the largest rise of the drop at that point per
+ampere. It peaks halfway between the two M6 crossings, where the model of the
+straps alone gives about 1% more. A sensor that spreads its current over
+several points raises no point by more than R times its current, so the
+allowed current, (14 mV minus the drop) / R with the largest drop and the
+largest R, is a lower bound. The block's pins allow about twice as much,
+counted with each pin's largest rise under the probe.
+
+=====  =====================  =====================  ========  ========  =======
+net    drop at the straps     sign-off worst drop    headroom  R         allowed
+=====  =====================  =====================  ========  ========  =======
+VDD    2.09 mV (0.30%)        7.63 mV (1.09%)        11.91 mV  7.80 ohm  1.53 mA
+VSS    1.69 mV (0.24%)        7.13 mV (1.02%)        12.31 mV  7.79 ohm  1.58 mA
+=====  =====================  =====================  ========  ========  =======
+
+The drops come from release 1.0's sign-off output, and R from the probe on
+the layout with the sensor corridor, whose grid is that of release 1.0. The
+release run of 1.1 will replace them.
+
+The chip team can take it as an assumption that the sensor draws at most
+1.5 mA of static current from VDD and returns it on VSS, through the straps
+inside the keep-out. The block then stays within its 2% static drop, counted
+from its M9 pins. The drop in the sensor's own wiring, in the top's grid and
+the dynamic drop are left to the chip.
+
 Clocks
 ======
 
