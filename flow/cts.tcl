@@ -205,6 +205,16 @@ if {$widest > $scan_enable_max_fanout} {
   error "cts: scan_en drives $widest loads from one net, more than $scan_enable_max_fanout"
 }
 
+# Spare cells
+# The spare flops must hang on the ungated part of the clk_core tree, where a
+# metal-only change finds them clocked like any register.
+source $flow_dir/spares.tcl
+spare_check cts
+lassign [spare_flop_branches] branches faults
+puts "cts: [dict get $branches ungated] spare flops on the ungated $spare_clock tree,\
+  [dict get $branches gated] behind a clock gate, [dict get $branches other] elsewhere"
+if {[llength $faults]} { error "cts: spare flops off the ungated $spare_clock tree: [lrange $faults 0 4]" }
+
 # Reports
 estimate_parasitics -placement
 report_cts -out_file $reports/4_cts_tree.rpt

@@ -87,6 +87,8 @@ puts "eco: [report_entries $reports/5_eco_drc.rpt] violations left by the router
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+source $flow_dir/spares.tcl
+spare_check eco
 
 write_db $build/5_eco.odb
 write_def $build/5_eco.def

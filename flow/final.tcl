@@ -6,6 +6,9 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/report.tcl
 file mkdir $build/views
 
+source $flow_dir/spares.tcl
+spare_check final
+
 # Layout and netlist
 # Fill and taps have no logic and are left out of the netlist.
 write_db $build/6_final.odb

@@ -17,7 +17,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad \
   check-floorplan-routed check-floorplan-routed-bad FORCE
-.PHONY: clock-report vt-report utilization flow-checks signoff-flow handoff view-timing views-report
+.PHONY: clock-report vt-report utilization flow-checks signoff-flow spare-check-bad handoff view-timing views-report
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
 .PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad pin-table sensor-supply sensor-supply-bad
 
@@ -53,7 +53,7 @@ $(BUILD)/pdn.sum: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.sum
 	$(call layout_stage,pdn,2_2_pdn)
 
-$(BUILD)/place.sum: $(BUILD)/2_2_pdn.odb flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON)
+$(BUILD)/place.sum: $(BUILD)/2_2_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(LAYOUT_COMMON)
 $(BUILD)/3_place.odb: $(BUILD)/place.sum
 	$(call layout_stage,place,3_place)
 
@@ -61,19 +61,19 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/3_place.def PICTURE=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/3_place_picture.log 2>&1
 
-$(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/cts.sum: $(BUILD)/3_place.odb flow/cts.tcl flow/report.tcl flow/spares.tcl $(LAYOUT_COMMON)
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 	$(call layout_stage,cts,4_cts)
 
-$(BUILD)/route.sum: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/route.sum: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl flow/spares.tcl $(LAYOUT_COMMON)
 $(BUILD)/5_route.odb: $(BUILD)/route.sum
 	$(call layout_stage,route,5_route)
 
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/report.tcl flow/spares.tcl $(LAYOUT_COMMON)
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sum
 	$(call layout_stage,eco,5_eco)
 
-$(BUILD)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(BUILD)/final.sum: $(BUILD)/5_eco.odb flow/final.tcl flow/report.tcl flow/spares.tcl $(LAYOUT_COMMON)
 $(BUILD)/6_final.odb: $(BUILD)/final.sum
 	$(call layout_stage,final,6_final)
 
@@ -233,6 +233,19 @@ clock-gating-report-bad: $(BUILD)/1_synth.v
 flow-checks:
 	@status=0; for check in clock-report vt-report utilization clock-gating-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# The flow's spare check on the placed database, as placed and with one spare
+# removed, resized, freed of dont_touch or moved onto an SRAM's halo
+spare-check-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/tests/spare_check_bad
+	@$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/tests/spare_check_bad STAGE_DB=$< $(PNR) tests/spares/spare_check_bad.tcl \
+	  > $(BUILD)/tests/spare_check_bad/run.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/tests/spare_check_bad/run.log; \
+	  if [ $$status -eq 0 ] && [ $$(grep -c "^PASS  " $(BUILD)/tests/spare_check_bad/run.log) -eq 5 ]; then \
+	    echo "PASS  the spare check passes the placed spares and rejects each change"; \
+	  else \
+	    echo "FAIL  the spare check did not reject each change"; exit 1; \
+	  fi
 
 # Synthesis to GDS and the hand-off views, then the checks above
 signoff-flow: final views

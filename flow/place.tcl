@@ -224,6 +224,10 @@ scan_enable_tree
 # Timing-driven placement
 global_placement -timing_driven -density $place_density
 
+# Spare cells, legalized with the rest
+source $flow_dir/spares.tcl
+spare_insert
+
 # Buffers at the ports, and electrical repair
 # buffer_ports passes over ports held by case analysis (scan_mode) and
 # outputs that are constant in this mode (the gated scan outputs). Each such
@@ -251,6 +255,7 @@ repair_design
 # Legal placement
 detailed_placement
 check_placement -verbose
+spare_check place
 estimate_parasitics -placement
 
 # Reports

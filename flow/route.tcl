@@ -92,6 +92,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+source $flow_dir/spares.tcl
+spare_check route
+
 # The database and DEF go out before extraction, which drops the router's
 # patches.
 write_db $build/5_route.odb

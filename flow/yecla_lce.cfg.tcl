@@ -114,6 +114,26 @@ set scan_enable_max_fanout 64
 # Placement
 set place_density 0.62
 
+# Spare cells
+set spare_prefix spare_
+# Grid of the clusters over the core, in um
+set spare_pitch 20.0
+set spare_cluster_rows 4
+# Cells of one cluster besides its tie cell, all RVT. The flop is a plain
+# one, so that the scan swap and the chains pass it by.
+set spare_mix {
+  INVx1_ASAP7_75t_R    4
+  BUFx2_ASAP7_75t_R    3
+  NAND2x1_ASAP7_75t_R  3
+  NOR2x1_ASAP7_75t_R   3
+  AO21x1_ASAP7_75t_R   2
+  OA21x2_ASAP7_75t_R   2
+  XOR2x1_ASAP7_75t_R   1
+  DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock clk_core
+
 # Clock tree
 # Clock wires are estimated as M5, where the trunks are routed, instead of
 # the platform's average of all layers.
