@@ -18,6 +18,7 @@ LAYOUT_COMMON = flow/setup.tcl flow/$(DESIGN).cfg.tcl $(SDC_FUNC) $(SDC_SHIFT)
 .PHONY: synth floorplan place cts route eco final views check-floorplan check-floorplan-bad \
   check-floorplan-routed check-floorplan-routed-bad FORCE
 .PHONY: clock-report vt-report utilization flow-checks signoff-flow spare-check-bad handoff view-timing views-report
+.PHONY: flow-checks-bad clock-report-bad vt-report-bad utilization-bad
 .PHONY: handoff-figures handoff-figures-bad abstract-report abstract-report-bad picture-units picture-units-bad
 .PHONY: clock-gating-report clock-gating-synth clock-gating-report-bad pin-table sensor-supply sensor-supply-bad
 
@@ -233,6 +234,55 @@ clock-gating-report-bad: $(BUILD)/1_synth.v
 flow-checks:
 	@status=0; for check in clock-report vt-report utilization clock-gating-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Bad inputs of the checks above and of the flow's spare check
+flow-checks-bad:
+	@status=0; for check in clock-report-bad vt-report-bad utilization-bad spare-check-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# A spare flop of the tree stage moved behind a clock gate must fail the tree
+# report.
+clock-report-bad: $(BUILD)/4_cts.odb
+	@mkdir -p $(BUILD)/tests/clock_report_bad
+	$(LAYOUT_ENV) STAGE_DB=$< BAD_DB=$(BUILD)/tests/clock_report_bad/gated_spare.odb $(PNR) \
+	  tests/spares/gated_spare.tcl > $(BUILD)/tests/clock_report_bad/move.log 2>&1 \
+	  || (tail -20 $(BUILD)/tests/clock_report_bad/move.log; exit 1)
+	@$(LAYOUT_ENV) STAGE_DB=$(BUILD)/tests/clock_report_bad/gated_spare.odb $(PNR) scripts/clock_report.tcl \
+	  > $(BUILD)/tests/clock_report_bad/run.log 2>&1; \
+	  status=$$?; grep -E "spare|clock report" $(BUILD)/tests/clock_report_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^clk_core: 1 spare flops behind a clock gate" $(BUILD)/tests/clock_report_bad/run.log; then \
+	    echo "PASS  the tree report rejects a spare flop behind a clock gate"; \
+	  else \
+	    echo "FAIL  the tree report took a spare flop behind a clock gate"; exit 1; \
+	  fi
+
+# One spare cell of the final DEF swapped to LVT must fail the Vt report.
+vt-report-bad: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/tests/vt_bad
+	sed -E '0,/^( *- spare_\S+ INVx1_ASAP7_75t)_R /s//\1_L /' $< > $(BUILD)/tests/vt_bad/lvt_spare.def
+	@python3 scripts/vt_breakdown.py $(BUILD)/tests/vt_bad/lvt_spare.def > $(BUILD)/tests/vt_bad/run.log; \
+	  status=$$?; tail -2 $(BUILD)/tests/vt_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^spare cells not RVT: INVx1_ASAP7_75t_L" $(BUILD)/tests/vt_bad/run.log; then \
+	    echo "PASS  the Vt report rejects an LVT spare cell"; \
+	  else \
+	    echo "FAIL  the Vt report took an LVT spare cell"; exit 1; \
+	  fi
+
+# The limit holds the spares too: set between the utilization with and
+# without them, it must fail.
+utilization-bad: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/tests/utilization_bad
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/utilization.py $< --max-pct 100 > $(BUILD)/tests/utilization_bad/good.log; \
+	  limit=$$(sed -n 's/^utilization \([0-9.]*\)% .*, \([0-9.]*\)% without the spare cells$$/\1 \2/p' \
+	    $(BUILD)/tests/utilization_bad/good.log | awk '{ printf "%.2f", ($$1 + $$2) / 2 }'); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/utilization.py $< --max-pct "$$limit" \
+	    > $(BUILD)/tests/utilization_bad/run.log; \
+	  status=$$?; tail -2 $(BUILD)/tests/utilization_bad/run.log; \
+	  if [ -n "$$limit" ] && [ $$status -eq 1 ] && grep -q "^utilization: FAIL" $(BUILD)/tests/utilization_bad/run.log; then \
+	    echo "PASS  the utilization limit of $$limit% counts the spare cells"; \
+	  else \
+	    echo "FAIL  the utilization limit of $$limit% passed without the spare cells"; exit 1; \
+	  fi
 
 # The flow's spare check on the placed database, as placed and with one spare
 # removed, resized, freed of dont_touch or moved onto an SRAM's halo

@@ -2,6 +2,7 @@
 """Clock gating of a flat gate-level netlist, by unit and by register bank."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -18,6 +19,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 MUX_DEPTH = 3
 PASS_LIMIT = 12
 BANK_SIZE = 8
+FLOW_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "yecla_lce.cfg.tcl")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -235,6 +237,15 @@ def read_exceptions(path):
     raise NetlistError(f'"Clock gating" in {path} has no table of ungated banks')
 
 
+def read_spare_prefix(path):
+    """Name prefix of the spare cells in the flow settings (spare_prefix)."""
+    with open(path) as handle:
+        match = re.search(r"^set spare_prefix (\S+)", handle.read(), re.M)
+    if not match:
+        raise NetlistError(f"{path} gives no spare_prefix")
+    return match.group(1)
+
+
 def pattern(bank):
     return re.compile("^" + ".*".join(re.escape(part) for part in bank.split("*")) + "$")
 
@@ -327,14 +338,20 @@ def main():
     parser.add_argument("netlist", help="flat gate-level Verilog, synthesized or final")
     parser.add_argument("--spec", default="doc/specification.rst", help="specification with the table of ungated banks")
     parser.add_argument("--banks", action="store_true", help="also list every ungated bank of 8 or more flops")
+    parser.add_argument("--config", default=FLOW_CONFIG, help="flow settings that give spare_prefix")
     args = parser.parse_args()
 
     try:
         exceptions = read_exceptions(args.spec)
+        prefix = read_spare_prefix(args.config)
         flops = analyse(read_netlist(args.netlist))
     except (OSError, NetlistError) as error:
         print(f"FAIL  clock gating: {error}")
         return 1
+    # Spare flops are left out of the units and banks. They must be on an
+    # ungated branch, where a metal-only change can use them like any register.
+    spares = [flop for flop in flops if flop[0].startswith(prefix)]
+    flops = [flop for flop in flops if not flop[0].startswith(prefix)]
     if not flops:
         print(f"FAIL  clock gating: no flops in {args.netlist}")
         return 1
@@ -423,9 +440,19 @@ def main():
             else:
                 print(f"PASS  ungated group {group}: {flops_in_group} flops, {hold} with a hold mux, "
                       f"listed as {entry}")
+    # Spare flops
+    behind = [(instance, gate) for instance, gate, _ in spares if gate is not None]
+    for instance, gate in behind:
+        print(f"FAIL  spare flop {instance} is behind clock gate {gate}")
+        status = 1
+    if spares and not behind:
+        print(f"PASS  spare flops: {len(spares)} apart from the units and banks, none behind a clock gate")
+    elif not spares:
+        print(f"      spare flops: none named {prefix}*")
+
     verdict = "PASS" if status == 0 else "FAIL"
     print(f"{verdict}  clock gating of {args.netlist}: {gated} of {total} flops gated "
-          f"({100.0 * gated / total:.1f}%), {len(exceptions)} listed banks")
+          f"({100.0 * gated / total:.1f}%), {len(exceptions)} listed banks, {len(spares)} spare flops apart")
     return status
 
 

@@ -8,6 +8,7 @@ import re
 import sys
 
 FILL = re.compile(r"^(FILLER|DECAP)")
+FLOW_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "yecla_lce.cfg.tcl")
 
 
 def lef_sizes(paths):
@@ -22,6 +23,12 @@ def lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def spare_prefix(path):
+    with open(path) as config:
+        match = re.search(r"^set spare_prefix (\S+)", config.read(), re.M)
+    return match.group(1) if match else None
 
 
 def area(box):
@@ -39,6 +46,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--max-pct", type=float, required=True, help="highest utilization allowed, percent")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""), help="platform folder with lef/")
+    parser.add_argument("--config", default=FLOW_CONFIG, help="flow settings that give spare_prefix")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "*.lef"))
@@ -50,6 +58,10 @@ def main():
         return 2
     if not lefs:
         print(f"utilization: no LEF in {args.platform}/lef")
+        return 2
+    prefix = spare_prefix(args.config)
+    if prefix is None:
+        print(f"utilization: {args.config} gives no spare_prefix")
         return 2
     sizes = lef_sizes(lefs)
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -77,9 +89,10 @@ def main():
 
     # Cells, taps and SRAMs; fill and decap are not counted
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    cells = macros = 0.0
+    cells = macros = spares = 0.0
+    spare_count = 0
     unknown = set()
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1), re.M):
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M):
         if FILL.match(master):
             continue
         if master not in sizes:
@@ -90,16 +103,23 @@ def main():
             macros += width * height_um
         else:
             cells += width * height_um
+        if name.startswith(prefix):
+            spares += width * height_um
+            spare_count += 1
     if unknown:
         print(f"utilization: no LEF size for {sorted(unknown)[:5]}")
         return 2
 
+    # The limit holds every placed cell, the spares too, since they take
+    # rows like any other cell.
     free = area(core) - keepout
     utilization = 100.0 * (cells + macros) / free
+    design = 100.0 * (cells - spares + macros) / free
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {area(core):.1f} um2")
     print(f"keep-out {keepout:.1f} um2, core without it {free:.1f} um2")
     print(f"standard cells and taps {cells:.1f} um2, SRAMs {macros:.1f} um2")
-    print(f"utilization {utilization:.1f}% (limit {args.max_pct:g}%)")
+    print(f"spare cells ({prefix}*) {spare_count}, {spares:.1f} um2, {100.0 * spares / area(core):.2f}% of the core")
+    print(f"utilization {utilization:.1f}% (limit {args.max_pct:g}%), {design:.1f}% without the spare cells")
     if utilization > args.max_pct:
         print("utilization: FAIL")
         return 1

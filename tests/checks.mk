@@ -18,8 +18,8 @@ SCAN_BAD_POSITION ?= 800
 four_state_sim = $(if $(strip $(FOURSTATE_SIM)),$(call FOURSTATE_SIM,$(1),$(2),$(CHECK_SEED)),$(error \
   FOURSTATE_SIM is not set: tools/tools.mk gives the four-state simulator's command))
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-xprop-netlist check-bench-fourstate \
-  check-rules-bad prove-mutants prove-mutants-bad
+.PHONY: check-scan check-scan-bad check-scan-spare-bad check-xprop check-xprop-bad check-xprop-netlist \
+  check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad
 .PHONY: check-views check-views-bad
 
 check-scan:
@@ -45,6 +45,21 @@ check-scan-bad:
 	    echo "PASS  the scan check rejects chain $(SCAN_BAD_CHAIN) with a flop skipped"; \
 	  else \
 	    echo "FAIL  the scan check did not reject chain $(SCAN_BAD_CHAIN) alone"; exit 1; \
+	  fi
+
+# A chained flop renamed as a spare must fail the trace, which lists the
+# spares apart from the chains.
+check-scan-spare-bad:
+	@mkdir -p $(CHECKS_WORK)/scan_spare_bad
+	python3 tests/scan/spare_in_chain.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_spare_bad/netlist.v --chain 0
+	@python3 tests/scan/trace_chains.py $(CHECKS_WORK)/scan_spare_bad/netlist.v \
+	  --plusargs $(CHECKS_WORK)/scan_spare_bad/traced.args > $(CHECKS_WORK)/scan_spare_bad/run.log; \
+	  status=$$?; grep "^FAIL" $(CHECKS_WORK)/scan_spare_bad/run.log; \
+	  if [ $$status -eq 1 ] && [ $$(grep -c "^FAIL" $(CHECKS_WORK)/scan_spare_bad/run.log) -eq 1 ] \
+	     && grep -q "^FAIL  trace: spare flops .* is a scan flop" $(CHECKS_WORK)/scan_spare_bad/run.log; then \
+	    echo "PASS  the scan check rejects a spare flop in a chain"; \
+	  else \
+	    echo "FAIL  the scan check took a spare flop in a chain"; exit 1; \
 	  fi
 
 check-xprop:

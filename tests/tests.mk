@@ -73,8 +73,8 @@ test-early: $(BUILD)/3_place.def
 # and the whole sign-off run. Every step runs even when an earlier one fails.
 signoff: final views handoff
 	status=0; \
-	$(MAKE) -k flow-checks check-floorplan check-floorplan-routed check-floorplan-routed-bad \
-	  check-scan check-scan-bad check-xprop check-xprop-bad \
+	$(MAKE) -k flow-checks flow-checks-bad check-floorplan check-floorplan-routed check-floorplan-routed-bad \
+	  check-scan check-scan-bad check-scan-spare-bad check-xprop check-xprop-bad \
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \

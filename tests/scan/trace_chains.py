@@ -209,6 +209,12 @@ def exempt_patterns(path):
     return match.group(1).split() if match else []
 
 
+def spare_prefix(path):
+    with open(path) as config:
+        match = re.search(r"^set spare_prefix (\S+)", config.read(), re.M)
+    return match.group(1) if match else None
+
+
 def check_exempt(netlist, patterns, chained):
     """Reset synchronizer stages stay plain flops, out of every chain."""
     stages = [name for name, master in netlist.master.items()
@@ -223,6 +229,32 @@ def check_exempt(netlist, patterns, chained):
         return 1
     kinds = sorted({netlist.master[name] for name in stages})
     print(f"PASS  trace: {len(stages)} exempt flops left out of the chains ({', '.join(kinds)})")
+    return 0
+
+
+def check_spares(netlist, prefix, chained):
+    """Spare flops are plain flops on clk_core, out of every chain."""
+    if prefix is None:
+        print("FAIL  trace: the flow settings give no spare_prefix")
+        return 1
+    spares = [name for name, master in netlist.master.items()
+              if name.startswith(prefix) and cell_type(master).startswith(("DFF", "SDF"))]
+    if not spares:
+        print(f"FAIL  trace: no spare flop named {prefix}*")
+        return 1
+    faults = []
+    for name in sorted(spares):
+        if cell_type(netlist.master[name]).startswith("SDF"):
+            faults.append(f"{name} is a scan flop")
+        elif name in chained:
+            faults.append(f"{name} is in a chain")
+        elif netlist.clock_of(name) != "clk_core":
+            faults.append(f"{name} is clocked by {netlist.clock_of(name) or 'no clock port'}")
+    if faults:
+        print(f"FAIL  trace: spare flops swapped, chained or off clk_core: {', '.join(faults[:5])}")
+        return 1
+    kinds = sorted({netlist.master[name] for name in spares})
+    print(f"PASS  trace: {len(spares)} spare flops on clk_core left out of the chains ({', '.join(kinds)})")
     return 0
 
 
@@ -243,7 +275,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--record", help="chain order written by the scan step")
     parser.add_argument("--plusargs", required=True, help="expected lengths and inversions for the testbench")
-    parser.add_argument("--config", default=FLOW_CONFIG, help="flow settings that give scan_exempt")
+    parser.add_argument("--config", default=FLOW_CONFIG, help="flow settings that give scan_exempt and spare_prefix")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
@@ -281,6 +313,7 @@ def main():
         failed += 1
         print(f"FAIL  trace: {chained} of {flops} scan flops in a chain")
     failed += check_exempt(netlist, exempt_patterns(arguments.config), members)
+    failed += check_spares(netlist, spare_prefix(arguments.config), members)
     with open(arguments.plusargs, "w") as output:
         output.write("\n".join(lines) + "\n")
     return 1 if failed else 0
