@@ -262,8 +262,8 @@ again.
 Scan
 ====
 
-Every flop but the four reset synchronizer stages is a scan flop, 13,492 in
-all, in eight chains. The shift mode is described in *Yecla-LCE
+Every flop but the four reset synchronizer stages and the spare flops (see
+*Metal-only changes*) is a scan flop, 13,492 in all, in eight chains. The shift mode is described in *Yecla-LCE
 specification*, Scan shift. The tester holds ``scan_en`` and ``scan_mode`` at
 1, keeps both reset pins high as the shift check did, and shifts both clocks
 at 100 MHz with their edges aligned. Chain ``k`` runs from ``scan_in[k]`` to
@@ -369,3 +369,34 @@ with the block's sign-off timing.
 The GDS holds the SRAMs as empty cells named ``fakeram_256x64``, because the
 kit has no SRAM layout, and DRC and LVS took them as black boxes. Their
 timing, power and IR share rest on their typical view and abstract.
+
+Metal-only changes
+==================
+
+From release 1.1 the layout holds 1,000 spare cells, in 50 clusters of 20
+about 20 um apart over the core (*Yecla-LCE specification*, Spare cells). A
+late functional fix can use them and change the metal layers alone, so the
+base layers of the handed-off GDS stay valid.
+
+Every spare cell's name starts with ``spare_``, such as ``spare_17_nand2_0``
+in cluster 17, whose tie net is ``spare_17_tie``. A query on the prefix
+(``get_cells spare_*`` in the timing tool, or the COMPONENTS of the DEF)
+lists them with their places. A fix goes as follows:
+
+1. The new logic is synthesized from the changed RTL, and its cells are
+   mapped onto spares of the clusters nearest to the nets they join.
+2. Each used input is cut from its cluster's tie net and connected to its
+   new net, and each used output to its loads. The dont_touch of the used
+   cells is lifted first, since the database refuses changes to them.
+3. The touched nets lose their wires and are routed again incrementally. The
+   placement and all other wires stay as they are.
+4. The patched netlist is proved equal to the changed RTL, and sign-off runs
+   again on extracted parasitics.
+
+A fix that needs a register uses a cluster's DFFHQNx1. Its clock pin already
+hangs on clk_core, on a branch without a clock gate, and it is timed like
+any register, so only its D and QN are rewired. It is not a scan flop, so a
+register added this way is outside the chains, and the chains keep their
+lengths. The spares are RVT at x1 or x2 strength. A fix on a path with
+little slack can add a spare buffer from a neighbouring cluster. Spares that
+no fix uses keep their inputs tied low.

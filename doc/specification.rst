@@ -471,8 +471,9 @@ Scan shift
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
 open, the reset synchronizers are bypassed by ``scan_mode`` and both clocks
-run at 100 MHz. Every flop except the synchronizers' stages is a scan flop, in
-eight chains. The stages stay plain flops, outside the chains.
+run at 100 MHz. Every flop except the synchronizers' stages and the spare
+flops (*Spare cells*) is a scan flop, in eight chains. The stages and the
+spare flops stay plain flops, outside the chains.
 
 Enables
 -------
@@ -685,3 +686,63 @@ M9 straps at 21.6 um. The M8 and M9 straps are the block's supply pins. How
 the top's grid meets them and how the IR drop limit is shared with the top
 are in *Yecla-LCE integration notes*, Supply. Each SRAM is modelled as 3 mW
 spread over its footprint.
+
+Spare cells
+-----------
+
+The layout of release 1.1 holds spare cells, so that a late functional fix
+can be made in the metal layers alone. We planned them at 1.5% of the
+standard cells. Release 1.0's layout had 67,431 standard cells without fill,
+decap and taps, which gives about 1,000 spares.
+
+The spares stand in clusters on a grid of about 20 um over the core. The core
+of 173.34 x 144.45 um takes 9 columns of 19.26 um and 7 rows of 20.64 um, and
+a cluster is centred on each of the 63 points unless it would leave the rows,
+touch an SRAM or its 2 um halo, or enter the keep-out. Each of the six SRAMs
+takes two points and the keep-out one, which leaves 50 clusters. The flow
+finds the points by query from the core, the rows, the SRAMs and the keep-out,
+so a moved SRAM moves its gap in the grid too. A cluster has 20 cells in four
+rows, about 2.3 um wide:
+
+=============== =========== ========== ==============
+cell            per cluster area (um2) in the layout
+=============== =========== ========== ==============
+INVx1           4           0.044      200
+BUFx2           3           0.073      150
+NAND2x1         3           0.087      150
+NOR2x1          3           0.087      150
+AO21x1          2           0.087      100
+OA21x2          2           0.102      100
+XOR2x1          1           0.175      50
+DFFHQNx1        1           0.292      50
+TIELOx1         1           0.044      50
+total           20          1.81       1,000
+=============== =========== ========== ==============
+
+All of them are RVT. The 1,000 spares take 90.4 um2, or 0.36% of the core.
+The floorplan's utilization band is counted from the synthesized netlist,
+which has no spares, so the band and the outline stay as they are. The
+placed utilization goes up by 0.4 points.
+
+Every input of a cluster is tied to its TIELOx1 and every output is left
+open. The cells are named ``spare_<cluster>_<cell>_<n>`` (for example
+``spare_17_nand2_0``) and the tie net ``spare_<cluster>_tie``, so a script
+finds all of them by the prefix ``spare_``. The gates, the tie cells and the
+tie nets are dont_touch, so that timing repair neither resizes nor removes
+them.
+
+The spare flop is a plain DFFHQNx1, which the scan swap and the chains pass
+by. It is not dont_touch, because the tree builder stops on a dont_touch
+flop. Its clock pin joins clk_core before the tree is built, so the tree
+puts it on a branch without a clock gate and it is timed like any other
+register. A fix then rewires only its D and QN. A spare flop with its clock
+pin tied low would instead be an unclocked register, which sign-off's
+constrained check fails, and wired later to the nearest clock leaf it would
+land on a gated branch about seven times in ten.
+
+Every layout stage from placement on counts the spares by cell and stops if
+one was removed or resized, lost its dont_touch, or lies on an SRAM's halo
+or the keep-out. The clock tree stage also stops if a spare flop is not on
+the ungated part of the clk_core tree. The scan check, the clock gating
+report and the tree report list the spare flops apart from the chains, the
+register banks and the other sinks.
