@@ -16,7 +16,7 @@ set -e
 grep FAIL "$log"
 if [ $status -ne 0 ] && grep -q "FAIL  pin group config: .*s_axil_wdata\[4\] where s_axil_wdata\[3\] belongs" "$log" \
    && grep -q "FAIL  pin group scan: .*rst_cfg_n between its pins.*scan_in\[1\] not beside scan_out\[1\]" "$log" \
-   && grep -q "FAIL  pins clear of edge obstructions: 1 obstruction .* pins inside" "$log" \
+   && grep -q "FAIL  pins clear of edge obstructions: [0-9]* obstructions\{0,1\} on M5 or M7 reach\(es\)\{0,1\} an edge, margin [0-9.]* um; 27 pins inside" "$log" \
    && grep -q "PASS  pin group stream_in" "$log"; then
   echo "PASS  the floorplan check rejects the pins out of their groups"
 else
