@@ -24,6 +24,7 @@ release-1.0     release   f3d2cb5      +28.9     0          +10.8      0        
 integ-2         hand-off  f3d2cb5      -         -          -          -         -               -
 views-2         hand-off  f3d2cb5      +28.9     0          +10.8      -         -               -
 pins-1          hand-off  b8583a6      +24.7     0          +10.8      0         0               -
+spares-1        GDS       0a8dee0      +22.9     0          +10.9      0         0               11,188
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -66,3 +67,7 @@ pins-1          hand-off  b8583a6      +24.7     0          +10.8      0        
 * pins-1 (``pins-1.rst``): the pins in one group for each interface, taken
   to GDS and the hand-off views. Slack is from the sign-off's slack check
   alone, and the whole sign-off run is still to come.
+* spares-1 (``spares-1.rst``): the 1,000 spare cells of release 1.1, to GDS
+  on release 1.0's netlist, with the own checks and the sign-off's
+  structure, clocks, crossings, equiv, slack, constrained and placement
+  checks run one at a time. All of them passed.
