@@ -344,7 +344,9 @@ def analyse(net, args, layout, limit, report):
     drops = {pin: abs(level - voltage) for pin, (_, _, voltage) in voltages.items()}
     worst_pin = max(drops, key=drops.get)
     signoff_pct, signoff_mv, signoff_at = signoff_drop(report, net)
-    if abs(drops[worst_pin] * 1000 - signoff_mv) > 0.01 or worst_pin[0].replace("\\", "") != signoff_at.replace("\\", ""):
+    # Pins of equal drop are ties, and the sign-off may name any of them.
+    tied = {pin[0].replace("\\", "") for pin, drop in drops.items() if abs(drop - drops[worst_pin]) < 1e-9}
+    if abs(drops[worst_pin] * 1000 - signoff_mv) > 0.01 or signoff_at.replace("\\", "") not in tied:
         raise InputError(f"{args.ir}/{net}.voltage.csv: worst pin {worst_pin[0]} at {drops[worst_pin] * 1000:.2f} mV, "
                          f"but the sign-off reports {signoff_mv:.2f} mV at {signoff_at}")
     compared = set(zip(layers[:2], layers[1:3]))

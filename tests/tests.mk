@@ -70,7 +70,8 @@ test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
 # Everything from synthesis to GDS and the hand-off, the project's own checks,
-# and the whole sign-off run. Every step runs even when an earlier one fails.
+# the whole sign-off run, and the sensor's supply figures from its IR drop.
+# Every step runs even when an earlier one fails.
 signoff: final views handoff
 	status=0; \
 	$(MAKE) -k flow-checks flow-checks-bad check-floorplan check-floorplan-routed check-floorplan-routed-bad \
@@ -78,4 +79,5 @@ signoff: final views handoff
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k sensor-supply sensor-supply-bad || status=1; \
 	exit $$status
