@@ -200,14 +200,14 @@ was reviewed before the change, and the review left four findings.
      - high
      - A spare flop with its clock pin tied low is an unclocked register and fails sign-off's constrained check, and one wired later to the nearest clock leaf lands on a gated branch about seven times in ten.
      - Spare flops get no dont_touch, and their clock pins join ``clk_core`` before the tree is built, on branches without a clock gate. Spare gates keep dont_touch.
-     - SPARES_TEST
+     - ``make clock-report`` counts the 50 spare flops among clk_core's ungated sinks, and ``clock-report-bad`` (a spare flop moved behind a clock gate) fails. The scan check lists them apart from the chains, and ``check-scan-spare-bad`` (a spare swapped into a chain) fails. The layout stages stop on a spare gate that lost its dont_touch or a spare flop off the ungated tree (``spare-check-bad``). The sign-off run of signoff-7 passed with the spares in.
    * - DR-26
      - medium
      - The sensor was to take its supply from the block's straps over the keep-out, but the abstract showed them there as obstructions, so the chip's via from M4 onto a strap would land in an obstruction and count as a short.
      - The abstract gives the M5 and M6 strap segments inside the keep-out as further VDD and VSS pin shapes, cut out of the obstructions, and the integration notes give the drop at those straps and the sensor current that the 2% share still allows.
-     - ``make check-views`` fails when the shapes are missing or obstructed (``check-views-bad``, the abstract without them). The drop at the keep-out's straps comes from the sign-off IR run of RELEASE_RUN (*Yecla-LCE integration notes*, Sensor supply).
+     - ``make check-views`` fails when the shapes are missing or obstructed (``check-views-bad``, the abstract without them). The drop at the keep-out's straps comes from the sign-off IR run of signoff-7, 2.07 mV on VDD and 1.68 mV on VSS, which leaves the sensor 1.53 mA (*Yecla-LCE integration notes*, Sensor supply).
    * - DR-27
      - low
      - The allowance of 10 ps below 1.0 would have let hold fall from +10.8 to +0.8 ps, while flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone.
      - The 10 ps allowance is for setup only. Hold stays at +6 ps or more in every mode at FF.
-     - HOLD_FIGURES
+     - Hold at FF is +10.5 ps in func and in shift in signoff-7 and in the release run release-1.1, and setup at SS is +34.7 ps against 1.0's +28.9 ps. The layout's repairs now aim at a setup margin of 20 ps, since the corridor alone had left +19.3 ps.

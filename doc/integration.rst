@@ -9,12 +9,12 @@ and its GDS. This document gives what the chip team needs to place, feed,
 clock, reset and test it. The ports and registers are described in
 *Yecla-LCE interface* and the function in *Yecla-LCE specification*.
 
-Every figure names the run that gave it. Run signoff-6 is the signed-off
-layout of release 1.0. Run integ-2 measured what signoff-6 does not report,
-with ``make handoff-figures`` and ``make abstract-report`` on the same build
-folder, right after it. Run pins-1 is the layout for release 1.1, which
-places the pins in groups and is not signed off yet. The pin figures come from
-pins-1 and the others from release 1.0.
+Every figure names the run that gave it. Run signoff-7 is the signed-off
+layout of release 1.1, and ``make signoff`` in it also gave the sensor's
+supply figures. Run integ-3 measured what signoff-7 does not report, with
+``make handoff-figures`` and ``make abstract-report`` on the same build
+folder, right after it. Release 1.0's layout was signoff-6, with integ-2
+beside it.
 
 Outline and pins
 ================
@@ -37,7 +37,7 @@ keep their places in the south group.
 
 The table gives each group's span along its edge, from the south-west corner
 (x on the north and south edges, y on the west and east edges), taken from
-the LEF abstract of run pins-1.
+the LEF abstract of run signoff-7.
 
 ====================================================== ===== ====== ===== ================
 pins                                                   count edge   layer position (um)
@@ -76,8 +76,8 @@ VSS    M8    7       y = 4.16 + 21.6 k, k < 7   x = 2.16 to 175.50
 
 The static IR drop limit of 2% of the supply on each rail is the block's own
 share, counted from its M9 pins. The drop in the top's grid up to those pins
-comes on top of it and must be budgeted at the top. Run signoff-6 measured
-1.09% on VDD and 1.02% on VSS, with the SRAMs modelled as the specification's
+comes on top of it and must be budgeted at the top. Run signoff-7 measured
+1.00% on VDD and 0.99% on VSS, with the SRAMs modelled as the specification's
 "Power grid and IR drop" gives, since the kit has no SRAM power model.
 
 Sensor keep-out
@@ -95,14 +95,14 @@ of the block lies on M8 there.
 layer  drawn by the block    obstructed in the hand-off abstract
 ====== ===================== ====================================
 M1-M4  0%                    0%
-M5     10.1%                 88.0%
-M6     17.4%                 88.9%
-M7     17.0%                 90.9%
+M5     10.9%                 88.0%
+M6     17.0%                 88.9%
+M7     16.0%                 90.9%
 M8     0%                    0%
 M9     11.4%                 16.1%
 ====== ===================== ====================================
 
-These are the shares of the keep-out's area in run ABSTRACT_RUN.
+These are the shares of the keep-out's area in run integ-3.
 
 The hand-off abstract leaves M1 to M4 open over the keep-out, and on M5 to M7
 only the corridor and the strap pins described below. Everywhere else it
@@ -175,13 +175,12 @@ counted with each pin's largest rise under the probe.
 =====  =====================  =====================  ========  ========  =======
 net    drop at the straps     sign-off worst drop    headroom  R         allowed
 =====  =====================  =====================  ========  ========  =======
-VDD    2.09 mV (0.30%)        7.63 mV (1.09%)        11.91 mV  7.80 ohm  1.53 mA
-VSS    1.69 mV (0.24%)        7.13 mV (1.02%)        12.31 mV  7.79 ohm  1.58 mA
+VDD    2.07 mV (0.30%)        7.02 mV (1.00%)        11.93 mV  7.80 ohm  1.53 mA
+VSS    1.68 mV (0.24%)        6.92 mV (0.99%)        12.32 mV  7.79 ohm  1.58 mA
 =====  =====================  =====================  ========  ========  =======
 
-The drops come from release 1.0's sign-off output, and R from the probe on
-the layout with the sensor corridor, whose grid is that of release 1.0. The
-release run of 1.1 will replace them.
+The drops come from the sign-off output of run signoff-7, and R from the
+probe on the same layout, both in its ``make signoff``.
 
 The chip team can take it as an assumption that the sensor draws at most
 1.5 mA of static current from VDD and returns it on VSS, through the straps
@@ -210,12 +209,12 @@ gates are not counted as sinks.
 clock     sinks  SS (ps), earliest / latest  FF (ps), earliest / latest
                  / mean                      / mean
 ========= ====== =========================== ===========================
-clk_core  13,369 215.3 / 239.6 / 222.0       126.9 / 143.9 / 134.3
-clk_cfg   134    210.9 / 232.8 / 221.7       131.5 / 144.9 / 138.1
+clk_core  13,419 220.5 / 246.1 / 229.2       131.1 / 152.0 / 138.9
+clk_cfg   134    224.1 / 244.5 / 235.2       136.7 / 148.9 / 143.7
 ========= ====== =========================== ===========================
 
-These are figures of run integ-2, and those at the slow corner equal
-signoff-6's clock report. The timing views already carry the insertion in
+These are figures of run integ-3, and those at the slow corner equal
+signoff-7's clock report. The clk_core sinks include the 50 spare flops. The timing views already carry the insertion in
 their arcs. The top's tree builder can take the mean as the clock pin's
 insertion delay, so that it clocks the top's registers at the block's ports
 in step with the block's own.
@@ -286,7 +285,7 @@ clk_core flops. The scan flop has only an inverted output and timing repair
 adds inverters. The polarity of each chain therefore comes from tracing the
 final netlist and can change with a new layout. ``make check-scan`` traces the
 chains, shifts 64 bits through each and prints lengths and polarities. On
-signoff-6 every chain gave its bits back after 1,686 or 1,687 cycles. Only
+signoff-7 every chain gave its bits back after 1,686 or 1,687 cycles. Only
 shift is constrained and checked. Capture timing and test patterns are left
 to the chip's test flow.
 
@@ -296,14 +295,14 @@ Power
 ======================================== ============= =========== =========
 figure                                   corner        value       run
 ======================================== ============= =========== =========
-sustained workload at 1.188 GHz          TT            73.7 mW     signoff-6
-leakage, standard cells                  SS, 0.63 V,   0.82 mW     integ-2
+sustained workload at 1.188 GHz          TT            73.9 mW     signoff-7
+leakage, standard cells                  SS, 0.63 V,   0.84 mW     integ-3
                                          100 °C
-leakage, standard cells                  TT, 0.70 V,   0.115 mW    integ-2
+leakage, standard cells                  TT, 0.70 V,   0.118 mW    integ-3
                                          25 °C
-leakage, standard cells                  FF, 0.77 V,   0.073 mW    integ-2
+leakage, standard cells                  FF, 0.77 V,   0.074 mW    integ-3
                                          0 °C
-leakage, six SRAMs (typical view)        any           0.77 mW     integ-2
+leakage, six SRAMs (typical view)        any           0.77 mW     integ-3
 ======================================== ============= =========== =========
 
 The workload is the bench's sustained one, two rows of 240 blocks. The SRAMs
@@ -315,15 +314,16 @@ Vt breakdown
 ============
 
 Counted over the final layout's standard cells, without fill, decap, taps
-and the six SRAMs (run signoff-6, ``make vt-report``).
+and the six SRAMs (run signoff-7, ``make vt-report``). The 1,000 spare cells
+are counted, all RVT.
 
 ====== ====== ======
 Vt     cells  share
 ====== ====== ======
-SLVT   8,007  11.9%
-LVT    18,389 27.3%
-RVT    41,035 60.9%
-total  67,431
+SLVT   8,072  11.8%
+LVT    19,769 28.8%
+RVT    40,792 59.4%
+total  68,633
 ====== ====== ======
 
 Hand-off views

@@ -637,10 +637,11 @@ inside the keep-out as further shapes of the VDD and VSS pins.
 .. figure:: placement.png
    :alt: placement of yecla_lce with each top-level unit in its own colour
 
-   Placement of run signoff-6, the layout of release 1.0 (``make
+   Placement of run signoff-7, the layout of release 1.1 (``make
    picture-units``), with each top-level unit in its own colour and each
    lane's number at the middle of its registers. Cells without a hierarchical
-   name take the unit of the cells they share small nets with.
+   name take the unit of the cells they share small nets with, and the spare
+   cells show as grey clusters. The red strip is the sensor corridor.
 
 The SRAMs, the keep-out and the pin groups landed as planned, but the lanes
 did not form one band under the window pairs. Lane 1 lies between the forward

@@ -25,6 +25,10 @@ integ-2         hand-off  f3d2cb5      -         -          -          -        
 views-2         hand-off  f3d2cb5      +28.9     0          +10.8      -         -               -
 pins-1          hand-off  b8583a6      +24.7     0          +10.8      0         0               -
 spares-1        GDS       0a8dee0      +22.9     0          +10.9      0         0               11,188
+corridor-1      GDS       d8c5c83      +19.3     0          +10.8      0         0               -
+signoff-7       sign-off  50ee459      +34.7     0          +10.5      0         0               11,212
+release-1.1     release   50ee459      +34.7     0          +10.5      0         0               11,212
+integ-3         hand-off  50ee459      -         -          -          -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -71,3 +75,13 @@ spares-1        GDS       0a8dee0      +22.9     0          +10.9      0        
   on release 1.0's netlist, with the own checks and the sign-off's
   structure, clocks, crossings, equiv, slack, constrained and placement
   checks run one at a time. All of them passed.
+* corridor-1 (in ``release-1.1.rst``): the sensor corridor alone, to GDS on
+  the main build, with the route stage's global route figures and the
+  sign-off's slack check alone. Its setup led to the 20 ps repair margin.
+* signoff-7 (``release-1.1.rst``): ``make signoff SIGNOFF_RECORD=--record``
+  from a clean clone of release 1.1, the whole sign-off run and the own
+  checks, with the sensor's supply figures.
+* release-1.1 (``release-1.1.rst``): ``signoff run --release`` in the same
+  clone after ``make handoff``.
+* integ-3 (figures in the integration notes): ``make handoff-figures`` and
+  ``make abstract-report`` on signoff-7's build folder, right after it.

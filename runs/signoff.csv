@@ -2,17 +2,17 @@ name,figure,value
 yecla_lce,bench_cycles_per_block,227.36
 yecla_lce,bench_lanes,7
 yecla_lce,bench_turnaround_cycles,6
-yecla_lce,cell_area_um2,11088.9
+yecla_lce,cell_area_um2,11211.6
 yecla_lce,core_area_um2,25039
 yecla_lce,cycles_per_block_at_8_lanes,198.94
 yecla_lce,die_area_um2,26430.5
 yecla_lce,excepted_endpoints,2403
 yecla_lce,exceptions,17
-yecla_lce,hold_slack_ns,0.010756
+yecla_lce,hold_slack_ns,0.010486
 yecla_lce,max_delays_ns,12.5251
 yecla_lce,period_ns,0.8417
-yecla_lce,power_mw,73.7083
-yecla_lce,setup_slack_ns,0.028949
+yecla_lce,power_mw,73.8528
+yecla_lce,setup_slack_ns,0.034742
 yecla_lce,synth_cells,58142
 yecla_lce,timed_endpoints,55082
-yecla_lce,wire_length_um,420320
+yecla_lce,wire_length_um,422070
