@@ -348,9 +348,11 @@ file                        corner, mode contents
 =========================== ============ ==================================================
 
 The abstract closes M1 to M7 over the whole block except the sensor
-keep-out, which is open on M1 to M4. Above M4 it shows the block's own wires
-and straps there, so the chip can reach its sensor between them. The supply
-pins are the VDD and VSS straps on M8 and M9, which the chip's grid continues.
+keep-out, which is open on M1 to M4, and the sensor corridor, which is open
+on M5 and M7 from the south edge across the keep-out and on M6 at its
+landing (*Sensor corridor* above). The supply pins are the VDD and VSS straps
+on M8 and M9, which the chip's grid continues, and the M5 and M6 strap
+segments inside the keep-out, which feed the sensor.
 The kit's technology LEF defines no overlap layer, so the abstract cannot cut
 the keep-out out of the block's outline, which still covers it for placement.
 
@@ -363,8 +365,8 @@ derate at the chip acts on the clock-to-output arcs only. An input that nothing 
 leave out the paths between the two clocks inside the block, the scan shift
 mode (``scan_in`` has only its functional bound and ``scan_out`` no arc), and
 the SRAMs' own timing beyond their typical view. ``make check-views`` checks
-what the chip relies on, and the run record *views-2* compares the views of release 1.0
-with the block's sign-off timing.
+what the chip relies on, and the run record *views-3* compares the views of
+release 1.1 with the block's sign-off timing.
 
 The GDS holds the SRAMs as empty cells named ``fakeram_256x64``, because the
 kit has no SRAM layout, and DRC and LVS took them as black boxes. Their

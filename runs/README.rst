@@ -29,6 +29,7 @@ corridor-1      GDS       d8c5c83      +19.3     0          +10.8      0        
 signoff-7       sign-off  50ee459      +34.7     0          +10.5      0         0               11,212
 release-1.1     release   50ee459      +34.7     0          +10.5      0         0               11,212
 integ-3         hand-off  50ee459      -         -          -          -         -               -
+views-3         hand-off  50ee459      +34.7     0          +10.5      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -85,3 +86,5 @@ integ-3         hand-off  50ee459      -         -          -          -        
   clone after ``make handoff``.
 * integ-3 (figures in the integration notes): ``make handoff-figures`` and
   ``make abstract-report`` on signoff-7's build folder, right after it.
+* views-3 (record *views-3* in ``views.rst``): the views of release 1.1
+  timed in the wrapper against a slack check on signoff-7's layout.

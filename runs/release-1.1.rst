@@ -283,6 +283,7 @@ Not checked
   up and a probe of the router's grid analysis. Dynamic drop and the
   sensor's own wiring are left to the chip.
 * The timing views leave out the paths between the two clocks inside the
-  block and the scan shift mode, and they were not timed again in a wrapper
-  for this release (the last such run is *views-2*, on 1.0).
+  block and the scan shift mode. They were timed in a wrapper against the
+  sign-off's slack check on this layout after the release run (record
+  *views-3* in ``views.rst``).
 * The block was not timed inside a chip.

@@ -255,6 +255,59 @@ whose own worst path the sign-off table does not show, as with
 s_axil_wvalid above. For setup, 115 of the 133 inputs were compared this
 time, against 6 in views-1.
 
+views-3: the views of release 1.1
+---------------------------------
+
+The clean clone of ``50ee459`` that ran signoff-7 and release-1.1 built the
+hand-off folder in its ``make signoff``, where ``make check-views`` passed
+(with the new corridor and strap pin items) and ``check-views-bad`` failed
+its five broken inputs as it must. After the release run, ``make
+views-report`` ran the sign-off's slack check again on the same layout with
+a folder of its own and timed the views in the wrapper against it (287 s in
+all). It printed::
+
+    ======  =========  ================  ======  =============  ========  ======  ==========
+    corner  check      port              budget  c2o / limit    sign-off  view    difference
+    ======  =========  ================  ======  =============  ========  ======  ==========
+    SS      in setup   m_axis_tready     420                    +85.9     +84.1   -1.8
+    SS      in setup   s_axis_tvalid     340                    +120.3    +119.6  -0.7
+    SS      in hold    s_axis_tdata[14]  0                      +33.8     +42.7   +8.9
+    SS      in hold    s_axis_tdata[30]  0                      +34.4     +43.1   +8.7
+    SS      out setup  m_axis_tdata[23]  420     483.5 / 596.8  +121.9    +113.3  -8.6
+    SS      out setup  m_axis_tdata[48]  420     472.9 / 596.8  +132.5    +123.9  -8.6
+    SS      out hold   s_axil_bresp[0]   0       367.2 / 253.4  +125.8    +113.8  -12.0
+    SS      out hold   s_axil_rdata[19]  0       372.4 / 253.4  +130.8    +118.9  -11.8
+    FF      in setup   m_axis_tready     420                    +229.6    +228.4  -1.1
+    FF      in setup   s_axis_tvalid     340                    +283.7    +283.5  -0.2
+    FF      in hold    s_axil_awaddr[4]  0                      +10.7     +9.6    -1.2
+    FF      in hold    s_axil_awaddr[1]  0                      +11.3     +10.0   -1.3
+    FF      out setup  m_axis_tvalid     420     267.5 / 520.5  +256.9    +253.0  -3.8
+    FF      out setup  m_axis_tdata[23]  420     259.3 / 520.5  +261.2    +261.2  +0.0
+    FF      out hold   s_axil_bresp[0]   0       204.8 / 159.0  +54.2     +45.8   -8.4
+    FF      out hold   s_axil_rdata[19]  0       208.8 / 159.0  +57.8     +49.8   -8.1
+    ======  =========  ================  ======  =============  ========  ======  ==========
+
+    Every compared port: view slack less sign-off slack (ps)
+
+    ======  =========  ==========  =====  =====  =====
+    corner  check      ports       least  mean   most
+    ======  =========  ==========  =====  =====  =====
+    SS      in setup   114 of 133  -1.8   +0.9   +4.4
+    SS      in hold    114 of 133  -0.6   +4.8   +11.0
+    SS      out setup  109 of 109  -23.6  -16.2  -6.8
+    SS      out hold   109 of 109  -24.4  -15.9  -8.5
+    FF      in setup   114 of 133  -1.1   +1.2   +3.8
+    FF      in hold    115 of 133  -43.7  +3.2   +10.0
+    FF      out setup  109 of 109  -13.0  -6.8   +0.7
+    FF      out hold   109 of 109  -11.6  -8.2   -4.7
+    ======  =========  ==========  =====  =====  =====
+
+The views are on the safe side at every output but one, by up to 24.4 ps;
+one output's setup at FF reads 0.7 ps better in the view than at sign-off, as
+one did in views-2. At the inputs they agree with sign-off to within
+11 ps, apart from a few ports whose own worst path the sign-off table does
+not show, where the view is the more pessimistic (down to -43.7 ps).
+
 Not done
 --------
 
