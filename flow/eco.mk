@@ -25,3 +25,40 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/src.sum
 # Synthesis of the patched RTL, with 1.1's script and constraints
 eco-synth: $(ECO_SRC)/patched
 	$(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" synth
+
+# Start layout
+# 1.1's routed layout as make rebuilds it must be the one whose base layers the
+# chip took. The GDS carries time stamps, so the routed DEF is compared with
+# the digest taken from a rebuild of 1.1's commit.
+ECO_START_DIGEST = $(ECO_DIR)/start_def.sha256
+ECO_START_DEF ?= $(BUILD)/6_final.def
+
+.PHONY: eco-start eco-start-bad
+
+eco-start: $(ECO_BUILD)/start.def
+
+$(ECO_BUILD)/start.sum: $(ECO_START_DEF) $(ECO_START_DIGEST)
+$(ECO_BUILD)/start.def: $(ECO_BUILD)/start.sum
+	@rm -f $@
+	@digest=$$(sha256sum < $(ECO_START_DEF) | cut -d' ' -f1); expected=$$(cut -d' ' -f1 $(ECO_START_DIGEST)); \
+	  if [ "$$digest" != "$$expected" ]; then \
+	    echo "eco: $(ECO_START_DEF) is not release 1.1's routed layout (sha256 $$digest, expected $$expected)"; exit 1; \
+	  fi; \
+	  echo "eco: $(ECO_START_DEF) is release 1.1's routed layout (sha256 $$digest)"
+	cp $(ECO_START_DEF) $@
+
+# A copy of the DEF with one wire moved by 54 nm must stop the ECO.
+eco-start-bad: $(ECO_START_DEF)
+	@mkdir -p $(ECO_BUILD)/start_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  position = text.index("+ ROUTED", text.index("\nNETS ")); match = re.compile(r"\( (\d+) (\d+) \)").search(text, position); \
+	  sys.stdout.write(text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):])' \
+	  $(ECO_START_DEF) > $(ECO_BUILD)/start_bad/6_final.def
+	@if $(MAKE) --no-print-directory ECO_START_DEF=$(ECO_BUILD)/start_bad/6_final.def \
+	      ECO_BUILD=$(ECO_BUILD)/start_bad eco-start > $(ECO_BUILD)/start_bad/run.log 2>&1; then \
+	    cat $(ECO_BUILD)/start_bad/run.log; echo "FAIL  the ECO took a changed start layout"; exit 1; \
+	  elif grep -q "is not release 1.1's routed layout" $(ECO_BUILD)/start_bad/run.log; then \
+	    grep "^eco:" $(ECO_BUILD)/start_bad/run.log; echo "PASS  the ECO stops on a changed start layout"; \
+	  else \
+	    cat $(ECO_BUILD)/start_bad/run.log; echo "FAIL  the start check did not run"; exit 1; \
+	  fi

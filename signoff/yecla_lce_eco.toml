@@ -1,0 +1,92 @@
+# Sign-off of release 1.2 of yecla_lce: the metal-only change of the event
+# requests' clear, made with release 1.1's spares on 1.1's routed layout
+include = "signoff/yecla_lce.limits.toml"
+design = "$build/src/design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# the change's build folder; its src holds the patched RTL and bench
+[vars]
+build = "build/yecla_lce_eco"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# Release 1.1's routed layout as make rebuilds it, after its digest check.
+# Only the patch's nets may change, on M1 to M4 and V1 to V3.
+[frozen]
+start = "$build/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# nets_rerouted is bounded by the patch's net count once the mapping has run
+[[goal]]
+figure = "nets_rerouted"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yecla_lce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yecla_lce_shift.sdc"]
+
+# the project's own SRAM model: a write replaces the word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The enable rules of the specification's "Enables", checked at SRAM and clock gate
+# pins, which the design's own bench may not reach
+[[extra_bench]]
+top = "yecla_lce_tb"
+files = ["$build/src/tb/models/INVx1_ASAP7_75t_R.v", "$build/src/tb/models/AO22x1_ASAP7_75t_R.v",
+         "$build/src/tb/models/ICGx1_ASAP7_75t_R.v", "$build/src/tb/yecla_lce_rules.sv", "$build/src/tb/yecla_lce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=halfpel +case=halfpel", "+test=narrow +case=narrow", "+test=reset_core +case=small"]
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin feeds only the first stage of its own two-stage synchronizer, for assertion and release alike; the domain reset, the port gating and the clock gate enables all take the second stage (specification, Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in scan shift scan_mode bypasses both synchronizers and each pin drives its domain's reset directly"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the DLLx1 lockup latch between the clk_cfg and clk_core parts of a scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[3]"]
+reason = "no register has bits in bytes 1 and 3 of the write data (interface, Registers), so those bytes and their strobes are not read"
