@@ -8,3 +8,4 @@ include flow/eco.mk
 include tools/tools.mk
 include tests/tests.mk
 include tests/checks.mk
+include tests/eco.mk

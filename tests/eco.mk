@@ -1,0 +1,54 @@
+# Release 1.2: the frame report test on the patched copy of the sources
+
+ECO_TEST_WORK = $(ECO_BUILD)/tests
+ECO_TEST_RUN = +test=axil +case=tiny +period_ns=0.8417
+
+.PHONY: eco-test eco-test-before
+
+test: eco-test eco-test-before
+
+# Sources named inside the copy
+# The change's sign-off reads the copy's design.json from the project's root.
+# The bench's data folders stay at the root, where the bench looks for them.
+eco-src: $(ECO_SRC)/rooted
+
+$(ECO_SRC)/rooted: $(ECO_SRC)/patched
+	python3 -c 'import json, sys; path, prefix = sys.argv[1:]; design = json.load(open(path)); \
+	  inside = lambda names: [name if name.startswith(prefix) else prefix + name for name in names]; \
+	  design["files"], design["inc"] = inside(design["files"]), inside(design["inc"]); \
+	  design["bench"]["files"], design["bench"]["inc"] = inside(design["bench"]["files"]), inside(design["bench"]["inc"]); \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_SRC)/design.json $(ECO_SRC)/
+	@touch $@
+
+# The bench run with the core resets around a summary beat and a framing
+# error, on the patched bench: $(call eco_bench_run,RTL_ROOT,WORK_DIR)
+eco_bench_run = mkdir -p $(2) && \
+  { for file in $(RTL_FILES); do echo $(1)/$$file; done; ls $(CURDIR)/$(ECO_SRC)/tb/models/*.v; \
+    echo $(CURDIR)/$(ECO_SRC)/tb/yecla_lce_tb.sv; } > $(2)/files.f && \
+  $(call four_state_sim,$(2)/files.f,yecla_lce_tb) $(ECO_TEST_RUN) > $(2)/run.log 2>&1
+
+ECO_MISSED = -e "reported by neither FRAME_DONE nor ABORTED" -e "not reported (IRQ_STATUS"
+
+eco-test: eco-src
+	@$(call eco_bench_run,$(CURDIR)/$(ECO_SRC),$(ECO_TEST_WORK)/eco_test); \
+	  log=$(ECO_TEST_WORK)/eco_test/run.log; \
+	  if tail -1 $$log | grep -q "^BENCH PASS" && grep "^frame reports:" $$log; then \
+	    echo "PASS  every frame reported once around a core reset, on the patched RTL"; \
+	  else \
+	    grep -E "^ERROR|^BENCH|rror" $$log | head -20; \
+	    echo "FAIL  frame reports around a core reset, on the patched RTL ($$log)"; exit 1; \
+	  fi
+
+# Release 1.1's RTL must fail the same run, on missed reports alone.
+eco-test-before: eco-src
+	@$(call eco_bench_run,$(CURDIR),$(ECO_TEST_WORK)/eco_test_before); \
+	  log=$(ECO_TEST_WORK)/eco_test_before/run.log; \
+	  grep "^ERROR" $$log; \
+	  missed=$$(grep "^ERROR" $$log | grep -c $(ECO_MISSED)); \
+	  others=$$(grep "^ERROR" $$log | grep -v -c $(ECO_MISSED)); \
+	  if grep -q "^BENCH FAIL" $$log && grep -q "^frame reports:" $$log && [ $$missed -gt 0 ] && [ $$others -eq 0 ]; then \
+	    echo "PASS  release 1.1's RTL fails the frame report run with $$missed missed reports"; \
+	  else \
+	    tail -5 $$log; \
+	    echo "FAIL  release 1.1's RTL did not fail the frame report run on missed reports alone ($$log)"; exit 1; \
+	  fi
