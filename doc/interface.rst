@@ -126,6 +126,17 @@ marks the start of a frame in the result stream. ``IRQ_STATUS.ABORTED``
 tells software that the frame was dropped. What the result DMA and software
 do after each reset is in *Yecla-LCE integration notes*, Resets.
 
+Every frame whose first beat was taken is reported once, whichever clk_core
+edge the reset falls on. A frame whose summary beat left before
+``m_axis_tvalid`` fell is reported by ``FRAME_DONE``, with ``SCENE_CUT`` if
+the summary has it, and any other frame by ``ABORTED``. Events that the core
+raised before its flops cleared, a framing error included, are set in
+``IRQ_STATUS`` after the reset. The counters and the last frame's sums clear
+on the core reset, so a frame reported after a core reset has no sums to
+read. For example, when the core's flops clear one clk_core edge after the
+summary beat left, ``IRQ_STATUS`` reads ``FRAME_DONE`` after the reset, while
+``FRAME_COUNT`` and ``LAST_INTRA_SUM`` read 0.
+
 Registers
 =========
 
@@ -197,12 +208,22 @@ event in the same cycle                      the others
 counters read during the core reset          read as 0
 a transfer at one of the two clock edges     it takes place. An input beat or an AXI4-Lite request taken
 after a reset pin falls                      there is then dropped by the reset, and a result beat stays sent
-core reset and a frame's summary beat        the frame has finished and ABORTED stays clear, but its
-leaving in the two clk_core cycles before    FRAME_DONE can be lost with the core reset
-the core's flops clear
+core reset and a frame's summary beat        the frame has finished. FRAME_DONE (and SCENE_CUT if the
+leaving in the two clk_core cycles before    summary has it) is reported after the reset, ABORTED stays
+the core's flops clear                       clear, and the frame's sums read 0
 core reset during the register reset         ABORTED is reported after the register reset, unless the two
                                              overlap for eight clk_core cycles or more
 ============================================ ===============================================================
+
+Release 1.1
+===========
+
+Release 1.1 clears the event requests with the core reset. When the core's
+flops clear within two clk_core cycles after a frame's summary beat has left,
+that frame is reported by neither ``FRAME_DONE`` nor ``ABORTED``, and a
+framing error raised in those cycles is lost in the same way. A driver for
+release 1.1 that resets the core can take a frame as finished when the result
+DMA has received its summary beat. Both releases read the same ``ID``.
 
 Integration
 ===========

@@ -369,8 +369,10 @@ timed at one core period. These paths also allow for 30 ps of skew between the
 two clock pins, in either direction (*Yecla-LCE integration notes*, Clocks). A
 request from clk_cfg to clk_core (a command) is a level that clk_core
 acknowledges, so it is taken exactly once. An event from clk_core to clk_cfg
-(frame done, scene cut, error, aborted frame) is held until clk_cfg has seen
-it. Configuration registers are read by clk_core only at the start of a frame.
+(frame done, scene cut, error, aborted frame) is held as a request until
+clk_cfg has seen it. The request is cleared by clk_cfg's answer, or by the
+power-on rule in "Resets" below, and not by the core reset alone.
+Configuration registers are read by clk_core only at the start of a frame.
 
 Resets
 ------
@@ -403,18 +405,22 @@ one with ``tuser``) at ``s_axis`` until its summary beat leaves at
   reset ends. After the reset the engine waits for a beat with ``tuser`` (the
   start of a frame) and discards beats until then. If a frame was in progress
   when the core's flops cleared (edge 3), ``IRQ_STATUS.ABORTED`` is set once.
-  A core reset while no frame is in progress leaves it clear.
+  A core reset while no frame is in progress leaves it clear. A frame whose
+  summary beat left at edge 2 or before is reported by ``FRAME_DONE``, and
+  every event that the core raised before edge 3 reaches ``IRQ_STATUS`` after
+  the reset, so each frame whose first beat was taken is reported once.
 * ``rst_cfg_n`` alone: the AXI4-Lite ready and valid outputs and ``irq`` are
   low and the registers return to their reset values. The core finishes the
   current frame with the settings it latched at its start. Events that the
   core raised during the reset are delivered after it.
 * ``rst_core_n`` during ``rst_cfg_n``: a frame aborted by the core reset is
   reported as ``ABORTED`` after the register reset, like the other events. At
-  power-on the request behind ``ABORTED`` starts at random, and nothing tells
-  that apart from a core reset inside a register reset. The engine therefore
-  drops the request once both domains have been in reset together for eight
-  clk_core cycles, which power-on always gives. A core reset that overlaps the
-  register reset for that long is not reported.
+  power-on the event requests start at random, and nothing tells that apart
+  from events raised by a core reset inside a register reset. The engine
+  therefore drops every request once both domains have been in reset together
+  for eight clk_core cycles, which power-on always gives. A core reset that
+  overlaps the register reset for that long reports nothing, neither the
+  aborted frame nor the events raised before it.
 
 Clock gating
 ------------
