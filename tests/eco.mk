@@ -3,7 +3,7 @@
 ECO_TEST_WORK = $(ECO_BUILD)/tests
 ECO_TEST_RUN = +test=axil +case=tiny +period_ns=0.8417
 
-.PHONY: eco-test eco-test-before
+.PHONY: eco-test eco-test-before eco-test-netlist
 
 test: eco-test eco-test-before
 
@@ -27,17 +27,20 @@ eco_bench_run = mkdir -p $(2) && \
     echo $(CURDIR)/$(ECO_SRC)/tb/yecla_lce_tb.sv; } > $(2)/files.f && \
   $(call four_state_sim,$(2)/files.f,yecla_lce_tb) $(ECO_TEST_RUN) > $(2)/run.log 2>&1
 
+# $(call eco_bench_passed,LOG,SOURCE)
+eco_bench_passed = log=$(1); \
+  if tail -1 $$log | grep -q "^BENCH PASS" && grep "^frame reports:" $$log; then \
+    echo "PASS  every frame reported once around a core reset, on $(2)"; \
+  else \
+    grep -E "^ERROR|^BENCH|rror" $$log | head -20; \
+    echo "FAIL  frame reports around a core reset, on $(2) ($$log)"; exit 1; \
+  fi
+
 ECO_MISSED = -e "reported by neither FRAME_DONE nor ABORTED" -e "not reported (IRQ_STATUS"
 
 eco-test: eco-src
 	@$(call eco_bench_run,$(CURDIR)/$(ECO_SRC),$(ECO_TEST_WORK)/eco_test); \
-	  log=$(ECO_TEST_WORK)/eco_test/run.log; \
-	  if tail -1 $$log | grep -q "^BENCH PASS" && grep "^frame reports:" $$log; then \
-	    echo "PASS  every frame reported once around a core reset, on the patched RTL"; \
-	  else \
-	    grep -E "^ERROR|^BENCH|rror" $$log | head -20; \
-	    echo "FAIL  frame reports around a core reset, on the patched RTL ($$log)"; exit 1; \
-	  fi
+	  $(call eco_bench_passed,$(ECO_TEST_WORK)/eco_test/run.log,the patched RTL)
 
 # Release 1.1's RTL must fail the same run, on missed reports alone.
 eco-test-before: eco-src
@@ -52,3 +55,21 @@ eco-test-before: eco-src
 	    tail -5 $$log; \
 	    echo "FAIL  release 1.1's RTL did not fail the frame report run on missed reports alone ($$log)"; exit 1; \
 	  fi
+
+# The same run in gate simulation, on the kit's cell models: the change's
+# final netlist once the layout stages have run, else its synthesized one.
+# The kit models each cell in its RVT flavour only.
+ECO_TEST_NETLIST ?= $(firstword $(wildcard $(ECO_BUILD)/6_final.v) $(ECO_BUILD)/1_synth.v)
+ECO_CELL_MODELS = $(foreach model,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
+  SIMPLE_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(model).v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+eco-test-netlist: eco-src
+	@mkdir -p $(ECO_TEST_WORK)/eco_test_netlist
+	@test -f "$(ECO_TEST_NETLIST)" || { echo "FAIL  no netlist $(ECO_TEST_NETLIST)"; exit 1; }
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(ECO_TEST_NETLIST) > $(ECO_TEST_WORK)/eco_test_netlist/netlist.v
+	@{ echo $(CURDIR)/$(ECO_TEST_WORK)/eco_test_netlist/netlist.v; echo $(CURDIR)/tb/models/fakeram_256x64.v; \
+	   for model in $(ECO_CELL_MODELS); do echo $$model; done; echo $(CURDIR)/$(ECO_SRC)/tb/yecla_lce_tb.sv; } \
+	  > $(ECO_TEST_WORK)/eco_test_netlist/files.f
+	@$(call four_state_sim,$(ECO_TEST_WORK)/eco_test_netlist/files.f,yecla_lce_tb) $(FOURSTATE_SIM_NETLIST) \
+	  $(ECO_TEST_RUN) > $(ECO_TEST_WORK)/eco_test_netlist/run.log 2>&1; \
+	  $(call eco_bench_passed,$(ECO_TEST_WORK)/eco_test_netlist/run.log,$(ECO_TEST_NETLIST))
