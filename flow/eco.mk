@@ -11,6 +11,12 @@ ECO_SOURCES = $(RTL_FILES) design.json $(shell find tb -type f | sort)
 
 .PHONY: eco-src eco-synth
 
+# The change's stages rerun on a changed input, as 1.1's do.
+$(ECO_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Patched copy of the RTL and bench
 eco-src: $(ECO_SRC)/patched
 
