@@ -212,10 +212,12 @@
    // Tests, one process each
  
    localparam int TEST_WORKLOAD     = 1;
-@@ -2192,6 +2383,7 @@
+@@ -2192,6 +2383,9 @@
      read_expect(REG_STALL_CYCLES, 0, "STALL_CYCLES after CLEAR_COUNTERS");
      read_expect(REG_LAST_INTRA_SUM, summary[31:0], "LAST_INTRA_SUM after CLEAR_COUNTERS");
      read_expect(REG_LAST_INTER_SUM, {1'b0, summary[62:32]}, "LAST_INTER_SUM after CLEAR_COUNTERS");
++
++    // frame reports around a core reset
 +    frame_report_sweep();
      drain_check(200);
      finish_bench();
