@@ -26,7 +26,7 @@
        default: begin
          if (sink_phase_left == 0) begin
            choice = random_below(10);
-@@ -1560,6 +1572,185 @@
+@@ -1560,6 +1572,225 @@
      read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a one-edge register reset in test mode");
    endtask
  
@@ -96,13 +96,32 @@
 +    read_expect(REG_LAST_INTRA_SUM, 0, {"LAST_INTRA_SUM, ", trial});
 +  endtask
 +
++  // Streams the frame from its first beat and holds its summary at the port
++  task automatic hold_summary(input string trial);
++    int start;
++    stop_source();
++    restart_counts();
++    report_ready_edge = 0;
++    sink_mode = 3;
++    src_pos = 0;
++    src_stop_at = frame_in_start[1];
++    src_on = 1'b1;
++    start = core_cycle;
++    while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)) begin
++      core_step();
++      if (core_cycle - start > 20000) begin
++        fatal({trial, ": summary beat not offered"});
++      end
++    end
++    src_on = 1'b0;
++  endtask
++
 +  // The summary beat is held at the port and taken at edge S, the first edge
 +  // with m_axis_tready high. The core's flops clear from edge S + offset.
 +  task automatic summary_reset_trial(input int offset, input bit on_cfg, input bit ready_pulse);
 +    string trial;
 +    string phase;
 +    string ready;
-+    int start;
 +    int summary_edge;
 +    int clear_edge;
 +    int reset_edges;
@@ -122,21 +141,7 @@
 +      trial = $sformatf("core flops clear at S+%0d, summary edge S %s, m_axis_tready high %s", offset, phase, ready);
 +    end
 +
-+    stop_source();
-+    restart_counts();
-+    report_ready_edge = 0;
-+    sink_mode = 3;
-+    src_pos = 0;
-+    src_stop_at = frame_in_start[1];
-+    src_on = 1'b1;
-+    start = core_cycle;
-+    while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)) begin
-+      core_step();
-+      if (core_cycle - start > 20000) begin
-+        fatal({trial, ": summary beat not offered"});
-+      end
-+    end
-+    src_on = 1'b0;
++    hold_summary(trial);
 +
 +    // the shortest reset that the pin may give, or one edge longer
 +    reset_edges = ready_pulse ? 3 : 4;
@@ -194,6 +199,39 @@
 +    check_report(trial, offset >= 2 ? 4'b1100 : 4'b1000);
 +  endtask
 +
++  // Summary beat taken during a register reset, and the core's flops cleared
++  // two edges later. The frame is reported after the register reset, unless
++  // both resets overlapped for eight clk_core cycles, which is taken for
++  // power-on and drops every request.
++  task automatic summary_in_register_reset(input int reset_edges);
++    string trial;
++    int summary_edge;
++    logic [64:0] summary;
++
++    trial = $sformatf("summary beat left in a register reset, then a core reset of %0d edges", reset_edges);
++    hold_summary(trial);
++    assert_cfg_reset();
++    summary_edge = core_cycle + 3;
++    report_ready_pulse = 1'b1;
++    report_ready_edge = summary_edge;
++    core_reset_at(summary_edge + 2, reset_edges, summary_edge + reset_edges + 8, 0);
++    sink_mode = 0;
++    report_ready_edge = 0;
++    if (summaries != 1) begin
++      fail({trial, ": summary beat did not leave the port"});
++    end
++    drive_cfg_reset(1'b1);
++    cfg_wait(4);
++
++    summary = summary_of(0);
++    if (reset_edges < 8) begin
++      check_report(trial, {2'b00, summary[63], 1'b1});
++    end else begin
++      read_expect(REG_IRQ_STATUS, 0, {"IRQ_STATUS after a ", trial});
++    end
++    configure(0);
++  endtask
++
 +  task automatic frame_report_sweep();
 +    write_ok(REG_IRQ_STATUS, 32'hF);
 +    for (int on_cfg = 0; on_cfg < 2; on_cfg++) begin
@@ -206,13 +244,15 @@
 +        error_reset_trial(offset, on_cfg == 1);
 +      end
 +    end
-+    $display("frame reports: 36 core resets around a summary beat, 8 around a framing error");
++    summary_in_register_reset(3);
++    summary_in_register_reset(16);
++    $display("frame reports: 36 core resets around a summary beat, 8 around a framing error, 2 in a register reset");
 +  endtask
 +
    // Tests, one process each
  
    localparam int TEST_WORKLOAD     = 1;
-@@ -2192,6 +2383,9 @@
+@@ -2192,6 +2423,9 @@
      read_expect(REG_STALL_CYCLES, 0, "STALL_CYCLES after CLEAR_COUNTERS");
      read_expect(REG_LAST_INTRA_SUM, summary[31:0], "LAST_INTRA_SUM after CLEAR_COUNTERS");
      read_expect(REG_LAST_INTER_SUM, {1'b0, summary[62:32]}, "LAST_INTER_SUM after CLEAR_COUNTERS");
