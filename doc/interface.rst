@@ -211,7 +211,8 @@ after a reset pin falls                      there is then dropped by the reset,
 core reset and a frame's summary beat        the frame has finished. FRAME_DONE (and SCENE_CUT if the
 leaving in the two clk_core cycles before    summary has it) is reported after the reset, ABORTED stays
 the core's flops clear                       clear, and the frame's sums read 0
-core reset during the register reset         ABORTED is reported after the register reset, unless the two
+core reset during the register reset         ABORTED, and every event raised before the core's flops
+                                             cleared, is reported after the register reset, unless the two
                                              overlap for eight clk_core cycles or more
 ============================================ ===============================================================
 
