@@ -68,3 +68,41 @@ eco-start-bad: $(ECO_START_DEF)
 	  else \
 	    cat $(ECO_BUILD)/start_bad/run.log; echo "FAIL  the start check did not run"; exit 1; \
 	  fi
+
+# Routing of the patch nets
+# The patch nets are routed in a session of their own from the patched DEF,
+# with every other net held, and their wiring is spliced back into that DEF.
+ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+ECO_SPLICE_INPUTS = --start $(ECO_BUILD)/start.def --patched $(ECO_BUILD)/6_1_patch.def \
+  --routed $(ECO_BUILD)/6_2_patch_scratch.def --nets $(ECO_BUILD)/6_1_patch_nets.txt \
+  --drc $(ECO_BUILD)/reports/6_2_patch_route_drc.rpt --lef $(ECO_LEFS)
+
+.PHONY: eco-route eco-splice-bad
+
+# A layout stage of the change, with its log and time in the change's build
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $@
+	$(LAYOUT_ENV) BUILD_DIR=$(ECO_BUILD) ECO_LEFS="$(ECO_LEFS)" $(2) /usr/bin/time -o $(ECO_BUILD)/logs/$(1).time \
+	  -f "$(1) %e s %M kB" $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 || (tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1)
+endef
+
+$(ECO_BUILD)/eco_%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-route: $(ECO_BUILD)/6_2_patch_route.def
+
+$(ECO_BUILD)/eco_route.sum: $(ECO_BUILD)/start.def $(ECO_BUILD)/6_1_patch.def $(ECO_BUILD)/6_1_patch_nets.txt \
+  flow/eco_route.tcl flow/report.tcl scripts/eco_splice.py
+$(ECO_BUILD)/6_2_patch_route.def: $(ECO_BUILD)/eco_route.sum
+	$(call eco_stage,eco_route)
+	@python3 scripts/eco_splice.py $(ECO_SPLICE_INPUTS) --out $@ > $(ECO_BUILD)/logs/eco_splice.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/logs/eco_splice.log; exit $$status
+
+# Each check of the splice, seen failing on a changed input
+eco-splice-bad: $(ECO_BUILD)/6_2_patch_route.def
+	python3 tests/eco/splice_bad.py $(ECO_SPLICE_INPUTS) --work $(ECO_BUILD)/splice_bad
+
