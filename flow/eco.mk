@@ -78,7 +78,7 @@ ECO_SPLICE_INPUTS = --start $(ECO_BUILD)/start.def --patched $(ECO_BUILD)/6_1_pa
   --routed $(ECO_BUILD)/6_2_patch_scratch.def --nets $(ECO_BUILD)/6_1_patch_nets.txt \
   --drc $(ECO_BUILD)/reports/6_2_patch_route_drc.rpt --lef $(ECO_LEFS)
 
-.PHONY: eco-route eco-splice-bad
+.PHONY: eco-route eco-final eco-splice-bad
 
 # A layout stage of the change, with its log and time in the change's build
 define eco_stage
@@ -106,3 +106,21 @@ $(ECO_BUILD)/6_2_patch_route.def: $(ECO_BUILD)/eco_route.sum
 eco-splice-bad: $(ECO_BUILD)/6_2_patch_route.def
 	python3 tests/eco/splice_bad.py $(ECO_SPLICE_INPUTS) --work $(ECO_BUILD)/splice_bad
 
+# Final stage
+# Database, DEF, netlist and abstract come from the routed DEF. The GDS,
+# views and hand-off then follow 1.1's rules on the change's build, with
+# 6_final.odb taken as made, so that make doesn't rebuild it through 1.1's
+# stages. The views and hand-off are removed with each new final database,
+# since make won't remake them on account of a file given to -o.
+ECO_SPARE_SCRIPT ?= flow/eco_spares.tcl
+
+eco-final: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb final views handoff
+
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/eco_final.sum: $(ECO_BUILD)/6_2_patch_route.def flow/eco_final.tcl flow/report.tcl flow/spares.tcl \
+  $(ECO_SPARE_SCRIPT) $(LAYOUT_COMMON)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco_final.sum
+	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
+	$(call eco_stage,eco_final,ECO_SPARE_SCRIPT=$(ECO_SPARE_SCRIPT))
+endif
