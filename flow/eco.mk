@@ -112,15 +112,19 @@ eco-splice-bad: $(ECO_BUILD)/6_2_patch_route.def
 # 6_final.odb taken as made, so that make doesn't rebuild it through 1.1's
 # stages. The views and hand-off are removed with each new final database,
 # since make won't remake them on account of a file given to -o.
+# The change's spare check (ECO_SPARE_SCRIPT) gives eco_spare_check, called
+# with the stage, the start DEF and the spares that the patch lists.
 ECO_SPARE_SCRIPT ?= flow/eco_spares.tcl
+ECO_FINAL_ENV = ECO_SPARE_SCRIPT=$(ECO_SPARE_SCRIPT) ECO_START_DEF=$(ECO_BUILD)/start.def \
+  ECO_PATCH=$(ECO_BUILD)/eco_patch.txt
 
 eco-final: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb final views handoff
 
 ifneq ($(BUILD),$(ECO_BUILD))
-$(ECO_BUILD)/eco_final.sum: $(ECO_BUILD)/6_2_patch_route.def flow/eco_final.tcl flow/report.tcl flow/spares.tcl \
-  $(ECO_SPARE_SCRIPT) $(LAYOUT_COMMON)
+$(ECO_BUILD)/eco_final.sum: $(ECO_BUILD)/6_2_patch_route.def $(ECO_BUILD)/start.def $(ECO_BUILD)/eco_patch.txt \
+  flow/eco_final.tcl flow/report.tcl flow/spares.tcl $(ECO_SPARE_SCRIPT) $(LAYOUT_COMMON)
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco_final.sum
 	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
-	$(call eco_stage,eco_final,ECO_SPARE_SCRIPT=$(ECO_SPARE_SCRIPT))
+	$(call eco_stage,eco_final,$(ECO_FINAL_ENV))
 endif

@@ -31,15 +31,22 @@ puts "eco_final: dont_touch on [llength $protected] spare cells and tie nets"
 
 # Spare checks
 # 1.1's check still holds, as no cell was added, removed or moved. The
-# change's own check, eco_spare_check from ECO_SPARE_SCRIPT, tells the used
-# spares from the free ones.
+# change's own check, from ECO_SPARE_SCRIPT, holds the used spares against
+# the patch's list and counts the free ones by cluster.
 spare_check eco_final
 set eco_spares $::env(ECO_SPARE_SCRIPT)
 if {![file exists $eco_spares]} {
   error "eco_final: no spare check of the change ($eco_spares)"
 }
 source $eco_spares
-eco_spare_check eco_final
+set listed {}
+set handle [open $::env(ECO_PATCH)]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "spare"} { lappend listed [lindex $fields 1] }
+}
+close $handle
+eco_spare_check eco_final $::env(ECO_START_DEF) $listed
 
 # Layout and netlist
 # Fill and taps have no logic and are left out of the netlist.
