@@ -88,11 +88,6 @@ define eco_stage
 	  -f "$(1) %e s %M kB" $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 || (tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1)
 endef
 
-$(ECO_BUILD)/eco_%.sum: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 eco-route: $(ECO_BUILD)/6_2_patch_route.def
 
 $(ECO_BUILD)/eco_route.sum: $(ECO_BUILD)/start.def $(ECO_BUILD)/6_1_patch.def $(ECO_BUILD)/6_1_patch_nets.txt \
@@ -119,7 +114,7 @@ ECO_FINAL_ENV = ECO_SPARE_SCRIPT=$(ECO_SPARE_SCRIPT) ECO_START_DEF=$(ECO_BUILD)/
   ECO_PATCH=$(ECO_BUILD)/eco_patch.txt
 
 eco-final: $(ECO_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb final views handoff
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb final views
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/eco_final.sum: $(ECO_BUILD)/6_2_patch_route.def $(ECO_BUILD)/start.def $(ECO_BUILD)/eco_patch.txt \
@@ -128,3 +123,44 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco_final.sum
 	rm -rf $(ECO_BUILD)/views $(ECO_BUILD)/handoff
 	$(call eco_stage,eco_final,$(ECO_FINAL_ENV))
 endif
+
+# Hand-off
+# The change keeps 1.1's abstract. The abstract written from the change's
+# layout must hold the same pins, shapes and obstructions, and 1.1's file is
+# then handed off as it is, since the database read from DEF lists the supply
+# pins in another order.
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+
+.PHONY: eco-handoff eco-abstract eco-abstract-bad
+
+eco-handoff: eco-final $(HANDOFF)/$(DESIGN).lef
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb handoff
+	$(MAKE) --no-print-directory eco-abstract
+	cp $(HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef
+	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(ECO_BUILD) --handoff $(ECO_HANDOFF) \
+	  --title "release 1.2: the change $(ECO) on release 1.1's routed layout" \
+	  --lef-from "release 1.1's hand-off, equal in pins, shapes and obstructions to this layout's (scripts/lef_same.py)" \
+	  > $(ECO_HANDOFF)/MANIFEST
+	@cat $(ECO_HANDOFF)/MANIFEST
+
+eco-abstract: $(ECO_BUILD)/views/$(DESIGN)_completed.lef
+	python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN)_completed.lef
+
+$(ECO_BUILD)/views/$(DESIGN)_completed.lef: $(ECO_BUILD)/6_final.odb scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $(ECO_BUILD)/views/$(DESIGN).lef --def $(ECO_BUILD)/6_final.def \
+	  --layers $(OBSTRUCTED_LAYERS) --strap-pins $(STRAP_PIN_LAYERS) $(addprefix --clock ,$(CLOCK_PORTS)) --out $@
+
+# One pin shape moved by 54 nm in a copy of the change's abstract must fail.
+eco-abstract-bad: $(ECO_BUILD)/views/$(DESIGN)_completed.lef
+	@mkdir -p $(ECO_BUILD)/tests/abstract_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"RECT  0 (\d+\.\d+)", text); \
+	  sys.stdout.write(text[:match.start(1)] + f"{float(match.group(1)) + 0.054:.3f}" + text[match.end(1):])' \
+	  $< > $(ECO_BUILD)/tests/abstract_bad/$(DESIGN).lef
+	@python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/tests/abstract_bad/$(DESIGN).lef \
+	  > $(ECO_BUILD)/tests/abstract_bad/run.log; \
+	  status=$$?; cat $(ECO_BUILD)/tests/abstract_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  abstract differs: PIN " $(ECO_BUILD)/tests/abstract_bad/run.log; then \
+	    echo "PASS  the abstract comparison rejects a moved pin shape"; \
+	  else \
+	    echo "FAIL  the abstract comparison took a moved pin shape"; exit 1; \
+	  fi

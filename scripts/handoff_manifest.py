@@ -9,11 +9,12 @@ import subprocess
 import sys
 
 
-def files_of(design):
+def files_of(design, lef_from=None):
     """(file, corner or mode, where it came from)"""
     entries = [
         (f"{design}.gds", "-", "final: 6_final.gds, streamed from 6_final.def"),
-        (f"{design}.lef", "-", f"final: views/{design}.lef from write_abstract_lef, completed by scripts/abstract_lef.py"),
+        (f"{design}.lef", "-", lef_from or
+         f"final: views/{design}.lef from write_abstract_lef, completed by scripts/abstract_lef.py"),
         (f"{design}.v", "-", "final: 6_final.v, without fill, decap and taps"),
     ]
     for corner in ("ss", "ff"):
@@ -63,6 +64,8 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--record", default="runs/signoff.csv",
                         help="the sign-off record, which a recorded run rewrites after the layout is built")
+    parser.add_argument("--title", help="the release, after the design's name")
+    parser.add_argument("--lef-from", help="where the abstract came from, where it is not this layout's own")
     args = parser.parse_args()
 
     try:
@@ -74,7 +77,7 @@ def main():
         return 2
     stale = stale_stages(args.build)
 
-    print(f"Hand-off of {args.design}")
+    print(f"Hand-off of {args.design}{', ' + args.title if args.title else ''}")
     print()
     changed = sorted(line.split(None, 1)[1] for line in dirty.splitlines() if line.strip())
     if not changed:
@@ -92,7 +95,7 @@ def main():
     else:
         print("stages    every stage's recorded inputs are unchanged, so the layout is this checkout's")
     print()
-    entries = files_of(args.design)
+    entries = files_of(args.design, args.lef_from)
     width = max(len(name) for name, _, _ in entries)
     print(f"{'file':{width}}  {'corner/mode':11}  {'sha256':12}  stage")
     missing = []
