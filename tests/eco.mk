@@ -3,9 +3,13 @@
 ECO_TEST_WORK = $(ECO_BUILD)/tests
 ECO_TEST_RUN = +test=axil +case=tiny +period_ns=0.8417
 
-.PHONY: eco-test eco-test-before eco-test-netlist
+.PHONY: eco-test eco-test-before eco-test-netlist test-function-eco
 
-test: eco-test eco-test-before
+test: eco-test eco-test-before test-function-eco
+
+# The patched bench on the patched RTL, in the change's sign-off
+test-function-eco: eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff-ci-eco
 
 # Sources named inside the copy
 # The change's sign-off reads the copy's design.json from the project's root.
@@ -73,3 +77,34 @@ eco-test-netlist: eco-src
 	@$(call four_state_sim,$(ECO_TEST_WORK)/eco_test_netlist/files.f,yecla_lce_tb) $(FOURSTATE_SIM_NETLIST) \
 	  $(ECO_TEST_RUN) > $(ECO_TEST_WORK)/eco_test_netlist/run.log 2>&1; \
 	  $(call eco_bench_passed,$(ECO_TEST_WORK)/eco_test_netlist/run.log,$(ECO_TEST_NETLIST))
+
+# The change's own checks
+# Release 1.1's checks run on the change's netlist and layout, from its build
+# with its final files taken as made. The floorplan's placement checks read
+# 1.1's placed design, which the change keeps, and its routed checks the
+# change's DEF.
+ECO_MADE = $(addprefix -o $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v)
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_MADE)
+
+.PHONY: eco-checks eco-checks-bad eco-floorplan-routed
+
+eco-checks:
+	@status=0; \
+	for check in eco-test eco-test-netlist eco-patch-check eco-equiv eco-abstract eco-floorplan-routed; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in clock-report vt-report utilization clock-gating-report check-views; do \
+	  $(ECO_ON_LAYOUT) $$check || status=1; done; \
+	$(ECO_ON_LAYOUT) SCAN_RECORD=$(BUILD)/scan_chains.txt check-scan || status=1; \
+	$(ECO_ON_LAYOUT) XPROP_NETLIST=$(ECO_BUILD)/6_final.v check-xprop-netlist || status=1; \
+	exit $$status
+
+# Bad inputs of the change's own checks
+eco-checks-bad:
+	@status=0; \
+	for check in eco-test-before eco-start-bad eco-patch-check-bad eco-spare-check-bad eco-splice-bad \
+	  eco-abstract-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+eco-floorplan-routed: $(ECO_BUILD)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --build $(BUILD) --settings flow/$(DESIGN).cfg.tcl \
+	  --routed $(ECO_BUILD)/6_final.def

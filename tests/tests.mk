@@ -69,15 +69,24 @@ test-flow: clock-gating-synth clock-gating-report-bad place check-floorplan chec
 test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
-# Everything from synthesis to GDS and the hand-off, the project's own checks,
-# the whole sign-off run, and the sensor's supply figures from its IR drop.
-# Every step runs even when an earlier one fails.
-signoff: final views handoff
+# Everything from synthesis to GDS and the hand-off, for release 1.1 and for
+# the change made on its layout, the project's own checks of both, both
+# sign-off runs side by side, and the sensor's supply figures from 1.1's IR
+# drop. Every step runs even when an earlier one fails. A recorded run renews
+# the change's figures, and 1.1's run is held to the figures on record.
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+SIGNOFF_SIDE_JOBS ?= 7
+
+signoff: final views handoff eco-handoff
 	status=0; \
 	$(MAKE) -k flow-checks flow-checks-bad check-floorplan check-floorplan-routed check-floorplan-routed-bad \
 	  check-scan check-scan-bad check-scan-spare-bad check-xprop check-xprop-bad \
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) -k eco-checks eco-checks-bad || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(BUILD)/signoff.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
 	$(MAKE) -k sensor-supply sensor-supply-bad || status=1; \
 	exit $$status
