@@ -14,7 +14,7 @@ SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 # The layout stages are Tcl scripts of OpenROAD's commands, run by this tool.
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-patch
 
 # Synthesis
 $(BUILD)/synth.sum: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
@@ -44,6 +44,12 @@ equiv-synth: $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
 equiv-place: $(BUILD)/3_place.odb $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
 	  sh tools/eqcheck_run.sh place $(BUILD)/3_place.v $(BUILD)/stages
+
+# A metal-only change's patched layout netlist, against the changed RTL,
+# with its synthesis stages as hints: make BUILD=... RTL_FILES=... equiv-patch
+equiv-patch: $(BUILD)/6_1_patch.v $(BUILD)/eqcheck/ref.v
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
+	  sh tools/eqcheck_run.sh patch $(BUILD)/6_1_patch.v $(BUILD)/stages
 
 # Four-state simulator: $(call FOURSTATE_SIM,FILE_LIST,TOP,SEED), then plusargs
 FOURSTATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
