@@ -69,6 +69,95 @@ eco-start-bad: $(ECO_START_DEF)
 	    cat $(ECO_BUILD)/start_bad/run.log; echo "FAIL  the start check did not run"; exit 1; \
 	  fi
 
+# Spare cells and pins rewired on 1.1's routed layout
+# scripts/eco_cone.py finds the registers whose next state changed and maps
+# their new fan-in onto nets and spares of the layout. flow/eco_patch.tcl
+# applies that to 1.1's database and takes the wiring off the nets it touches.
+ECO_BASE ?= build/$(DESIGN)
+ECO_REGISTERS ?= u_regs.core_event_req[*] u_regs.core_event_more[*]
+# No net wired on these may change its pins, since its wiring would be routed
+# again below them.
+ECO_FROZEN_LAYERS ?= M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+ECO_PATCH = $(ECO_BUILD)/eco_patch
+ECO_CONE = $(PYTHON_EXE) scripts/eco_cone.py --after $(ECO_BUILD)/1_synth.v --top $(DESIGN) --hold scan_en=0 \
+  --liberty $(EQUIV_LIBS)
+
+.PHONY: eco-patch eco-patch-check eco-patch-check-bad eco-spare-check-bad eco-equiv
+
+eco-patch: $(ECO_BUILD)/6_1_patch.odb
+
+# The synthesis of the patched RTL, when make runs on 1.1's build
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+$(ECO_BUILD)/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory eco-synth
+endif
+
+$(ECO_BUILD)/cone.sum: $(ECO_BUILD)/start.def $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def $(ECO_BUILD)/1_synth.v scripts/eco_cone.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PATCH).txt: $(ECO_BUILD)/cone.sum
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $@
+	$(ECO_CONE) --before $(ECO_BASE)/6_final.v --def $(ECO_BASE)/6_final.def $(foreach register,$(ECO_REGISTERS),--expect '$(register)') \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --frozen-layers $(ECO_FROZEN_LAYERS) \
+	  --net-prefix eco_$(ECO) --out $(ECO_PATCH).json > $(ECO_BUILD)/logs/eco_cone.log 2>&1 \
+	  || (tail -30 $(ECO_BUILD)/logs/eco_cone.log; exit 1)
+
+$(ECO_PATCH).json $(ECO_PATCH).rpt: $(ECO_PATCH).txt ;
+
+$(ECO_BUILD)/patch.sum: $(ECO_BUILD)/start.def $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.def $(ECO_PATCH).txt flow/eco_patch.tcl \
+    flow/eco_spares.tcl flow/spares.tcl $(LAYOUT_COMMON) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Written to the ECO's folder whatever BUILD names
+ECO_LAYOUT_ENV = $(LAYOUT_ENV) BUILD_DIR=$(ECO_BUILD) ECO_START_DEF=$(ECO_BASE)/6_final.def
+
+$(ECO_BUILD)/6_1_patch.odb: $(ECO_BUILD)/patch.sum
+	@mkdir -p $(ECO_BUILD)/logs
+	@rm -f $@
+	$(ECO_LAYOUT_ENV) STAGE_DB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_PATCH).txt \
+	  /usr/bin/time -o $(ECO_BUILD)/logs/6_1_patch.time -f "6_1_patch %e s %M kB" \
+	  $(PNR) flow/eco_patch.tcl > $(ECO_BUILD)/logs/6_1_patch.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/6_1_patch.log; exit 1)
+
+$(ECO_BUILD)/6_1_patch.def $(ECO_BUILD)/6_1_patch.v $(ECO_BUILD)/6_1_patch_nets.txt: $(ECO_BUILD)/6_1_patch.odb ;
+
+# The patched netlist simulated against the new one, register by register,
+# and 1.1's netlist, which must fail on the changed registers
+eco-patch-check: $(ECO_BUILD)/6_1_patch.v $(ECO_BUILD)/1_synth.v
+	$(ECO_CONE) --before $(ECO_BUILD)/6_1_patch.v --check
+
+eco-patch-check-bad: $(ECO_BUILD)/1_synth.v
+	@mkdir -p $(ECO_BUILD)/tests
+	@$(ECO_CONE) --before $(ECO_BASE)/6_final.v --check > $(ECO_BUILD)/tests/patch_check_bad.log 2>&1; \
+	  status=$$?; grep -E "changed|FAIL" $(ECO_BUILD)/tests/patch_check_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  6 registers differ" $(ECO_BUILD)/tests/patch_check_bad.log; then \
+	    echo "PASS  the patch check rejects 1.1's netlist"; \
+	  else \
+	    echo "FAIL  the patch check took 1.1's netlist"; exit 1; \
+	  fi
+
+# The ECO's spare check on the patched database, as written and with a spare
+# freed of dont_touch, used outside the patch, listed but unused, moved or
+# resized
+eco-spare-check-bad: $(ECO_BUILD)/6_1_patch.odb
+	@mkdir -p $(ECO_BUILD)/tests
+	@$(ECO_LAYOUT_ENV) STAGE_DB=$< ECO_PATCH=$(ECO_PATCH).txt $(PNR) tests/spares/eco_spare_check_bad.tcl \
+	  > $(ECO_BUILD)/tests/spare_check_bad.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(ECO_BUILD)/tests/spare_check_bad.log; \
+	  if [ $$status -eq 0 ] && [ $$(grep -c "^PASS  " $(ECO_BUILD)/tests/spare_check_bad.log) -eq 6 ]; then \
+	    echo "PASS  the ECO's spare check passes the patch and rejects each change"; \
+	  else \
+	    echo "FAIL  the ECO's spare check did not reject each change"; exit 1; \
+	  fi
+
+# Equivalence of the patched netlist with the patched RTL
+eco-equiv: $(ECO_BUILD)/6_1_patch.v
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" equiv-patch
+
 # Routing of the patch nets
 # The patch nets are routed in a session of their own from the patched DEF,
 # with every other net held, and their wiring is spliced back into that DEF.
