@@ -7,7 +7,9 @@ ECO_DIR = eco/$(ECO)
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_SOURCES = $(RTL_FILES) design.json $(shell find tb -type f | sort)
+ECO_RTL = $(shell cat rtl/files.f)
+ECO_SOURCES = $(ECO_RTL) design.json $(shell find tb -type f | sort)
+ECO_BASE ?= build/$(DESIGN)
 
 .PHONY: eco-src eco-synth
 
@@ -16,6 +18,17 @@ $(ECO_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# 1.1's rules run on the change's build with its final files given to -o,
+# and synthesis there reads the patched copy. A call without the final files
+# would lay out the patched netlist from its floorplan, so 1.1's first layout
+# stage stops in the change's build.
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+override RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+
+$(ECO_BUILD)/floorplan.sum:
+	@echo "eco: 1.1's layout stages do not run in the change's build $(ECO_BUILD)"; exit 1
+endif
 
 # Patched copy of the RTL and bench
 eco-src: $(ECO_SRC)/patched
@@ -30,14 +43,14 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/src.sum
 
 # Synthesis of the patched RTL, with 1.1's script and constraints
 eco-synth: $(ECO_SRC)/patched
-	$(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" synth
+	$(MAKE) BUILD=$(ECO_BUILD) synth
 
 # Start layout
 # 1.1's routed layout as make rebuilds it must be the one whose base layers the
 # chip took. The GDS carries time stamps, so the routed DEF is compared with
 # the digest taken from a rebuild of 1.1's commit.
 ECO_START_DIGEST = $(ECO_DIR)/start_def.sha256
-ECO_START_DEF ?= $(BUILD)/6_final.def
+ECO_START_DEF ?= $(ECO_BASE)/6_final.def
 
 .PHONY: eco-start eco-start-bad
 
@@ -73,7 +86,6 @@ eco-start-bad: $(ECO_START_DEF)
 # scripts/eco_cone.py finds the registers whose next state changed and maps
 # their new fan-in onto nets and spares of the layout. flow/eco_patch.tcl
 # applies that to 1.1's database and takes the wiring off the nets it touches.
-ECO_BASE ?= build/$(DESIGN)
 ECO_REGISTERS ?= u_regs.core_event_req[*] u_regs.core_event_more[*]
 # No net wired on these may change its pins, since its wiring would be routed
 # again below them.
@@ -156,7 +168,7 @@ eco-spare-check-bad: $(ECO_BUILD)/6_1_patch.odb
 
 # Equivalence of the patched netlist with the patched RTL
 eco-equiv: $(ECO_BUILD)/6_1_patch.v
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" equiv-patch
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(addprefix -o $(ECO_BUILD)/,6_1_patch.odb 6_1_patch.v) equiv-patch
 
 # Routing of the patch nets
 # The patch nets are routed in a session of their own from the patched DEF,
