@@ -1,5 +1,6 @@
 #!/bin/sh
 # eqcheck of one netlist against the RTL reference: eqcheck_run.sh NAME NETLIST [STAGES]
+# With EQUIV_GOLDEN set, the golden is that netlist instead of the reference.
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
 set -e
@@ -9,7 +10,12 @@ stages=$3
 work=$(realpath "$BUILD_DIR")/eqcheck/$name
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$BUILD_DIR/eqcheck/ref.v" "$BUILD_DIR/eqcheck/ref.v.boxes" "$work/in/"
+cp "$BUILD_DIR/eqcheck/ref.v.boxes" "$work/in/"
+if [ -n "$EQUIV_GOLDEN" ]; then
+  python3 tools/strip_ports.py "$DESIGN" "$EQUIV_GOLDEN" "$work/in/ref.v" scan_out
+else
+  cp "$BUILD_DIR/eqcheck/ref.v" "$work/in/"
+fi
 python3 tools/strip_ports.py "$DESIGN" "$netlist" "$work/in/net.v" scan_out
 libraries=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done)
 
@@ -28,7 +34,7 @@ libraries=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done)
   # Registers pair freely: the RTL holds x, and the chains hold lockup
   # latches that the RTL lacks.
   echo "mode: ${EQUIV_MODE:-settled}"
-  if grep -q "^x " "$BUILD_DIR/eqcheck/ref.findings"; then echo "golden_x: dont_care"; fi
+  if [ -z "$EQUIV_GOLDEN" ] && grep -q "^x " "$BUILD_DIR/eqcheck/ref.findings"; then echo "golden_x: dont_care"; fi
   if [ -n "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
     echo "hints: ['in/stages']"

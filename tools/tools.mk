@@ -14,7 +14,7 @@ SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 # The layout stages are Tcl scripts of OpenROAD's commands, run by this tool.
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
-.PHONY: equiv-synth equiv-place equiv-patch
+.PHONY: equiv-synth equiv-place equiv-patch equiv-patch-bad
 
 # Synthesis
 $(BUILD)/synth.sum: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
@@ -45,11 +45,26 @@ equiv-place: $(BUILD)/3_place.odb $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
 	  sh tools/eqcheck_run.sh place $(BUILD)/3_place.v $(BUILD)/stages
 
-# A metal-only change's patched layout netlist, against the changed RTL,
-# with its synthesis stages as hints: make BUILD=... RTL_FILES=... equiv-patch
-equiv-patch: $(BUILD)/6_1_patch.v $(BUILD)/eqcheck/ref.v
+# A metal-only change's patched layout netlist against the synthesis of the
+# changed RTL, which equiv-synth proves against that RTL. The patch keeps the
+# old layout's structure, which the new synthesis stages do not lead to.
+equiv-patch: $(BUILD)/6_1_patch.v $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
-	  sh tools/eqcheck_run.sh patch $(BUILD)/6_1_patch.v $(BUILD)/stages
+	  EQUIV_GOLDEN=$(BUILD)/1_synth.v sh tools/eqcheck_run.sh patch $(BUILD)/6_1_patch.v
+
+# The same with a netlist that lacks the change in place of the patched one
+# must not pass. eqcheck finds no trace there in settled mode and answers
+# inconclusive (exit 2).
+equiv-patch-bad: $(BUILD)/1_synth.v $(BUILD)/eqcheck/ref.v
+	$(if $(EQUIV_BAD_NETLIST),,$(error EQUIV_BAD_NETLIST must name a netlist without the change))
+	@DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_LIBS="$(EQUIV_LIBS)" THREADS=$(THREADS) \
+	  EQUIV_GOLDEN=$(BUILD)/1_synth.v sh tools/eqcheck_run.sh patch_bad $(EQUIV_BAD_NETLIST); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && ! grep -q "Verdict: EQUIVALENT" $(BUILD)/eqcheck/patch_bad/eqcheck.log; then \
+	    echo "PASS  equivalence rejects $(EQUIV_BAD_NETLIST)"; \
+	  else \
+	    echo "FAIL  equivalence passed $(EQUIV_BAD_NETLIST)"; exit 1; \
+	  fi
 
 # Four-state simulator: $(call FOURSTATE_SIM,FILE_LIST,TOP,SEED), then plusargs
 FOURSTATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
