@@ -91,10 +91,10 @@ ECO_REGISTERS ?= u_regs.core_event_req[*] u_regs.core_event_more[*]
 # again below them.
 ECO_FROZEN_LAYERS ?= M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 ECO_PATCH = $(ECO_BUILD)/eco_patch
-ECO_CONE = $(PYTHON_EXE) scripts/eco_cone.py --after $(ECO_BUILD)/1_synth.v --top $(DESIGN) --hold scan_en=0 \
+ECO_CONE = $(PYTHON_EXE) scripts/eco_cone.py --after $(ECO_BUILD)/1_synth.v --top $(DESIGN) --hold scan_en=0 --ignore-port 'scan_out[*]' \
   --liberty $(EQUIV_LIBS)
 
-.PHONY: eco-patch eco-patch-check eco-patch-check-bad eco-spare-check-bad eco-equiv
+.PHONY: eco-patch eco-patch-check eco-patch-check-bad eco-spare-check-bad eco-equiv eco-equiv-bad
 
 eco-patch: $(ECO_BUILD)/6_1_patch.odb
 
@@ -146,7 +146,7 @@ eco-patch-check-bad: $(ECO_BUILD)/1_synth.v
 	@mkdir -p $(ECO_BUILD)/tests
 	@$(ECO_CONE) --before $(ECO_BASE)/6_final.v --check > $(ECO_BUILD)/tests/patch_check_bad.log 2>&1; \
 	  status=$$?; grep -E "changed|FAIL" $(ECO_BUILD)/tests/patch_check_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL  6 registers differ" $(ECO_BUILD)/tests/patch_check_bad.log; then \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  6 registers or outputs differ" $(ECO_BUILD)/tests/patch_check_bad.log; then \
 	    echo "PASS  the patch check rejects 1.1's netlist"; \
 	  else \
 	    echo "FAIL  the patch check took 1.1's netlist"; exit 1; \
@@ -166,9 +166,16 @@ eco-spare-check-bad: $(ECO_BUILD)/6_1_patch.odb
 	    echo "FAIL  the ECO's spare check did not reject each change"; exit 1; \
 	  fi
 
-# Equivalence of the patched netlist with the patched RTL
-eco-equiv: $(ECO_BUILD)/6_1_patch.v
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(addprefix -o $(ECO_BUILD)/,6_1_patch.odb 6_1_patch.v) equiv-patch
+# Equivalence of the patched netlist with the patched RTL, through the
+# patched RTL's synthesis
+ECO_PATCH_MADE = $(addprefix -o $(ECO_BUILD)/,6_1_patch.odb 6_1_patch.v)
+
+eco-equiv: $(ECO_BUILD)/6_1_patch.v $(ECO_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_PATCH_MADE) equiv-synth equiv-patch
+
+# 1.1's netlist in place of the patched one must fail it.
+eco-equiv-bad: $(ECO_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_PATCH_MADE) EQUIV_BAD_NETLIST=$(ECO_BASE)/6_final.v equiv-patch-bad
 
 # Routing of the patch nets
 # The patch nets are routed in a session of their own from the patched DEF,

@@ -1112,13 +1112,25 @@ def apply_patch(netlist, patch):
         instance.pins[connection["pin"]] = [connection["to"]]
 
 
-def compare(before, after, seed, width, spare_prefix):
+def compare(before, after, seed, width, spare_prefix, ignored_ports):
     changed = []
     for key in sorted(set(before.flops) & set(after.flops)):
         if before.next_state(key, seed, width)[0] != after.next_state(key, seed, width)[0]:
             changed.append(key)
     missing = sorted(key for key in set(before.flops) ^ set(after.flops) if not key.startswith(spare_prefix))
+    ports = set(before.netlist.port_bits("output")) | set(after.netlist.port_bits("output"))
+    for port in sorted(ports):
+        if any(pattern.match(port) for pattern in ignored_ports):
+            continue
+        if port not in before.values or port not in after.values:
+            missing.append(f"output {port}")
+        elif before.values[port] != after.values[port]:
+            changed.append(f"output {port}")
     return changed, missing
+
+
+def wildcard(pattern):
+    return re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
 
 
 def main():
@@ -1130,6 +1142,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--expect", action="append", default=[], help="registers that must change, * as wildcard")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the comparison")
+    parser.add_argument("--ignore-port", action="append", default=[], help="outputs left out of the comparison")
     parser.add_argument("--tech-lef", help="technology LEF, for the layers of the DEF's vias")
     parser.add_argument("--frozen-layers", nargs="*", default=[],
                         help="layers whose wiring must stay: no net wired on them may change its pins")
@@ -1157,21 +1170,23 @@ def main():
         model.simulate(arguments.seed, arguments.width, hold)
         if model.free:
             raise EcoError(f"{model.netlist.path}: undriven nets read by logic, such as {sorted(model.free)[0]}")
-    changed, missing = compare(before, after, arguments.seed, arguments.width, arguments.spare_prefix)
-    print(f"registers: {len(before.flops)} in {arguments.before}, {len(after.flops)} in {arguments.after}, "
-          f"{len(changed)} with a changed next state")
+    ignored_ports = [wildcard(pattern) for pattern in arguments.ignore_port]
+    changed, missing = compare(before, after, arguments.seed, arguments.width, arguments.spare_prefix, ignored_ports)
+    print(f"registers: {len(before.flops)} in {arguments.before}, {len(after.flops)} in {arguments.after}; "
+          f"{len(changed)} registers and outputs changed")
     for key in changed:
         print(f"  changed  {key}")
-    faults = [f"register {key} is in one netlist only" for key in missing]
+    faults = [f"{key} is in one netlist only" if key.startswith("output ") else f"register {key} is in one netlist only"
+              for key in missing]
     if arguments.check:
         for fault in faults:
             print(f"FAIL  {fault}")
         if changed or faults:
-            print(f"FAIL  {len(changed)} registers differ")
+            print(f"FAIL  {len(changed)} registers or outputs differ")
             return 1
-        print("PASS  every register has the same next state")
+        print("PASS  every register has the same next state and every output the same value")
         return 0
-    patterns = [re.compile(re.escape(pattern).replace(r"\*", ".*") + "$") for pattern in arguments.expect]
+    patterns = [wildcard(pattern) for pattern in arguments.expect]
     unexpected = [key for key in changed if not any(pattern.match(key) for pattern in patterns)]
     faults += [f"register {key} changed, which no --expect names" for key in unexpected]
     for text, pattern in zip(arguments.expect, patterns):
@@ -1235,10 +1250,10 @@ def main():
     seed = arguments.seed + 1
     patched.simulate(seed, arguments.width, hold)
     after.simulate(seed, arguments.width, hold)
-    still, missing = compare(patched, after, seed, arguments.width, arguments.spare_prefix)
+    still, missing = compare(patched, after, seed, arguments.width, arguments.spare_prefix, ignored_ports)
     if still or missing or patched.free:
         raise EcoError(f"the patched netlist still differs: {', '.join(still + missing + sorted(patched.free)) }")
-    print(f"patched netlist: every register's next state equals the new netlist's over {arguments.width} patterns")
+    print(f"patched netlist: every register and output equals the new netlist's over {arguments.width} patterns")
 
     if arguments.out:
         write_outputs(arguments, before_netlist, changed, patch, mapper)
