@@ -36,9 +36,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# nets_rerouted is bounded by the patch's net count once the mapping has run
+# the patch's own nets: three new ones, and ten that gain or lose pins
+# (build/yecla_lce_eco/6_1_patch_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
+max = 13
 
 [[mode]]
 name = "func"

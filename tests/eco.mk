@@ -101,7 +101,7 @@ eco-checks:
 # Bad inputs of the change's own checks
 eco-checks-bad:
 	@status=0; \
-	for check in eco-test-before eco-start-bad eco-patch-check-bad eco-spare-check-bad eco-splice-bad \
+	for check in eco-test-before eco-start-bad eco-patch-check-bad eco-equiv-bad eco-spare-check-bad eco-splice-bad \
 	  eco-abstract-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
