@@ -224,7 +224,9 @@ ECO_FINAL_ENV = ECO_SPARE_SCRIPT=$(ECO_SPARE_SCRIPT) ECO_START_DEF=$(ECO_BUILD)/
 eco-final: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb final views
 
-ifneq ($(BUILD),$(ECO_BUILD))
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+handoff: eco-handoff
+
 $(ECO_BUILD)/eco_final.sum: $(ECO_BUILD)/6_2_patch_route.def $(ECO_BUILD)/start.def $(ECO_BUILD)/eco_patch.txt \
   flow/eco_final.tcl flow/report.tcl flow/spares.tcl $(ECO_SPARE_SCRIPT) $(LAYOUT_COMMON)
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/eco_final.sum
@@ -272,3 +274,15 @@ eco-abstract-bad: $(ECO_BUILD)/views/$(DESIGN)_completed.lef
 	  else \
 	    echo "FAIL  the abstract comparison took a moved pin shape"; exit 1; \
 	  fi
+
+# Paths through the changed logic, at SS setup and FF hold, on the change's
+# views' parasitics, one session a corner
+.PHONY: eco-paths
+
+eco-paths: $(foreach corner,ss ff,$(ECO_BUILD)/reports/eco_paths_$(corner).rpt)
+
+$(ECO_BUILD)/reports/eco_paths_%.rpt: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/views/$(DESIGN)_%.lib flow/eco_paths.tcl
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	$(LAYOUT_ENV) BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$* $(PNR) flow/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_$*.log 2>&1 \
+	  || (tail -30 $(ECO_BUILD)/logs/eco_paths_$*.log; exit 1)
+	@grep -A8 "^Endpoint" $@
