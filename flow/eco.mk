@@ -286,3 +286,28 @@ $(ECO_BUILD)/reports/eco_paths_%.rpt: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/view
 	$(LAYOUT_ENV) BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$* $(PNR) flow/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_$*.log 2>&1 \
 	  || (tail -30 $(ECO_BUILD)/logs/eco_paths_$*.log; exit 1)
 	@grep -A8 "^Endpoint" $@
+
+# Masks that the change needs: the GDS of 1.1 and of the change compared
+# layer by layer. Only M1 to M4 and V1 to V3 may differ.
+ECO_MASKS_ALLOWED = M1 M2 M3 M4 V1 V2 V3
+eco_layer_diff = $(PYTHON_EXE) scripts/gds_layer_diff.py $(ECO_BASE)/6_final.gds $(ECO_BUILD)/6_final.gds --top $(DESIGN) \
+  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS)
+
+.PHONY: eco-masks eco-masks-bad
+
+eco-masks: $(ECO_BUILD)/reports/eco_masks.txt
+
+$(ECO_BUILD)/reports/eco_masks.txt: $(ECO_BASE)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/gds_layer_diff.py
+	@mkdir -p $(@D)
+	@$(eco_layer_diff) --allowed $(ECO_MASKS_ALLOWED) > $@.new; status=$$?; tail -2 $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# V1 compared, where M2 alone may differ, must fail.
+eco-masks-bad: $(ECO_BUILD)/reports/eco_masks.txt
+	@mkdir -p $(ECO_BUILD)/tests
+	@$(eco_layer_diff) --layers V1 --allowed M2 > $(ECO_BUILD)/tests/masks_bad.log; status=$$?; tail -1 $(ECO_BUILD)/tests/masks_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  layers outside M2 differ: V1 drawing" $(ECO_BUILD)/tests/masks_bad.log; then \
+	    echo "PASS  the mask comparison rejects the change where M2 alone may differ"; \
+	  else \
+	    echo "FAIL  the mask comparison took the change where M2 alone may differ"; exit 1; \
+	  fi

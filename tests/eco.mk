@@ -90,7 +90,7 @@ ECO_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_MADE)
 
 eco-checks:
 	@status=0; \
-	for check in eco-test eco-test-netlist eco-patch-check eco-equiv eco-abstract eco-floorplan-routed; do \
+	for check in eco-test eco-test-netlist eco-patch-check eco-equiv eco-abstract eco-floorplan-routed eco-masks eco-paths; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in clock-report vt-report utilization clock-gating-report check-views; do \
 	  $(ECO_ON_LAYOUT) $$check || status=1; done; \
@@ -102,7 +102,7 @@ eco-checks:
 eco-checks-bad:
 	@status=0; \
 	for check in eco-test-before eco-start-bad eco-patch-check-bad eco-equiv-bad eco-spare-check-bad eco-splice-bad \
-	  eco-abstract-bad; do \
+	  eco-abstract-bad eco-masks-bad; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 eco-floorplan-routed: $(ECO_BUILD)/6_final.odb
