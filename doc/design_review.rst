@@ -211,3 +211,46 @@ was reviewed before the change, and the review left four findings.
      - The allowance of 10 ps below 1.0 would have let hold fall from +10.8 to +0.8 ps, while flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone.
      - The 10 ps allowance is for setup only. Hold stays at +6 ps or more in every mode at FF.
      - Hold at FF is +10.5 ps in func and in shift in signoff-7 and in the release run release-1.1, and setup at SS is +34.7 ps against 1.0's +28.9 ps. The layout's repairs now aim at a setup margin of 20 ps, since the corridor alone had left +19.3 ps.
+
+Release 1.2 review
+==================
+
+Release 1.2 fixes the lost frame report around a core reset in the metal and
+via layers alone, with the spare cells of 1.1. The plan for the change was
+reviewed against 1.1's RTL, documents and flow before any script was
+written, and the review left five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-28
+     - high
+     - An incremental route on the routed database moves neighbouring wires and clock trunks on M5 to M7 whatever their wire type, and a via counts on both of its metals, so the freeze of M5 to M9 and V4 to V8 would fail. Among the moved neighbours is ``u_regs``, which holds the worst hold path at FF (+10.5 ps).
+     - The patch nets are routed in a session of their own that reads 1.1's DEF with every other net turned into special wiring, on M2 to M4 only, and their wiring is spliced back into the DEF. The mapping refuses any pin change on a net that has wire or vias on M5 and above.
+     - The change's sign-off passes its frozen check with layers M5 to M9 and V4 to V8 (17 of 17 items, not N/A), and ``nets_rerouted`` is 13, the patch's own nets. ``make eco-masks`` finds only M2 to M4 and V1 to V3 different between the two GDS files. ``eco-splice-bad`` shows the splice rejecting a patch net on M5, a net with M5 wire in the patch list, and a change to any net outside it.
+   * - DR-29
+     - medium
+     - If ``frame_done`` lost its core reset, a summary held in the output register while ``tready`` rises in the reset's last cycles would never leave the port, yet ``frame_done`` would read 1 after the reset and ``frame_open`` would raise ABORTED too. One frame would be reported twice and its summary never sent.
+     - ``lce_out_stream`` is unchanged. Only the clear of the event request flops in ``lce_regs`` changes.
+     - The frame report sweep of the patched bench (``axil`` run) holds the summary at the port with ``tready`` rising at the reset's edges and checks exactly one report per started frame. With ``frame_done`` stripped of its reset, as a one-off trial, it failed at S+0 with "reported twice, by FRAME_DONE and ABORTED".
+   * - DR-30
+     - medium
+     - The rebuilt start GDS can never equal 1.1's as a file, because the GDS writer stamps the time, and no 1.1 reference is in the repository.
+     - The start layout is compared by a digest of the routed DEF from a rebuild of 1.1's commit, committed with the change.
+     - ``make eco-start`` stops when 1.1's rebuilt ``6_final.def`` differs from the digest in ``eco/frame_report``, and ``eco-start-bad`` (one wire moved by 54 nm) shows the stop.
+   * - DR-31
+     - medium
+     - A frozen start given as the flow's database cannot be read by the sign-off command where the formats differ, and a check that can't run fails.
+     - The frozen start is 1.1's routed DEF as make rebuilds it, read with the LEFs, copied into the change's build only after its digest check.
+     - The frozen check runs and passes in the change's sign-off (run release-1.2).
+   * - DR-32
+     - low
+     - The integration notes lift dont_touch from the spares that a change uses, and the flow's spare check would then stop the final stage on spares without dont_touch.
+     - The change's final stage puts dont_touch back on every spare after rewiring, and the change's own spare check counts used spares apart from free ones, by cluster.
+     - The final stage passes 1.1's spare check and the change's, which lists 3 used and 947 free spares by cluster (the 50 tie cells are neither). ``eco-spare-check-bad`` shows it rejecting a spare without dont_touch, a used spare outside the patch, a listed spare left unused, a moved spare and a resized one.

@@ -11,7 +11,9 @@ clock, reset and test it. The ports and registers are described in
 
 Every figure names the run that gave it. Run signoff-7 is the signed-off
 layout of release 1.1, and ``make signoff`` in it also gave the sensor's
-supply figures. Run integ-3 measured what signoff-7 does not report, with
+supply figures. Release 1.2 changes only a few wires of that layout, so the
+figures of release 1.1 hold for it unless the section Release 1.2 below says
+otherwise. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -389,11 +391,19 @@ lists them with their places. A fix goes as follows:
    mapped onto spares of the clusters nearest to the nets they join.
 2. Each used input is cut from its cluster's tie net and connected to its
    new net, and each used output to its loads. The dont_touch of the used
-   cells is lifted first, since the database refuses changes to them.
-3. The touched nets lose their wires and are routed again incrementally. The
-   placement and all other wires stay as they are.
+   cells is lifted first, since the database refuses changes to them, and
+   put back afterwards.
+3. The touched nets lose their wires and are routed again, on M2 to M4 only,
+   in a session of their own that holds every other net as special wiring.
+   Their wiring is then spliced into the layout's DEF. An incremental route
+   on the full database would also move neighbouring wires and clock trunks,
+   whatever their wire type.
 4. The patched netlist is proved equal to the changed RTL, and sign-off runs
-   again on extracted parasitics.
+   again on extracted parasitics, with a frozen check against the start
+   layout.
+
+Release 1.2 was made this way, and ``make`` repeats it from the committed
+files (*Yecla-LCE README*, Releases).
 
 A fix that needs a register uses a cluster's DFFHQNx1. Its clock pin already
 hangs on clk_core, on a branch without a clock gate, and it is timed like
@@ -402,3 +412,41 @@ register added this way is outside the chains, and the chains keep their
 lengths. The spares are RVT at x1 or x2 strength. A fix on a path with
 little slack can add a spare buffer from a neighbouring cluster. Spares that
 no fix uses keep their inputs tied low.
+
+Release 1.2
+===========
+
+Release 1.2 changes the clear of the event requests, so that a frame whose
+summary beat left just before a core reset is still reported by
+``FRAME_DONE`` (*Yecla-LCE interface*, Shared resources and collisions, and
+its note on release 1.1). It was made on release 1.1's routed layout with
+three spare cells and four moved pins, and needs new masks for M2, M3, M4,
+V1, V2 and V3 alone. The base layers, M1, M5 to M9, V4 to V8, the corridor,
+the straps and the supply pins are those of release 1.1. The figures below
+come from run signoff-8, which built both releases from one clean checkout.
+
+============================== =================================================================
+item                           release 1.2 against release 1.1
+============================== =================================================================
+masks                          M2, M3, M4, V1, V2, V3 differ (XOR of the two GDS files,
+                               ``make eco-masks``); M1 and every other layer are unchanged
+cells                          none added, removed, moved or resized; 3 spares now used
+nets                           13 rerouted: 3 new, 10 that gained or lost pins
+LEF abstract                   unchanged; the file handed off is release 1.1's, and the
+                               abstract of the new layout holds the same pins, shapes and
+                               obstructions (``make eco-abstract``)
+pins, outline, placement,      unchanged (sign-off frozen check)
+clock tree
+SDC of both modes              unchanged
+Liberty, SS                    2 of 1,368 tables moved by 0.5 ps or more, both the
+                               ``minimum_period`` of ``clk_cfg`` (+1.02 ps)
+Liberty, FF                    the same two tables (+0.83 ps); no port arc moved by 0.5 ps
+spares left                    947 free (16 in cluster 1, 19 in every other cluster), plus
+                               the 50 spare flops
+============================== =================================================================
+
+The used spares are all in cluster 1, near ``u_regs``: ``spare_1_nor2_0``,
+``spare_1_ao21_0`` and ``spare_1_nor2_2``. The chip's own timing needs no new
+budget, since no port arc moved. A chip that already holds release 1.1's
+abstract and views can take release 1.2's GDS, netlist, Liberty and SPEF in
+their place. ``make liberty-arcs`` lists the moved tables.

@@ -311,3 +311,11 @@ eco-masks-bad: $(ECO_BUILD)/reports/eco_masks.txt
 	  else \
 	    echo "FAIL  the mask comparison took the change where M2 alone may differ"; exit 1; \
 	  fi
+
+# Liberty tables and pin loads that moved between 1.1's views and the change's
+.PHONY: liberty-arcs
+
+liberty-arcs: eco-handoff
+	@for corner in ss ff; do echo "$$corner:"; \
+	  python3 scripts/liberty_arcs.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(ECO_HANDOFF)/$(DESIGN)_$$corner.lib || exit 1; \
+	done

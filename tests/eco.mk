@@ -90,7 +90,8 @@ ECO_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(ECO_MADE)
 
 eco-checks:
 	@status=0; \
-	for check in eco-test eco-test-netlist eco-patch-check eco-equiv eco-abstract eco-floorplan-routed eco-masks eco-paths; do \
+	for check in eco-test eco-test-netlist eco-patch-check eco-equiv eco-abstract eco-floorplan-routed eco-masks eco-paths \
+	  liberty-arcs; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in clock-report vt-report utilization clock-gating-report check-views; do \
 	  $(ECO_ON_LAYOUT) $$check || status=1; done; \
