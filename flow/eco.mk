@@ -319,3 +319,36 @@ liberty-arcs: eco-handoff
 	@for corner in ss ff; do echo "$$corner:"; \
 	  python3 scripts/liberty_arcs.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(ECO_HANDOFF)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
+
+# Picture of the patch: its nets' wiring on M2 to M4, the spares it uses and
+# the changed registers, in the change's routed DEF
+ECO_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py $(ECO_BUILD)/6_final.def --patch $(ECO_PATCH).txt \
+  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --lef $(ECO_LEFS)
+
+.PHONY: eco-picture eco-picture-bad
+
+eco-picture: $(ECO_BUILD)/6_final_patch.png
+
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/6_final.odb ;
+endif
+
+$(ECO_BUILD)/6_final_patch.png: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_1_patch_nets.txt $(ECO_PATCH).txt \
+  scripts/eco_picture.py scripts/unit_picture.py
+	@rm -f $@
+	$(ECO_PICTURE) --nets $(ECO_BUILD)/6_1_patch_nets.txt --out $@
+
+# A patch net that the DEF lacks must stop the picture.
+eco-picture-bad: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_1_patch_nets.txt $(ECO_PATCH).txt
+	@mkdir -p $(ECO_BUILD)/tests/picture_bad
+	@rm -f $(ECO_BUILD)/tests/picture_bad/patch.png
+	@{ cat $(ECO_BUILD)/6_1_patch_nets.txt; echo eco_$(ECO)_9; } > $(ECO_BUILD)/tests/picture_bad/6_1_patch_nets.txt
+	@$(ECO_PICTURE) --nets $(ECO_BUILD)/tests/picture_bad/6_1_patch_nets.txt --out $(ECO_BUILD)/tests/picture_bad/patch.png \
+	  > $(ECO_BUILD)/tests/picture_bad/run.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/tests/picture_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^eco picture: FAIL, .* not in .*: net eco_$(ECO)_9$$" $(ECO_BUILD)/tests/picture_bad/run.log \
+	      && [ ! -e $(ECO_BUILD)/tests/picture_bad/patch.png ]; then \
+	    echo "PASS  the patch picture stops on a net that the DEF lacks"; \
+	  else \
+	    echo "FAIL  the patch picture took a net that the DEF lacks"; exit 1; \
+	  fi
