@@ -30,6 +30,9 @@ signoff-7       sign-off  50ee459      +34.7     0          +10.5      0        
 release-1.1     release   50ee459      +34.7     0          +10.5      0         0               11,212
 integ-3         hand-off  50ee459      -         -          -          -         -               -
 views-3         hand-off  50ee459      +34.7     0          +10.5      -         -               -
+eco-1           sign-off  6987561      +34.7     0          +10.5      -         0               11,212
+signoff-8       sign-off  7163206      +34.7     0          +10.5      -         0               11,212
+release-1.2     release   7163206      +34.7     0          +10.5      -         0               11,212
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -88,3 +91,14 @@ views-3         hand-off  50ee459      +34.7     0          +10.5      -        
   ``make abstract-report`` on signoff-7's build folder, right after it.
 * views-3 (record *views-3* in ``views.rst``): the views of release 1.1
   timed in the wrapper against a slack check on signoff-7's layout.
+* eco-1 (``release-1.2.rst``): the first sign-off of release 1.2's metal-only
+  change on 1.1's layout, in the working build. 29 checks passed, the frozen
+  check among them with 13 nets rerouted; ``record`` failed for want of a
+  row. Overflow is ``-`` because the change's patch nets are routed in a
+  session of their own, whose global route saw only those nets.
+* signoff-8 (``release-1.2.rst``): ``make signoff`` with ``--record`` from a
+  clean clone, building release 1.1 and the change, both sign-off runs side
+  by side. SIGNOFF PASS for both, and every own check of both passed.
+* release-1.2 (``release-1.2.rst``): ``signoff run`` of the change's
+  configuration with ``--release`` in the same clone. SIGNOFF PASS, nothing
+  open.

@@ -16,3 +16,20 @@ yecla_lce,setup_slack_ns,0.034742
 yecla_lce,synth_cells,58142
 yecla_lce,timed_endpoints,55082
 yecla_lce,wire_length_um,422070
+yecla_lce_eco,bench_cycles_per_block,227.36
+yecla_lce_eco,bench_lanes,7
+yecla_lce_eco,bench_turnaround_cycles,6
+yecla_lce_eco,cell_area_um2,11211.6
+yecla_lce_eco,core_area_um2,25039
+yecla_lce_eco,cycles_per_block_at_8_lanes,198.94
+yecla_lce_eco,die_area_um2,26430.5
+yecla_lce_eco,excepted_endpoints,2395
+yecla_lce_eco,exceptions,17
+yecla_lce_eco,hold_slack_ns,0.010486
+yecla_lce_eco,max_delays_ns,12.5251
+yecla_lce_eco,period_ns,0.8417
+yecla_lce_eco,power_mw,73.8529
+yecla_lce_eco,setup_slack_ns,0.034742
+yecla_lce_eco,synth_cells,56791
+yecla_lce_eco,timed_endpoints,55084
+yecla_lce_eco,wire_length_um,422127
