@@ -403,7 +403,7 @@ lists them with their places. A fix goes as follows:
    layout.
 
 Release 1.2 was made this way, and ``make`` repeats it from the committed
-files (*Yecla-LCE README*, Releases).
+files (the repository's README, Releases).
 
 A fix that needs a register uses a cluster's DFFHQNx1. Its clock pin already
 hangs on clk_core, on a branch without a clock gate, and it is timed like
