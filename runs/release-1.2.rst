@@ -23,7 +23,8 @@ empty, three steps ran one after the other:
    build/signoff-release``, run release-1.2, which took 1,360 s.
 
 CI (``.ci/run`` with an empty ``HOME``) passed in another clean clone of the
-same commit in 1,084 s. Before these, run eco-1 signed off the change's
+same commit in 1,084 s, and again in a clean clone of ``c4c8238``, after the
+records and the patch picture had landed, in 1,103 s. Before these, run eco-1 signed off the change's
 layout in the working build of commit ``6987561``, with the same figures, and
 failed only ``record``, for want of a recorded row.
 
