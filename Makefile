@@ -5,6 +5,7 @@ all: place
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/lp.mk
 include tools/tools.mk
 include tests/tests.mk
 include tests/checks.mk

@@ -1,0 +1,86 @@
+# Release 1.3: release 1.2's RTL laid out again for less power
+# 1.1's floorplan and grid stages run unchanged in 1.3's build. Placement,
+# clock tree, routing and the ECO are 1.3's own (flow/lp), and the final
+# stage, GDS, views and hand-off follow 1.1's rules there.
+
+LP_BUILD ?= build/$(DESIGN)_lp
+LP_DIR = flow/lp
+LP_LEFS = $(ECO_LEFS)
+LP_COMMON = $(LP_DIR)/setup.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl $(LP_DIR)/fences.tcl $(LAYOUT_COMMON)
+LP_LAYOUT_ENV = $(LAYOUT_ENV) BUILD_DIR=$(LP_BUILD) UNIT_MEMBERS=$(LP_BUILD)/unit_members.tsv
+
+.PHONY: lp-place lp-cts lp-route lp-final lp-handoff lp-power-estimate
+
+# In 1.3's build, synthesis reads the patched copy of the RTL, and 1.1's
+# placement must not run.
+ifeq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
+override RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+
+$(LP_BUILD)/place.sum:
+	@echo "lp: 1.1's layout stages from placement on do not run in 1.3's build $(LP_BUILD)"; exit 1
+else
+
+$(LP_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define lp_stage
+	@mkdir -p $(LP_BUILD)/logs
+	@rm -f $@
+	$(LP_LAYOUT_ENV) /usr/bin/time -o $(LP_BUILD)/logs/$(2).time -f "$(2) %e s %M kB" \
+	  $(PNR) $(LP_DIR)/$(1).tcl > $(LP_BUILD)/logs/$(2).log 2>&1 || (tail -30 $(LP_BUILD)/logs/$(2).log; exit 1)
+endef
+
+# Synthesis, floorplan and grid
+$(LP_BUILD)/2_2_pdn.odb: $(ECO_SRC)/patched FORCE
+	@$(MAKE) --no-print-directory BUILD=$(LP_BUILD) floorplan
+
+$(LP_BUILD)/1_synth.v $(LP_BUILD)/2_1_floorplan.def: $(LP_BUILD)/2_2_pdn.odb ;
+
+# Units of the floorplan's netlist, for the fences
+$(LP_BUILD)/members.sum: $(LP_BUILD)/2_1_floorplan.def scripts/unit_members.py scripts/unit_picture.py
+$(LP_BUILD)/unit_members.tsv: $(LP_BUILD)/members.sum
+	$(PYTHON_EXE) scripts/unit_members.py $(LP_BUILD)/2_1_floorplan.def --lef $(LP_LEFS) --out $@ \
+	  > $(LP_BUILD)/logs/unit_members.log 2>&1 || (cat $(LP_BUILD)/logs/unit_members.log; rm -f $@; exit 1)
+
+lp-place: $(LP_BUILD)/3_place.odb
+lp-cts: $(LP_BUILD)/4_cts.odb
+lp-route: $(LP_BUILD)/5_route.odb
+
+$(LP_BUILD)/place.sum: $(LP_BUILD)/2_2_pdn.odb $(LP_BUILD)/unit_members.tsv $(LP_DIR)/place.tcl $(LP_DIR)/pins.txt \
+  flow/scan.tcl flow/spares.tcl $(LP_COMMON)
+$(LP_BUILD)/3_place.odb: $(LP_BUILD)/place.sum
+	$(call lp_stage,place,3_place)
+
+$(LP_BUILD)/3_place.def $(LP_BUILD)/3_place.v: $(LP_BUILD)/3_place.odb ;
+
+$(LP_BUILD)/cts.sum: $(LP_BUILD)/3_place.odb $(LP_DIR)/cts.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
+$(LP_BUILD)/4_cts.odb: $(LP_BUILD)/cts.sum
+	$(call lp_stage,cts,4_cts)
+
+$(LP_BUILD)/route.sum: $(LP_BUILD)/4_cts.odb $(LP_DIR)/route.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
+$(LP_BUILD)/5_route.odb: $(LP_BUILD)/route.sum
+	$(call lp_stage,route,5_route)
+
+$(LP_BUILD)/eco.sum: $(LP_BUILD)/5_route.odb $(LP_DIR)/eco.tcl flow/report.tcl $(LP_COMMON)
+$(LP_BUILD)/5_eco.odb: $(LP_BUILD)/eco.sum
+	$(call lp_stage,eco,5_eco)
+
+# Final stage, GDS and views by 1.1's rules on 1.3's build, with the ECO's
+# database taken as made
+lp-final: $(LP_BUILD)/5_eco.odb
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/5_eco.odb final views
+endif
+
+# Power of a stage at TT with a sign-off run's workload activity, for
+# judging a layout before its own sign-off run
+LP_POWER_STAGE ?= $(LP_BUILD)/5_route.odb
+LP_ACTIVITY ?= build/signoff/$(DESIGN)_eco/activity/activity.tcl
+
+lp-power-estimate:
+	@mkdir -p $(LP_BUILD)/logs
+	$(LAYOUT_ENV) STAGE_DB=$(LP_POWER_STAGE) ACTIVITY=$(LP_ACTIVITY) SPEF=$(LP_POWER_SPEF) \
+	  $(PNR) scripts/power_estimate.tcl > $(LP_BUILD)/logs/power_estimate.log 2>&1 \
+	  || (tail -20 $(LP_BUILD)/logs/power_estimate.log; exit 1)
+	@grep "^power:" $(LP_BUILD)/logs/power_estimate.log
