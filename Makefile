@@ -10,3 +10,4 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/checks.mk
 include tests/eco.mk
+include tests/inputs.mk

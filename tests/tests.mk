@@ -10,7 +10,7 @@ SIGNOFF_RECORD ?=
 .PHONY: test test-model test-sram test-unit test-search test-function test-flow test-early cases signoff \
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
-test: test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
+test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
   prove-mutants prove-mutants-bad test-function test-flow test-early
 	@echo "make test: every step passed"
 
