@@ -11,3 +11,4 @@ include tests/tests.mk
 include tests/checks.mk
 include tests/eco.mk
 include tests/inputs.mk
+include tests/lp.mk

@@ -1,0 +1,140 @@
+# Release 1.3: its fences, release 1.1's own checks on its layout, and its
+# hand-off
+
+LP_SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
+LP_RTL = $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+LP_HANDOFF = $(LP_BUILD)/handoff
+LP_WORK = $(LP_BUILD)/tests
+
+# 1.1's rules run on 1.3's build with the files of 1.3's own stages taken as
+# made, since 1.1's placement must not run there. The checks take the final
+# files as made too, as the change's checks do.
+LP_STAGES_MADE = $(addprefix -o $(LP_BUILD)/,3_place.odb 3_place.def 3_place.v 4_cts.odb 5_route.odb 5_eco.odb)
+LP_MADE = $(LP_STAGES_MADE) $(addprefix -o $(LP_BUILD)/,6_final.odb 6_final.def 6_final.v)
+LP_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_MADE)
+
+.PHONY: lp-check-fences lp-check-fences-bad lp-check-floorplan lp-equiv lp-equiv-place lp-equiv-final \
+  lp-abstract lp-abstract-bad lp-checks lp-checks-bad test-lp-flow test-lp-early
+
+# Fences
+LP_FENCES_DEF ?= $(LP_BUILD)/3_place.def
+check_fences = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_fences.py
+
+lp-check-fences: $(LP_FENCES_DEF)
+	$(check_fences) $(LP_FENCES_DEF) --settings flow/$(DESIGN).cfg.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl
+
+# A copy of the placed DEF with one fence's box cut to 85% of its height and
+# its cells pressed into the rest, one without a fence, and one with a member
+# moved out of its fence. Each must fail on its own line alone.
+LP_FENCES_BAD = $(LP_WORK)/fences_bad
+LP_FENCE_CASES = shrink:out:"fill [0-9.]* over the limit" drop:intra:"not in the DEF" \
+  move-out:cur:"1 members outside the fence"
+
+lp-check-fences-bad: $(LP_FENCES_DEF)
+	@mkdir -p $(LP_FENCES_BAD)
+	@status=0; for case in $(LP_FENCE_CASES); do \
+	  mode=$${case%%:*}; rest=$${case#*:}; fence=$${rest%%:*}; expected=$${rest#*:}; \
+	  python3 tests/fences/break_fences.py $$mode $(LP_FENCES_DEF) $(LP_FENCES_BAD)/$$mode.def --fence $$fence || status=1; \
+	  $(check_fences) $(LP_FENCES_BAD)/$$mode.def --settings flow/$(DESIGN).cfg.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl \
+	    > $(LP_FENCES_BAD)/$$mode.log; \
+	  result=$$?; grep "^FAIL" $(LP_FENCES_BAD)/$$mode.log; \
+	  if [ $$result -eq 1 ] && [ $$(grep -v "^FAIL  fence check:" $(LP_FENCES_BAD)/$$mode.log | grep -c "^FAIL") -eq 1 ] \
+	     && grep -q "^FAIL  fence $$fence: $$expected" $(LP_FENCES_BAD)/$$mode.log; then \
+	    echo "PASS  the fence check rejects the DEF broken by $$mode on fence $$fence"; \
+	  else \
+	    echo "FAIL  the fence check did not reject the DEF broken by $$mode on fence $$fence alone"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Floorplan of the placed layout, against 1.1's settings
+lp-check-floorplan: $(LP_BUILD)/3_place.odb
+	$(LP_ON_LAYOUT) check-floorplan
+
+# Equivalence with the patched RTL
+# The synthesized and placed netlists are proved by 1.1's rules in 1.3's
+# build, against the reference that they build there from the patched copy.
+lp-equiv-place: $(LP_BUILD)/3_place.odb
+	$(LP_ON_LAYOUT) equiv-place
+
+# 1.1's rules have none for the final netlist. It is proved by the placed
+# netlist's rule in a folder of its own, where it stands under that rule's
+# name beside a copy of the synthesis stages.
+LP_FINAL_EQUIV = $(LP_BUILD)/final_equiv
+
+lp-equiv-final: $(LP_BUILD)/6_final.v
+	@rm -rf $(LP_FINAL_EQUIV) && mkdir -p $(LP_FINAL_EQUIV)
+	cp $(LP_BUILD)/6_final.v $(LP_FINAL_EQUIV)/3_place.v
+	cp -r $(LP_BUILD)/stages $(LP_FINAL_EQUIV)/stages
+	$(MAKE) --no-print-directory BUILD=$(LP_FINAL_EQUIV) RTL_FILES="$(LP_RTL)" -o $(LP_FINAL_EQUIV)/3_place.odb equiv-place
+
+lp-equiv:
+	@status=0; \
+	$(LP_ON_LAYOUT) -k equiv-synth equiv-place || status=1; \
+	$(MAKE) --no-print-directory lp-equiv-final || status=1; \
+	exit $$status
+
+# Abstract
+# 1.3 keeps 1.1's pins, so its abstract must equal 1.1's hand-off.
+lp-abstract:
+	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
+	python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_HANDOFF)/$(DESIGN).lef
+
+# One pin shape moved by 54 nm in a copy of 1.3's abstract must fail.
+lp-abstract-bad:
+	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(LP_WORK)/abstract_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"RECT  0 (\d+\.\d+)", text); \
+	  sys.stdout.write(text[:match.start(1)] + f"{float(match.group(1)) + 0.054:.3f}" + text[match.end(1):])' \
+	  $(LP_HANDOFF)/$(DESIGN).lef > $(LP_WORK)/abstract_bad/$(DESIGN).lef
+	@python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_WORK)/abstract_bad/$(DESIGN).lef \
+	  > $(LP_WORK)/abstract_bad/run.log; \
+	  status=$$?; cat $(LP_WORK)/abstract_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  abstract differs: PIN " $(LP_WORK)/abstract_bad/run.log; then \
+	    echo "PASS  the abstract comparison rejects a moved pin shape in 1.3's abstract"; \
+	  else \
+	    echo "FAIL  the abstract comparison took a moved pin shape in 1.3's abstract"; exit 1; \
+	  fi
+
+# Hand-off
+# The views and layout by 1.1's rules on 1.3's build. Those files are named
+# one by one, since 1.1's handoff target brings the change's hand-off along
+# on any build but the change's own. 1.3's abstract is its own, and it must
+# equal 1.1's before the manifest is written.
+LP_HANDOFF_FILES = $(patsubst $(HANDOFF)/%,$(LP_HANDOFF)/%,$(HANDOFF_FILES))
+
+lp-handoff: lp-final $(HANDOFF)/$(DESIGN).lef
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_STAGES_MADE) $(LP_HANDOFF_FILES)
+	python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_HANDOFF)/$(DESIGN).lef
+	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(LP_BUILD) --handoff $(LP_HANDOFF) \
+	  --title "release 1.3: release 1.2's RTL laid out again for less power" > $(LP_HANDOFF)/MANIFEST
+	@cat $(LP_HANDOFF)/MANIFEST
+
+# Release 1.1's own checks on 1.3's layout
+lp-checks:
+	@status=0; \
+	for check in lp-check-fences lp-abstract lp-equiv; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in check-floorplan check-floorplan-routed clock-report vt-report utilization clock-gating-report \
+	  check-views; do \
+	  $(LP_ON_LAYOUT) $$check || status=1; done; \
+	$(LP_ON_LAYOUT) SCAN_RECORD=$(LP_BUILD)/scan_chains.txt check-scan || status=1; \
+	$(LP_ON_LAYOUT) XPROP_NETLIST=$(LP_BUILD)/6_final.v check-xprop-netlist || status=1; \
+	exit $$status
+
+# Bad inputs of those checks, on 1.3's files
+lp-checks-bad:
+	@status=0; \
+	for check in lp-check-fences-bad lp-abstract-bad; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in check-floorplan-bad check-floorplan-routed-bad clock-report-bad vt-report-bad utilization-bad \
+	  spare-check-bad clock-gating-report-bad check-scan-bad check-scan-spare-bad check-views-bad; do \
+	  $(LP_ON_LAYOUT) $$check || status=1; done; \
+	exit $$status
+
+# CI: 1.3 to placement, its floorplan, fences and equivalence, and the
+# early sign-off of its placed design
+test-lp-flow: lp-place lp-check-floorplan lp-check-fences lp-check-fences-bad lp-equiv-place
+
+test-lp-early: $(LP_BUILD)/3_place.def
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -D build=$(LP_BUILD) --early $(LP_BUILD)/3_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff-early-lp
