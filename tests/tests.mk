@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
 test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
-  prove-mutants prove-mutants-bad test-function test-flow test-early
+  prove-mutants prove-mutants-bad test-function test-lp-flow test-lp-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -69,24 +69,30 @@ test-flow: clock-gating-synth clock-gating-report-bad place check-floorplan chec
 test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
-# Everything from synthesis to GDS and the hand-off, for release 1.1 and for
-# the change made on its layout, the project's own checks of both, both
-# sign-off runs side by side, and the sensor's supply figures from 1.1's IR
-# drop. Every step runs even when an earlier one fails. A recorded run renews
-# the change's figures, and 1.1's run is held to the figures on record.
+# Everything from synthesis to GDS and the hand-off, for release 1.1, for the
+# change made on its layout and for release 1.3, the project's own checks of
+# all three, the three sign-off runs side by side, and the sensor's supply
+# figures from 1.1's IR drop. Every step runs even when an earlier one fails.
+# A recorded run renews 1.3's figures. 1.1's and 1.2's runs are not recorded,
+# and their record checks hold them to the figures on record.
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-SIGNOFF_SIDE_JOBS ?= 7
+SIGNOFF_SIDE_JOBS ?= 5
 
 signoff: final views handoff eco-handoff
 	status=0; \
+	$(MAKE) -k lp-final || status=1; \
+	$(MAKE) -k lp-handoff || status=1; \
 	$(MAKE) -k flow-checks flow-checks-bad check-floorplan check-floorplan-routed check-floorplan-routed-bad \
 	  check-scan check-scan-bad check-scan-spare-bad check-xprop check-xprop-bad \
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
 	$(MAKE) -k eco-checks eco-checks-bad || status=1; \
+	$(MAKE) -k lp-checks lp-checks-bad || status=1; \
+	mkdir -p $(LP_BUILD); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(BUILD)/signoff.log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RECORD) > $(ECO_BUILD)/signoff.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(ECO_BUILD)/signoff.log 2>&1 & second=$$!; \
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log; \
 	$(MAKE) -k sensor-supply sensor-supply-bad || status=1; \
 	exit $$status
