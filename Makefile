@@ -6,6 +6,7 @@ all: place
 include flow/flow.mk
 include flow/eco.mk
 include flow/lp.mk
+include flow/power.mk
 include tools/tools.mk
 include tests/tests.mk
 include tests/checks.mk
