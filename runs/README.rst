@@ -33,6 +33,7 @@ views-3         hand-off  50ee459      +34.7     0          +10.5      -        
 eco-1           sign-off  6987561      +34.7     0          +10.5      -         0               11,212
 signoff-8       sign-off  7163206      +34.7     0          +10.5      -         0               11,212
 release-1.2     release   7163206      +34.7     0          +10.5      -         0               11,212
+breakdown-1     power     7163206      -         -          -          -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -102,3 +103,8 @@ release-1.2     release   7163206      +34.7     0          +10.5      -        
 * release-1.2 (``release-1.2.rst``): ``signoff run`` of the change's
   configuration with ``--release`` in the same clone. SIGNOFF PASS, nothing
   open.
+* breakdown-1 (``power-breakdown.rst``): ``make power-breakdown`` on
+  signoff-8's sign-off run folder, the power of release 1.2 by group, unit,
+  layout step and cell type, with the leakage at SS and estimates for the
+  levers of release 1.3. The standard cells draw 35.84 mW, so the cut is
+  3.58 mW.
