@@ -55,11 +55,11 @@ $(LP_BUILD)/3_place.odb: $(LP_BUILD)/place.sum
 
 $(LP_BUILD)/3_place.def $(LP_BUILD)/3_place.v: $(LP_BUILD)/3_place.odb ;
 
-$(LP_BUILD)/cts.sum: $(LP_BUILD)/3_place.odb $(LP_DIR)/cts.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
+$(LP_BUILD)/cts.sum: $(LP_BUILD)/3_place.odb $(LP_DIR)/cts.tcl $(LP_DIR)/scan_order.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
 $(LP_BUILD)/4_cts.odb: $(LP_BUILD)/cts.sum
 	$(call lp_stage,cts,4_cts)
 
-$(LP_BUILD)/route.sum: $(LP_BUILD)/4_cts.odb $(LP_DIR)/route.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
+$(LP_BUILD)/route.sum: $(LP_BUILD)/4_cts.odb $(LP_DIR)/route.tcl $(LP_DIR)/recovery.tcl flow/report.tcl flow/spares.tcl $(LP_COMMON)
 $(LP_BUILD)/5_route.odb: $(LP_BUILD)/route.sum
 	$(call lp_stage,route,5_route)
 

@@ -38,6 +38,27 @@ def unit_name(label, name):
     return prefixes[0] if unit != unit_picture.OTHER else "other"
 
 
+# A cell voted into a lane whose neighbours sit in several lanes serves them
+# all, such as a buffer of a bus that reaches every lane. It is named by all
+# its lanes, so that only a fence that holds each of them takes it.
+def shared_lanes(components, nets, labels):
+    neighbours = collections.defaultdict(set)
+    for _, members in nets:
+        cells = {inst for inst, pin in members if pin not in unit_picture.SKIPPED_PINS and inst in components}
+        if len(cells) < 2 or len(cells) > unit_picture.MAX_NET_PINS:
+            continue
+        for inst in cells:
+            neighbours[inst].update(cells - {inst})
+    shared = {}
+    for name, (unit, lane) in labels.items():
+        if lane is None or unit_picture.unit_of_name(name) is not None:
+            continue
+        lanes = {labels[other][1] for other in neighbours[name] if other in labels and labels[other][1] is not None}
+        if len(lanes) > 1:
+            shared[name] = "g_lane[" + ",".join(str(lane) for lane in sorted(lanes)) + "]"
+    return shared
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -48,6 +69,7 @@ def main():
     sizes = unit_picture.read_sizes(args.lef)
     components, nets = read_def(args.def_file)
     labels, seeded = unit_picture.assign_units(components, nets)
+    shared = shared_lanes(components, nets, labels)
 
     areas = collections.Counter()
     counts = collections.Counter()
@@ -59,13 +81,16 @@ def main():
             if name not in labels:
                 unplaced.append(name)
                 continue
-            unit = unit_name(labels[name], name)
+            unit = shared.get(name) or unit_name(labels[name], name)
             width, height = sizes[master]
             areas[unit] += width * height
             counts[unit] += 1
             out.write(f"{name}\t{unit}\t{width * height:.5f}\n")
     for unit in sorted(areas):
+        if "," in unit:
+            continue
         print(f"{unit:16s} {counts[unit]:7d} cells {areas[unit]:9.1f} um2")
+    print(f"{len(shared)} cells shared by lanes, {sum(areas[unit] for unit in areas if ',' in unit):.1f} um2")
     print(f"{seeded} cells named by their unit, {sum(counts.values()) - seeded} by their neighbours, "
           f"{len(unplaced)} in no unit")
     # A netlist without nets, or one whose names lost their hierarchy, leaves

@@ -75,18 +75,28 @@ lp-equiv:
 
 # Abstract
 # 1.3 keeps 1.1's pins, so its abstract must equal 1.1's hand-off.
+# The threshold implant layers' obstructions follow each cell's flavour, so
+# 1.3's differ from 1.1's by design. They are compared apart, and the rest
+# must be equal.
+IMPLANT_LAYERS = LVTN LVTP RVTN RVTP SLVTN SLVTP
+
 lp-abstract:
 	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
-	python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(LP_WORK)/abstract
+	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract/release_1.1.lef
+	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract/release_1.3.lef
+	python3 scripts/lef_same.py $(LP_WORK)/abstract/release_1.1.lef $(LP_WORK)/abstract/release_1.3.lef
 
 # One pin shape moved by 54 nm in a copy of 1.3's abstract must fail.
 lp-abstract-bad:
 	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(LP_WORK)/abstract_bad
+	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract_bad/release_1.1.lef
+	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract_bad/release_1.3.lef
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"RECT  0 (\d+\.\d+)", text); \
 	  sys.stdout.write(text[:match.start(1)] + f"{float(match.group(1)) + 0.054:.3f}" + text[match.end(1):])' \
-	  $(LP_HANDOFF)/$(DESIGN).lef > $(LP_WORK)/abstract_bad/$(DESIGN).lef
-	@python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_WORK)/abstract_bad/$(DESIGN).lef \
+	  $(LP_WORK)/abstract_bad/release_1.3.lef > $(LP_WORK)/abstract_bad/$(DESIGN).lef
+	@python3 scripts/lef_same.py $(LP_WORK)/abstract_bad/release_1.1.lef $(LP_WORK)/abstract_bad/$(DESIGN).lef \
 	  > $(LP_WORK)/abstract_bad/run.log; \
 	  status=$$?; cat $(LP_WORK)/abstract_bad/run.log; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  abstract differs: PIN " $(LP_WORK)/abstract_bad/run.log; then \
@@ -99,12 +109,12 @@ lp-abstract-bad:
 # The views and layout by 1.1's rules on 1.3's build. Those files are named
 # one by one, since 1.1's handoff target brings the change's hand-off along
 # on any build but the change's own. 1.3's abstract is its own, and it must
-# equal 1.1's before the manifest is written.
+# equal 1.1's, bar the implant layers, before the manifest is written.
 LP_HANDOFF_FILES = $(patsubst $(HANDOFF)/%,$(LP_HANDOFF)/%,$(HANDOFF_FILES))
 
 lp-handoff: lp-final $(HANDOFF)/$(DESIGN).lef
 	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_STAGES_MADE) $(LP_HANDOFF_FILES)
-	python3 scripts/lef_same.py $(HANDOFF)/$(DESIGN).lef $(LP_HANDOFF)/$(DESIGN).lef
+	$(MAKE) --no-print-directory lp-abstract
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(LP_BUILD) --handoff $(LP_HANDOFF) \
 	  --title "release 1.3: release 1.2's RTL laid out again for less power" > $(LP_HANDOFF)/MANIFEST
 	@cat $(LP_HANDOFF)/MANIFEST

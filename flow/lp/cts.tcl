@@ -4,6 +4,7 @@ read_db $::env(BUILD_DIR)/3_place.odb
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/report.tcl
 set block [ord::get_db_block]
+lp_fences_drop
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well
@@ -165,6 +166,10 @@ if {$last ne ""} {
   estimate_parasitics -placement
   puts [format "cts: last delay buffer %s, clocks %.1f ps apart" $best $best_gap]
 }
+
+# Scan chains by clock leaf
+source $lp_dir/scan_order.tcl
+lp_scan_reorder
 
 # Timing repair
 # The SDC is read again now that the tree exists, so that the port budgets

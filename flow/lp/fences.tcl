@@ -31,6 +31,21 @@ proc lp_fences_create {members_file} {
     set insts {}
     foreach unit $members {
       if {![dict exists $units $unit]} { error "fences: unit $unit of fence $fence has no cells" }
+    }
+    # Cells shared by lanes join a fence that holds each of their lanes.
+    set taken {}
+    dict for {unit entries} $units {
+      if {$unit in $members} {
+        lappend taken $unit
+      } elseif {[regexp {^g_lane\[([0-9,]+)\]$} $unit -> lanes] && [string first , $lanes] >= 0} {
+        set inside 1
+        foreach lane [split $lanes ,] {
+          if {"g_lane\[$lane\]" ni $members} { set inside 0 }
+        }
+        if {$inside} { lappend taken $unit }
+      }
+    }
+    foreach unit $taken {
       foreach entry [dict get $units $unit] {
         lassign $entry name cell_area
         set inst [$block findInst $name]
@@ -99,4 +114,21 @@ proc lp_fences_adopt {} {
     }
   }
   puts "fences: $adopted new cells joined the fence they stand in"
+}
+
+# The fences hold the units through global placement. From the clock tree
+# on, the tree builder keeps its buffers out of exclusive regions, which
+# left every leaf buffer in the channels, so the fences go once the units
+# are placed.
+proc lp_fences_drop {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  puts "fences: $count fences taken off after placement"
 }

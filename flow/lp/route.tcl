@@ -27,8 +27,8 @@ puts $handle [string trim $lengths]
 close $handle
 
 # Power recovery on global routes
-# Cells with setup slack beyond the margin are sized down and moved to
-# slower flavours. The paths into and out of the SRAMs stay as they are,
+# Cells with setup slack beyond the margin move to slower flavours, and scan
+# flops shrink. The paths into and out of the SRAMs stay as they are,
 # because the SRAMs' timing is a typical view alone.
 estimate_parasitics -global_routing
 puts [format "route: after global routing setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
@@ -38,10 +38,14 @@ set sram_cells [get_cells -quiet [concat \
   [get_fanout -from [get_pins -quiet $sram_pins -filter "direction == output"] -flat -only_cells]]]
 set sram_cells [get_cells -quiet $sram_cells -filter "ref_name !~ fakeram*"]
 puts "route: [llength $sram_cells] cells on SRAM paths kept out of recovery"
+# Setup is repaired first, so that recovery starts from met timing.
 global_route -start_incremental
-set_dont_touch $sram_cells
-repair_timing -recover_power $recovery_percent -setup_margin $recovery_setup_margin
-unset_dont_touch $sram_cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -global_routing
+puts [format "route: after setup repair %.1f ps" [worst_slack -max]]
+source $lp_dir/recovery.tcl
+lp_recover_power $recovery_setup_margin $sram_cells
 source $flow_dir/spares.tcl
 spare_check recovery
 estimate_parasitics -global_routing
