@@ -14,7 +14,8 @@ LP_MADE = $(LP_STAGES_MADE) $(addprefix -o $(LP_BUILD)/,6_final.odb 6_final.def 
 LP_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_MADE)
 
 .PHONY: lp-check-fences lp-check-fences-bad lp-check-floorplan lp-equiv lp-equiv-place lp-equiv-final \
-  lp-abstract lp-abstract-bad lp-checks lp-checks-bad test-lp-flow test-lp-early
+  lp-abstract lp-abstract-bad lp-checks lp-checks-bad test-lp-flow test-lp-early lp-clock-gating-synth \
+  lp-clock-gating-synth-bad
 
 # Fences
 LP_FENCES_DEF ?= $(LP_BUILD)/3_place.def
@@ -143,7 +144,16 @@ lp-checks-bad:
 
 # CI: 1.3 to placement, its floorplan, fences and equivalence, and the
 # early sign-off of its placed design
-test-lp-flow: lp-place lp-check-floorplan lp-check-fences lp-check-fences-bad lp-equiv-place
+test-lp-flow: lp-place lp-check-floorplan lp-check-fences lp-check-fences-bad lp-equiv-place \
+  lp-clock-gating-synth lp-clock-gating-synth-bad
+
+# The clock gating report on 1.3's synthesized netlist, and on it with one
+# gate taken out
+lp-clock-gating-synth: $(LP_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory clock-gating-report CLOCK_GATING_NETLIST=$(LP_BUILD)/1_synth.v
+
+lp-clock-gating-synth-bad: $(LP_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/1_synth.v clock-gating-report-bad
 
 test-lp-early: $(LP_BUILD)/3_place.def
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -D build=$(LP_BUILD) --early $(LP_BUILD)/3_place.def -j $(SIGNOFF_JOBS) \

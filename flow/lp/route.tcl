@@ -51,9 +51,11 @@ spare_check recovery
 estimate_parasitics -global_routing
 puts [format "route: after recovery setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Setup and hold repair after recovery, and the touched nets routed again
+# Setup and hold repair after recovery, and the touched nets routed again.
+# Setup repair now aims at recovery's margin, since at the stage's own it
+# put back most of what recovery took.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $recovery_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 lp_fences_adopt
 detailed_placement
