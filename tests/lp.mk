@@ -15,7 +15,7 @@ LP_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_MADE)
 
 .PHONY: lp-check-fences lp-check-fences-bad lp-check-floorplan lp-equiv lp-equiv-place lp-equiv-final \
   lp-abstract lp-abstract-bad lp-checks lp-checks-bad test-lp-flow test-lp-early lp-clock-gating-synth \
-  lp-clock-gating-synth-bad
+  lp-clock-gating-synth-bad lp-liberty-arcs
 
 # Fences
 LP_FENCES_DEF ?= $(LP_BUILD)/3_place.def
@@ -158,3 +158,9 @@ lp-clock-gating-synth-bad: $(LP_BUILD)/1_synth.v
 test-lp-early: $(LP_BUILD)/3_place.def
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -D build=$(LP_BUILD) --early $(LP_BUILD)/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff-early-lp
+
+# Timing arcs and pin loads of 1.3's views that differ from 1.1's
+lp-liberty-arcs:
+	@for corner in ss ff; do echo "$$corner:"; \
+	  python3 scripts/liberty_arcs.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(LP_HANDOFF)/$(DESIGN)_$$corner.lib; \
+	done

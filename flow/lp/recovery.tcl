@@ -1,10 +1,37 @@
 # Power recovery by slack
 
-# One step towards the slowest flavour, and scan flops down to x1
+# Sizes of each cell family and flavour that the flow may use
+proc lp_sizes {} {
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+?)x(\d+)(?:p(\d+))?([A-Za-z]*)(_ASAP7_75t_(?:R|L|SL))$} $name -> stem whole part suffix flavour]} continue
+      set barred 0
+      foreach pattern $::dont_use { if {[string match $pattern $name]} { set barred 1 } }
+      if {$barred} continue
+      dict lappend sizes "$stem $suffix $flavour" [list [expr {$whole + ($part eq "" ? 0 : "0.$part")}] $name]
+    }
+  }
+  dict map {family list} $sizes { lsort -real -index 0 $list }
+}
+
+# One step towards the slowest flavour; once at RVT, one size smaller; scan
+# flops straight to x1
 proc lp_recovered_master {master} {
   if {[regexp {^(SDFHx)[234](_ASAP7_75t_(?:R|L|SL))$} $master -> family flavour]} { return ${family}1$flavour }
   if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} { return ${stem}L }
   if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} { return ${stem}R }
+  if {[string match SDF* $master] || [string match DFF* $master]} { return "" }
+  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?([A-Za-z]*)(_ASAP7_75t_R)$} $master -> stem whole part suffix flavour]} { return "" }
+  set family "$stem $suffix $flavour"
+  if {![dict exists $::lp_sizes $family]} { return "" }
+  set smaller ""
+  foreach entry [dict get $::lp_sizes $family] {
+    lassign $entry size name
+    if {$name eq $master} { return $smaller }
+    set smaller $name
+  }
   return ""
 }
 
@@ -51,11 +78,12 @@ proc lp_try_batch {changes margin misses} {
   return 0
 }
 
-# Cells whose every path has slack beyond the margin move a flavour slower,
-# and scan flops shrink, most slack first. Clock cells, dont_touch cells and
+# Cells whose every path has slack beyond the margin move a flavour slower
+# or a size smaller, and scan flops shrink, most slack first. Clock cells, dont_touch cells and
 # the given ones stay.
 proc lp_recover_power {margin excluded} {
   set block [ord::get_db_block]
+  set ::lp_sizes [lp_sizes]
   set keep {}
   foreach inst $excluded { dict set keep [get_full_name $inst] 1 }
   set misses [lp_electrical_misses]

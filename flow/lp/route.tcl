@@ -51,12 +51,13 @@ spare_check recovery
 estimate_parasitics -global_routing
 puts [format "route: after recovery setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Setup and hold repair after recovery, and the touched nets routed again.
-# Setup repair now aims at recovery's margin, since at the stage's own it
-# put back most of what recovery took.
+# Hold repair after recovery, and the touched nets routed again. Setup
+# repair then mends only what hold repair broke: aiming at a margin, even at
+# recovery's own, it put back 4,000 to 10,000 of recovery's swaps, since the
+# repair aims about 1% of the period beyond its margin.
 repair_design
-repair_timing -setup -setup_margin $recovery_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0
 lp_fences_adopt
 detailed_placement
 file delete $congestion
