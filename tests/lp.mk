@@ -28,8 +28,8 @@ lp-check-fences: $(LP_FENCES_DEF)
 # its cells pressed into the rest, one without a fence, and one with a member
 # moved out of its fence. Each must fail on its own line alone.
 LP_FENCES_BAD = $(LP_WORK)/fences_bad
-LP_FENCE_CASES = shrink:out:"fill [0-9.]* over the limit" drop:intra:"not in the DEF" \
-  move-out:cur:"1 members outside the fence"
+LP_FENCE_CASES = shrink:lanes_east:"fill [0-9.]* over the limit" drop:lanes_west:"not in the DEF" \
+  move-out:lanes_west:"1 members outside the fence"
 
 lp-check-fences-bad: $(LP_FENCES_DEF)
 	@mkdir -p $(LP_FENCES_BAD)

@@ -72,9 +72,9 @@ def drop(text, fence):
 def move_out(text, fence):
     _, boxes = region_boxes(text, fence)
     _, members = group_members(text, fence)
-    x0, y0, x1, y1 = boxes[0]
+    east = max(box[2] for box in boxes)
     target = members[0]
-    text = move_components(text, lambda name, x, y: (x1 + 10000, y) if name == target else None)
+    text = move_components(text, lambda name, x, y: (east + 10000, y) if name == target else None)
     print(f"break_fences: {target} moved out of {fence}")
     return text
 
