@@ -15,7 +15,7 @@ LP_ON_LAYOUT = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_MADE)
 
 .PHONY: lp-check-fences lp-check-fences-bad lp-check-floorplan lp-equiv lp-equiv-place lp-equiv-final \
   lp-abstract lp-abstract-bad lp-checks lp-checks-bad test-lp-flow test-lp-early lp-clock-gating-synth \
-  lp-clock-gating-synth-bad lp-liberty-arcs
+  lp-clock-gating-synth-bad lp-liberty-arcs lp-pictures lp-pictures-bad
 
 # Fences
 LP_FENCES_DEF ?= $(LP_BUILD)/3_place.def
@@ -164,3 +164,27 @@ lp-liberty-arcs:
 	@for corner in ss ff; do echo "$$corner:"; \
 	  python3 scripts/liberty_arcs.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(LP_HANDOFF)/$(DESIGN)_$$corner.lib; \
 	done
+
+# Pictures of 1.3's placement: each unit in its colour, and the flight lines
+# between the units, as wide as the nets between them
+LP_PICTURE_DEF ?= $(LP_BUILD)/3_place.def
+LP_PICTURE_TITLE ?= release 1.3
+
+lp-pictures: $(LP_PICTURE_DEF)
+	$(PYTHON_EXE) scripts/unit_picture.py $(LP_PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(LP_BUILD)/3_place_units.png
+	$(PYTHON_EXE) scripts/flight_lines.py $(LP_PICTURE_DEF) --platform $(PLATFORM_DIR) --title "$(LP_PICTURE_TITLE)" \
+	  --out $(LP_BUILD)/3_place_lines.png
+
+# Without its nets, most cells of the DEF belong to no unit and the flight
+# lines must fail.
+lp-pictures-bad: $(LP_PICTURE_DEF)
+	@mkdir -p $(LP_WORK)/pictures_bad
+	sed '/^NETS/,/^END NETS/{/^NETS\|^END NETS/!d}' $(LP_PICTURE_DEF) > $(LP_WORK)/pictures_bad/no_nets.def
+	@$(PYTHON_EXE) scripts/flight_lines.py $(LP_WORK)/pictures_bad/no_nets.def --platform $(PLATFORM_DIR) --title bad \
+	  --out $(LP_WORK)/pictures_bad/no_nets.png > $(LP_WORK)/pictures_bad/run.log 2>&1; \
+	  status=$$?; tail -1 $(LP_WORK)/pictures_bad/run.log; \
+	  if [ $$status -eq 1 ] && grep -q "most cells are in no unit" $(LP_WORK)/pictures_bad/run.log; then \
+	    echo "PASS  the flight lines reject a DEF without nets"; \
+	  else \
+	    echo "FAIL  the flight lines took a DEF without nets"; exit 1; \
+	  fi
