@@ -34,6 +34,13 @@ eco-1           sign-off  6987561      +34.7     0          +10.5      -        
 signoff-8       sign-off  7163206      +34.7     0          +10.5      -         0               11,212
 release-1.2     release   7163206      +34.7     0          +10.5      -         0               11,212
 breakdown-1     power     7163206      -         -          -          -         -               -
+lp-1            power     2f96b4d      +20.9     0          +2.8       0         0               11,383
+lp-2            power     2f96b4d+     +26.4     0          -1.5       0         0               11,087
+lp-3            power     dda0c09      +25.9     0          +9.2       0         0               10,951
+lp-4            power     2beabdb+     +19.9     0          +8.9       0         0               10,896
+lp-5            power     2beabdb      +21.8     0          +8.8       0         0               10,948
+lp-6            power     2beabdb+     +20.2     0          +9.5       0         0               10,845
+lp-7            power     b4096fe      +10.2     0          +9.4       0         0               10,834
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -108,3 +115,12 @@ breakdown-1     power     7163206      -         -          -          -        
   layout step and cell type, with the leakage at SS and estimates for the
   levers of release 1.3. The standard cells draw 35.84 mW, so the cut is
   3.58 mW.
+* lp-1 to lp-7 (``lp-1.rst`` to ``lp-7.rst``): the layouts of release 1.3,
+  each taken to GDS by 1.3's flow and priced by the sign-off's power check
+  alone (``--only power``) and ``make power-breakdown``. Slack and area are the
+  flow's own on the final database (area less the SRAMs); ``+`` marks a
+  commit with settings changed in a worktree, as each record says. The
+  standard cells drew 36.56, 36.42, 35.55, 34.36, 35.35, 34.12 and 34.01 mW,
+  against 35.84 mW in signoff-8 and a goal of 32.26 mW. lp-7's settings are
+  release 1.3's. A full sign-off run on lp-7's layout read setup +18.1 ps at
+  SS and hold +9.0 ps at FF.

@@ -5,16 +5,16 @@ lp-1 to lp-3 lost on wire what they gained elsewhere, so before the fourth
 layout the fences were weighed one by one at placement, on lp-3's floorplan
 and netlist, by the half-perimeter wire of the legal placement:
 
-================================================ ================ =========
-fences                                           wire at placement setup
-================================================ ================ =========
-release 1.1 (none, density 0.62)                 371,290 um       -48.0 ps
-none, density 0.70                               341,519 um       -57.1 ps
-the two lane fences, density 0.70                356,517 um       -120.2 ps
-the plan's five (lp-3)                           402,416 um       -146.6 ps
-the two lane fences, density 0.75                346,908 um       -97.0 ps
-the two lane fences, density 0.80                330,124 um       -129.5 ps
-================================================ ================ =========
+================================= ================= =========
+fences                            wire at placement setup
+================================= ================= =========
+release 1.1 (none, density 0.62)  371,290 um        -48.0 ps
+none, density 0.70                341,519 um        -57.1 ps
+the two lane fences, 0.70         356,517 um        -120.2 ps
+the plan's five (lp-3), 0.70      402,416 um        -146.6 ps
+the two lane fences, 0.75         346,908 um        -97.0 ps
+the two lane fences, 0.80         330,124 um        -129.5 ps
+================================= ================= =========
 
 The lane band costs 4% of wire at placement. The fences of ``u_cur`` and
 ``u_intra`` at the band's ends and of ``u_out`` on the east edge cost another
