@@ -72,8 +72,8 @@ eco-start-bad: $(ECO_START_DEF)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  position = text.index("+ ROUTED", text.index("\nNETS ")); match = re.compile(r"\( (\d+) (\d+) \)").search(text, position); \
 	  sys.stdout.write(text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):])' \
-	  $(ECO_START_DEF) > $(ECO_BUILD)/start_bad/6_final.def
-	@if $(MAKE) --no-print-directory ECO_START_DEF=$(ECO_BUILD)/start_bad/6_final.def \
+	  $(ECO_START_DEF) > $(ECO_BUILD)/start_bad/moved_wire.def
+	@if $(MAKE) --no-print-directory ECO_START_DEF=$(ECO_BUILD)/start_bad/moved_wire.def \
 	      ECO_BUILD=$(ECO_BUILD)/start_bad eco-start > $(ECO_BUILD)/start_bad/run.log 2>&1; then \
 	    cat $(ECO_BUILD)/start_bad/run.log; echo "FAIL  the ECO took a changed start layout"; exit 1; \
 	  elif grep -q "is not release 1.1's routed layout" $(ECO_BUILD)/start_bad/run.log; then \
