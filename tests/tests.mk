@@ -71,12 +71,15 @@ test-early: $(BUILD)/3_place.def
 
 # Everything from synthesis to GDS and the hand-off, for release 1.1, for the
 # change made on its layout and for release 1.3, the project's own checks of
-# all three, the three sign-off runs side by side, and the sensor's supply
-# figures from 1.1's IR drop. Every step runs even when an earlier one fails.
-# A recorded run renews 1.3's figures. 1.1's and 1.2's runs are not recorded,
-# and their record checks hold them to the figures on record.
+# all three, the sign-off runs, and the sensor's supply figures from 1.1's IR
+# drop. Every step runs even when an earlier one fails. 1.1's and 1.2's runs
+# go side by side and 1.3's after them, since three side by side took more
+# than the machine's 47 GB and one was killed. A recorded run renews 1.3's
+# figures. 1.1's and 1.2's runs are not recorded, and their record checks
+# hold them to the figures on record.
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_SIDE_JOBS ?= 7
+SIGNOFF_JOBS_ALONE ?= 14
 
 signoff: final views handoff eco-handoff
 	status=0; \
@@ -91,8 +94,8 @@ signoff: final views handoff eco-handoff
 	mkdir -p $(LP_BUILD); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(BUILD)/signoff.log 2>&1 & first=$$!; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(ECO_BUILD)/signoff.log 2>&1 & second=$$!; \
-	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 & third=$$!; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log; \
 	$(MAKE) -k sensor-supply sensor-supply-bad || status=1; \
 	exit $$status
