@@ -13,7 +13,8 @@ Every figure names the run that gave it. Run signoff-7 is the signed-off
 layout of release 1.1, and ``make signoff`` in it also gave the sensor's
 supply figures. Release 1.2 changes only a few wires of that layout, so the
 figures of release 1.1 hold for it unless the section Release 1.2 below says
-otherwise. Run integ-3 measured what signoff-7 does not report, with
+otherwise. Release 1.3 is a new layout of the same block, and the section
+Release 1.3 gives what differs. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -450,3 +451,45 @@ The used spares are all in cluster 1, near ``u_regs``: ``spare_1_nor2_0``,
 budget, since no port arc moved. A chip that already holds release 1.1's
 abstract and views can take release 1.2's GDS, netlist, Liberty and SPEF in
 their place. ``make liberty-arcs`` lists the moved tables.
+
+Release 1.3
+===========
+
+Release 1.3 lays release 1.2's RTL out again for less power, as a full mask
+set. It drops in where release 1.2 sits: the outline, keep-out, corridor,
+strap pins, signal pins and the M8 and M9 supply straps are release 1.1's,
+and so is the SDC of both modes. Every cell may have moved, so the chip takes
+new masks for every layer and new views. Release 1.3 is not signed off: its
+standard cells miss the power goal of 90% of release 1.2's, and every other
+check passes. The figures below come from run signoff-9, which built all
+three releases from one clean checkout and ran their sign-off.
+
+============================== =================================================================
+item                           release 1.3 against release 1.2
+============================== =================================================================
+masks                          all layers new (a new placement, clock tree and routing)
+LEF abstract                   the same pins, pin shapes and obstructions on every routing and
+                               cut layer (``make lp-abstract``); the obstructions on the
+                               threshold implant layers (LVTN to SLVTP) differ, since the
+                               cells' flavours do, and 1.3's own file is handed off
+SDC of both modes              unchanged
+power at TT, workload run      72.0 mW, of which 34.006 mW in the standard cells
+                               (1.836 mW, 5.1%, under 1.2's 35.842 mW) and 38.0 mW in the
+                               SRAMs
+leakage at SS, standard cells  0.654 mW (1.2: 0.913 mW)
+clock insertion (tree report)  227 ps at SS (1.2: 246 ps); skew 22.9 ps
+static IR drop                 0.94% on VDD, 0.92% on VSS (1.2: 1.00%)
+Vt mix                         SLVT 8.0%, LVT 24.1%, RVT 67.9% (1.2: 11.8%, 28.8%, 59.4%)
+spares                         1,000 in 50 clusters, as in 1.1, all free; the layout is
+                               new, so 1.2's use of cluster 1 does not carry over
+============================== =================================================================
+
+Most Liberty tables moved, as any new layout moves them (``make
+lp-liberty-arcs``: 796 of 1,368 tables at SS by 0.5 ps or more). The
+clock tree paths of the views are shorter: clk_core's by 14 to 18 ps and
+clk_cfg's by 53 to 56 ps at SS, so a chip that balanced its tree to 1.2's
+views must balance it again. The AXI4-Lite outputs come out 180 to 250 ps
+earlier, because ``u_regs`` now sits by its pins. The stream outputs come out
+up to 213 ps later at SS, because ``u_out`` is placed south of the centre,
+near ``u_search`` and ``u_best``, rather than by the east pins. Every port
+path still meets the budgets of the SDC, which the sign-off times.
