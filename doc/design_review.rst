@@ -254,3 +254,49 @@ written, and the review left five findings.
      - The integration notes lift dont_touch from the spares that a change uses, and the flow's spare check would then stop the final stage on spares without dont_touch.
      - The change's final stage puts dont_touch back on every spare after rewiring, and the change's own spare check counts used spares apart from free ones, by cluster.
      - The final stage passes 1.1's spare check and the change's, which lists 3 used and 947 free spares by cluster (the 50 tie cells are neither). ``eco-spare-check-bad`` shows it rejecting a spare without dont_touch, a used spare outside the patch, a listed spare left unused, a moved spare and a resized one.
+
+Release 1.3 review
+==================
+
+Release 1.3 lays 1.2's RTL out again for less power, as a full mask set that
+drops in where 1.2 sits. Its plan was reviewed against 1.2's records and
+flow before the first layout, and the review left five findings. The
+layout departed from the plan in one place: only the lanes are fenced,
+since the fences of ``u_cur``, ``u_intra`` and ``u_out`` that the plan puts
+at the band's ends and on the east edge cost 13% more wire at placement and
+1 mW (runs lp-4 and lp-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-33
+     - high
+     - A lane band in the north half does not fit, and it would move the hottest logic away from the sensor.
+     - The lanes form one band under the window SRAMs' halos with the keep-out inside it, four lanes west of it and three east, each side in an exclusive fence sized from the synthesized units' area at the placement density (0.80). The fences come off after placement, because the tree builder keeps its buffers out of them.
+     - ``make lp-check-fences`` passes on the placed layout (fills 0.835 and 0.830 against 0.88), and ``lp-check-fences-bad`` shows it failing on a fence cut to 85% of its height (fill 0.976), a fence missing from the DEF and a member moved out. The unit picture of 1.3 is in the README, and the wire by unit against signoff-8 is in ``runs/release-1.3.rst``.
+   * - DR-34
+     - high
+     - A 1.3 change to a shared script changes 1.1's netlist or routed DEF, so 1.2's start digest no longer matches, and CI would not see it.
+     - 1.3 has its own stage scripts and settings (``flow/lp``, ``flow/lp.mk``) and its own build folder. 1.1's floorplan and grid scripts run unchanged in it. ``flow/release_inputs.sha256`` holds the digests of the 70 inputs of 1.1's and 1.2's stages, found from make's own dry run.
+     - ``make check-inputs`` passes in CI, and ``check-inputs-bad`` shows it failing on a comment line added to ``flow/place.tcl``. In run signoff-9, ``make signoff`` rebuilt 1.1 with its record equal to signoff-7's and 1.2 with its start DEF equal to the digest and its record equal to signoff-8's.
+   * - DR-35
+     - medium
+     - The SRAMs' fixed charge is out of the layout's reach, and Vt swaps save little at TT.
+     - The goal is on ``power_mw - macro_power_mw``, 32.2575 mW, 90% of signoff-8's 35.842 mW, as a formula goal in ``signoff/yecla_lce_lp.toml``. Each lever had an estimate before the first layout. Note that the SRAMs draw 38.0 mW, not 18: their Liberty power (20.0 mW) comes on top of the fixed 3 mW each.
+     - Run breakdown-1 before the first layout, runs lp-1 to lp-7 for each attempt, and the release run's goal and before-and-after table. The goal is missed (34.006 mW) and stays in ``signoff/pending``.
+   * - DR-36
+     - medium
+     - Downsizing after detailed routing reroutes nets and moves neighbours and clock trunks after the last hold repair, and recovery would spend slack on the SRAM paths.
+     - Power recovery runs on global routes after the tree, then hold repair and one detailed route. After routing only threshold swaps, checked to keep every cell's footprint and place. The cells on paths into and out of the SRAMs are kept out of recovery.
+     - Runs signoff-9 and release-1.3: hold at FF +9.0 ps in func and in shift, setup at SS +18.1 ps; the tree report gives 22.9 ps of skew and 2.7 ps between the trees. Recovery moved 10,761 cells, and the threshold-only ECO took setup from 6.7 to 10.2 ps in the flow without moving a cell (run lp-7).
+   * - DR-37
+     - medium
+     - A second flow to placement with its equivalence would take CI well past 20 minutes.
+     - CI runs 1.3's flow to placement, its floorplan and fence checks, equivalence at placement and the early sign-off in place of 1.1's, and the digest list guards 1.1 and 1.2.
+     - CI's time on the release commit: 983 s (16 minutes) in a clean clone of ``1bd3238``, against 1,084 s on release 1.2's commit.

@@ -41,6 +41,8 @@ lp-4            power     2beabdb+     +19.9     0          +8.9       0        
 lp-5            power     2beabdb      +21.8     0          +8.8       0         0               10,948
 lp-6            power     2beabdb+     +20.2     0          +9.5       0         0               10,845
 lp-7            power     b4096fe      +10.2     0          +9.4       0         0               10,834
+signoff-9       sign-off  3d5ce77      +18.1     0          +9.0       0         0               10,720
+release-1.3     release   1bd3238      +18.1     0          +9.0       0         0               10,720
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -124,3 +126,10 @@ lp-7            power     b4096fe      +10.2     0          +9.4       0        
   against 35.84 mW in signoff-8 and a goal of 32.26 mW. lp-7's settings are
   release 1.3's. A full sign-off run on lp-7's layout read setup +18.1 ps at
   SS and hold +9.0 ps at FF.
+* signoff-9 and release-1.3 (``release-1.3.rst``): ``make signoff`` with the
+  record in a clean clone of ``3d5ce77``, which built all three releases and
+  ran their sign-off (1.1 PASS, 1.3 OPEN on its power goal, 1.2's run killed
+  for want of memory and run again beside release-1.3: PASS), then ``--release``
+  on 1.3's configuration in the same clone at ``1bd3238``: SIGNOFF FAIL on the
+  power goal alone (34.006 mW against 32.258 mW). Release 1.3 is not signed
+  off.
