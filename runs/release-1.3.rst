@@ -331,6 +331,7 @@ Not checked
 The SRAMs have typical-only timing and no layout, so their paths, power and
 IR share are estimates, and DRC and LVS take them as black boxes; DRC ran on
 the sign-off's own draw of windows. The power is the sign-off's, without
-glitches. Synthesis settings for power (lever 5) were not tried. The timing
+glitches. Synthesis settings for power (lever 5) were not tried, and the
+clock gates were left where the placer put them, and not cloned. The timing
 views leave out the paths between the clocks and scan shift, as before. The
 views-report and the sensor figures were not taken again for 1.3.
