@@ -42,3 +42,28 @@ power-breakdown-bad:
 	    echo "FAIL  power breakdown did not reject the $$case cell table (exit $$status)"; exit 1; \
 	  fi; \
 	done
+
+# Registers on ungated clocks in release 1.3's sign-off run, by group, with
+# the estimated saving of each gate in the gate table. GATING_RUN must be the
+# power run of release 1.3 (signoff/yecla_lce_lp.toml at its commit).
+GATING_RUN ?= build/signoff/yecla_lce_lp
+GATING_TABLE ?= eco/clock_gates/gates.tsv
+GATING_RUN_NAME ?= signoff-9
+
+.PHONY: gating-record gating-record-bad
+
+gating-record:
+	python3 scripts/gating_record.py $(GATING_RUN) --gates $(GATING_TABLE) --name $(GATING_RUN_NAME) \
+	  --rst runs/gating-1-tables.rst
+
+# A gate table that names a register the run does not have must fail.
+gating-record-bad:
+	@mkdir -p $(BUILD)/gating_bad
+	sed '2s/\tg_lane\[\]\.u_lane\.cur_q\[\]/\tg_lane[].u_lane.cur_x[]/' $(GATING_TABLE) > $(BUILD)/gating_bad/gates.tsv
+	@python3 scripts/gating_record.py $(GATING_RUN) --gates $(BUILD)/gating_bad/gates.tsv > $(BUILD)/gating_bad/run.log; \
+	  status=$$?; tail -1 $(BUILD)/gating_bad/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "no ungated register g_lane\[\]\.u_lane\.cur_x\[\]" $(BUILD)/gating_bad/run.log; then \
+	    echo "PASS  the gating record rejects a register that the run does not have"; \
+	  else \
+	    echo "FAIL  the gating record took a register that the run does not have"; exit 1; \
+	  fi

@@ -58,7 +58,9 @@ def main():
         if name not in activity:
             print(f"FAIL  no activity for {name}")
             return 1
-        changes = activity[name] / 2 / (args.clock_mhz * 1e6)
+        # The activity is in transitions per second, and one change of the
+        # output is one transition.
+        changes = activity[name] / (args.clock_mhz * 1e6)
         key = "under 1%" if changes < 0.01 else "1% to 10%" if changes < 0.10 else "10% and over"
         bins[key][0] += 1
         bins[key][1] += float(internal) * 1e3
