@@ -8,8 +8,10 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/power.mk
 include tools/tools.mk
+include tools/lp.mk
 include tests/tests.mk
 include tests/checks.mk
 include tests/eco.mk
 include tests/inputs.mk
 include tests/lp.mk
+include tests/lockstep.mk

@@ -1,23 +1,33 @@
-# Release 1.3: release 1.2's RTL laid out again for less power
-# 1.1's floorplan and grid stages run unchanged in 1.3's build. Placement,
-# clock tree, routing and the ECO are 1.3's own (flow/lp), and the final
-# stage, GDS, views and hand-off follow 1.1's rules there.
+# Release 1.4: release 1.2's RTL with clock gates added, laid out for less
+# power with the flow of release 1.3
+# The gates are a patch over 1.2's patched copy, applied to a copy of their
+# own. Synthesis there has its own script. 1.1's floorplan and grid stages
+# run unchanged in this build. Placement, clock tree, routing and the ECO are
+# the low-power flow's own (flow/lp), and the final stage, GDS, views and
+# hand-off follow 1.1's rules there.
 
 LP_BUILD ?= build/$(DESIGN)_lp
 LP_DIR = flow/lp
+LP_GATES_DIR = eco/clock_gates
+LP_SRC = $(LP_BUILD)/src
+LP_PATCHES = $(sort $(wildcard $(LP_GATES_DIR)/*.patch))
+LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(ECO_RTL))
 LP_LEFS = $(ECO_LEFS)
 LP_COMMON = $(LP_DIR)/setup.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl $(LP_DIR)/fences.tcl $(LAYOUT_COMMON)
 LP_LAYOUT_ENV = $(LAYOUT_ENV) BUILD_DIR=$(LP_BUILD) UNIT_MEMBERS=$(LP_BUILD)/unit_members.tsv
 
 .PHONY: lp-place lp-cts lp-route lp-final lp-handoff lp-power-estimate
 
-# In 1.3's build, synthesis reads the patched copy of the RTL, and 1.1's
-# placement must not run.
+# In this build the RTL is the gated copy, synthesis runs only from the
+# outer make with its own script, and 1.1's placement must not run.
 ifeq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
-override RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_RTL))
+override RTL_FILES := $(LP_RTL_FILES)
+
+$(LP_BUILD)/synth.sum:
+	@echo "lp: 1.1's synthesis does not run in $(LP_BUILD); give the sub-make -o $(LP_BUILD)/1_synth.v"; exit 1
 
 $(LP_BUILD)/place.sum:
-	@echo "lp: 1.1's layout stages from placement on do not run in 1.3's build $(LP_BUILD)"; exit 1
+	@echo "lp: 1.1's layout stages from placement on do not run in $(LP_BUILD)"; exit 1
 else
 
 $(LP_BUILD)/%.sum: FORCE
@@ -32,11 +42,31 @@ define lp_stage
 	  $(PNR) $(LP_DIR)/$(1).tcl > $(LP_BUILD)/logs/$(2).log 2>&1 || (tail -30 $(LP_BUILD)/logs/$(2).log; exit 1)
 endef
 
-# Synthesis, floorplan and grid
-$(LP_BUILD)/2_2_pdn.odb: $(ECO_SRC)/patched FORCE
-	@$(MAKE) --no-print-directory BUILD=$(LP_BUILD) floorplan
+# Gated copy of 1.2's patched sources
+# The bench and design.json are 1.2's, with the copy's paths.
+LP_BASE_FILES = $(addprefix $(ECO_SRC)/,$(ECO_SOURCES))
 
-$(LP_BUILD)/1_synth.v $(LP_BUILD)/2_1_floorplan.def: $(LP_BUILD)/2_2_pdn.odb ;
+$(LP_BASE_FILES): $(ECO_SRC)/rooted ;
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/patched
+
+$(LP_BUILD)/src.sum: $(LP_BASE_FILES) $(LP_PATCHES)
+$(LP_SRC)/patched: $(LP_BUILD)/src.sum
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	cd $(ECO_SRC) && cp --parents $(ECO_SOURCES) $(CURDIR)/$(LP_SRC)
+	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i 's|"$(ECO_SRC)/|"$(LP_SRC)/|' $(LP_SRC)/design.json
+	@touch $@
+
+$(LP_RTL_FILES) $(LP_SRC)/design.json: $(LP_SRC)/patched ;
+
+# Floorplan and grid, by 1.1's rules on the synthesis of the gated copy
+$(LP_BUILD)/2_2_pdn.odb: $(LP_BUILD)/1_synth.v FORCE
+	@$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/1_synth.v floorplan
+
+$(LP_BUILD)/2_1_floorplan.def: $(LP_BUILD)/2_2_pdn.odb ;
 
 # Units of the floorplan's netlist, for the fences
 $(LP_BUILD)/members.sum: $(LP_BUILD)/2_1_floorplan.def scripts/unit_members.py scripts/unit_picture.py
@@ -67,10 +97,10 @@ $(LP_BUILD)/eco.sum: $(LP_BUILD)/5_route.odb $(LP_DIR)/eco.tcl flow/report.tcl $
 $(LP_BUILD)/5_eco.odb: $(LP_BUILD)/eco.sum
 	$(call lp_stage,eco,5_eco)
 
-# Final stage, GDS and views by 1.1's rules on 1.3's build, with the ECO's
+# Final stage, GDS and views by 1.1's rules on this build, with the ECO's
 # database taken as made
 lp-final: $(LP_BUILD)/5_eco.odb
-	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/5_eco.odb final views
+	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) -o $(LP_BUILD)/1_synth.v -o $(LP_BUILD)/5_eco.odb final views
 endif
 
 # Power of a stage at TT with a sign-off run's workload activity, for

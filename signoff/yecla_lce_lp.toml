@@ -1,13 +1,12 @@
-# Sign-off of release 1.3 of yecla_lce: release 1.2's RTL and bench laid
-# out again for less power, as a full mask set
+# Sign-off of release 1.4 of yecla_lce: release 1.2's RTL with clock gates
+# added, and 1.2's bench, laid out for less power as a full mask set
 include = "signoff/yecla_lce.limits.toml"
-design = "$eco/src/design.json"
+design = "$build/src/design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# 1.3's build folder, and 1.2's, whose src holds the patched RTL and bench
+# The build folder, whose src holds the gated RTL and 1.2's bench
 [vars]
 build = "build/yecla_lce_lp"
-eco = "build/yecla_lce_eco"
 
 [files]
 synth = "$build/1_synth.v"
@@ -66,8 +65,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # pins, which the design's own bench may not reach
 [[extra_bench]]
 top = "yecla_lce_tb"
-files = ["$eco/src/tb/models/INVx1_ASAP7_75t_R.v", "$eco/src/tb/models/AO22x1_ASAP7_75t_R.v",
-         "$eco/src/tb/models/ICGx1_ASAP7_75t_R.v", "$eco/src/tb/yecla_lce_rules.sv", "$eco/src/tb/yecla_lce_tb.sv"]
+files = ["$build/src/tb/models/INVx1_ASAP7_75t_R.v", "$build/src/tb/models/AO22x1_ASAP7_75t_R.v",
+         "$build/src/tb/models/ICGx1_ASAP7_75t_R.v", "$build/src/tb/yecla_lce_rules.sv", "$build/src/tb/yecla_lce_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=halfpel +case=halfpel", "+test=narrow +case=narrow", "+test=reset_core +case=small"]
 

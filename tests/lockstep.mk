@@ -13,7 +13,7 @@ lockstep_run = SIMULATE="$(call four_state_sim,$(2)/files.f,$(LOCKSTEP_BENCH))" 
 
 .PHONY: lockstep lockstep-bad
 
-lockstep: $(if $(filter $(ECO_SRC),$(REF_SRC)),$(ECO_SRC)/patched)
+lockstep: $(if $(filter $(ECO_SRC),$(REF_SRC)),$(ECO_SRC)/patched) $(if $(filter $(LP_SRC),$(NEW_SRC)),$(LP_SRC)/patched)
 	@$(call lockstep_run,$(NEW_SRC),$(LOCKSTEP_WORK)/good)
 
 # A copy of the new RTL whose lane row registers load on even rows only. The
@@ -23,7 +23,7 @@ LOCKSTEP_BAD_FILE = $(LOCKSTEP_BAD)/src/rtl/lce_lane.sv
 LOCKSTEP_GOOD_ENABLE = '    .en      (in_load | ~rst_n),'
 LOCKSTEP_BAD_ENABLE = '    .en      ((in_load & ~in_row[0]) | ~rst_n),'
 
-lockstep-bad: $(if $(filter $(ECO_SRC),$(REF_SRC)),$(ECO_SRC)/patched)
+lockstep-bad: $(if $(filter $(ECO_SRC),$(REF_SRC)),$(ECO_SRC)/patched) $(if $(filter $(LP_SRC),$(NEW_SRC)),$(LP_SRC)/patched)
 	@rm -rf $(LOCKSTEP_BAD)
 	@mkdir -p $(LOCKSTEP_BAD)/src
 	@cp -r $(NEW_SRC)/. $(LOCKSTEP_BAD)/src && rm -rf $(LOCKSTEP_BAD)/src/.git

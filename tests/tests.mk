@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
 test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
-  prove-mutants prove-mutants-bad test-function test-lp-flow test-lp-early
+  prove-mutants prove-mutants-bad test-function lockstep lockstep-bad test-lp-flow test-lp-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -57,9 +57,10 @@ check-turnaround-bad:
 turnaround-figures:
 	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround --write
 
-# Sign-off of the RTL and bench
-test-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
+# Sign-off of the RTL and bench, on release 1.4's gated copy, since 1.1's
+# RTL no longer changes
+test-function: lp-src
+	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
 
 # Flow through global placement, the floorplan check and equivalence, with
 # the clock gating report on the synthesized netlist
@@ -70,15 +71,14 @@ test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
 # Everything from synthesis to GDS and the hand-off, for release 1.1, for the
-# change made on its layout and for release 1.3, the project's own checks of
-# all three, the sign-off runs, and the sensor's supply figures from 1.1's IR
-# drop. Every step runs even when an earlier one fails. 1.1's and 1.2's runs
-# go side by side and 1.3's after them, since three side by side took more
-# than the machine's 47 GB and one was killed. A recorded run renews 1.3's
+# change made on its layout (1.2) and for release 1.4, the project's own
+# checks of all three, the sign-off runs, and the views report and the
+# sensor's supply figures of 1.4. Every step runs even when an earlier one
+# fails. The three sign-off runs go one after another, since three side by
+# side took more than the machine's 47 GB. A recorded run renews 1.4's
 # figures. 1.1's and 1.2's runs are not recorded, and their record checks
 # hold them to the figures on record.
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
-SIGNOFF_SIDE_JOBS ?= 7
 SIGNOFF_JOBS_ALONE ?= 14
 
 signoff: final views handoff eco-handoff
@@ -90,12 +90,11 @@ signoff: final views handoff eco-handoff
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
 	$(MAKE) -k eco-checks eco-checks-bad || status=1; \
-	$(MAKE) -k lp-checks lp-checks-bad || status=1; \
+	$(MAKE) -k lp-checks lp-checks-bad lockstep lockstep-bad || status=1; \
 	mkdir -p $(LP_BUILD); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(BUILD)/signoff.log 2>&1 & first=$$!; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_JOBS) > $(ECO_BUILD)/signoff.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(ECO_BUILD)/signoff.log 2>&1 || status=1; \
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 || status=1; \
 	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log; \
-	$(MAKE) -k sensor-supply sensor-supply-bad || status=1; \
+	$(MAKE) -k lp-views-report lp-sensor-supply lp-sensor-supply-bad lp-gate-duty || status=1; \
 	exit $$status

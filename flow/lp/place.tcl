@@ -94,6 +94,7 @@ report_checks -path_delay max -group_path_count 5 >> $reports/3_place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 report_worst_slack -max
 report_tns
+lp_gate_enable_report 3_place
 
 write_db $build/3_place.odb
 write_verilog $build/3_place.v

@@ -70,6 +70,7 @@ if {$overflow} {
 estimate_parasitics -global_routing
 puts [format "route: after repair setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 stage_report 5_1_grt
+lp_gate_enable_report 5_1_grt
 
 # Paths near the sensor corridor
 # Worst paths through cells within 10 um of the keep-out, or of the corridor's

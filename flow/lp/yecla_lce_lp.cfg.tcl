@@ -1,4 +1,4 @@
-# Release 1.3's layout settings, read over 1.1's
+# Layout settings of release 1.4, 1.3's flow, read over 1.1's
 
 # Placement
 # The lanes sit in fences at this density, and the rest of the core is
@@ -22,6 +22,10 @@ set fences {
   lanes_west {g_lane[0] g_lane[1] g_lane[2] g_lane[3]} {{17.496 46.170 47.628 102.492}} {47.628 98.496 102.492 top}
   lanes_east {g_lane[4] g_lane[5] g_lane[6]}        {}                         {114.696 160.992 102.492 top}
 }
+
+# Clock gates further than this from the middle of their registers, in um,
+# are moved there before the tree is built.
+set gate_move_min 5
 
 # Clock tree
 # 1.1's buffers. Trees of BUFx6f and BUFx8 leaves took twice the buffers for
