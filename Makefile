@@ -15,3 +15,4 @@ include tests/eco.mk
 include tests/inputs.mk
 include tests/lp.mk
 include tests/lockstep.mk
+include tests/clock_gates.mk

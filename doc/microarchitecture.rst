@@ -291,3 +291,76 @@ first core edge of a core reset these still hold their state from before the
 reset, and ``lce_regs`` raises the ABORTED request from their OR. That
 request flop has no reset of its own, so the core reset does not clear it. An
 eight-stage shift register of "both domains in reset" drops it at power-on.
+
+Clock enables of release 1.4
+============================
+
+Release 1.4 adds clock gates where release 1.2's registers were clocked in
+cycles in which nothing reads them or they cannot change. Each is an
+``lce_clock_gate`` with ``scan_en`` on its test pin and ``| ~rst_n`` on its
+enable, and each enable comes from a flop or a shallow decode of flops of the
+same domain, so it has most of the cycle after the gate's early clock. Where
+the exact load came from deeper logic, a one-cycle flag registered in the
+cycle before takes its place (``neighbour_load``, ``bound_load``,
+``place_load``, ``rec_loaded`` and ``changed_past`` in the search,
+``running_moved`` in the intra predictor). Where a register still loads on a
+narrower condition behind the gate, that condition stays on its enable mux.
+``eco/clock_gates/gates.tsv`` lists every group that was weighed, with its
+duty in the workload run.
+
+======================================= ============================================= ==================================================
+gate                                    enable                                        reason
+======================================= ============================================= ==================================================
+``lce_lane`` ``u_input_gate``           ``in_load``                                   row registers take a row only with the feed's load
+``lce_lane`` ``u_backward_gate``        ``in_load & in_bidir``                        the second prediction is read only in a
+                                                                                      bidirectional pass
+``lce_lane`` ``u_pair_gate``            ``load_q``                                    the first butterfly's result is read under
+                                                                                      ``h1_valid`` alone
+``lce_lane`` ``u_horizontal_gate``      ``h1_valid``                                  the second butterfly's result is read under
+                                                                                      ``h2_valid`` alone
+``lce_lane`` ``u_cost_gate``            ``half_valid & half_bottom``                  the best unit reads a cost only with ``out_valid``
+``lce_search`` ``u_neighbour_gate``     ``neighbour_load``                            neighbour words move only after a fetch, a line
+                                                                                      word or a block start
+``lce_search`` ``u_bound_gate``         ``bound_load``                                bounds follow the neighbour step a cycle later
+``lce_search`` ``u_place_gate``         ``bound_load | place_load``                   places follow the bounds and the neighbour count
+``lce_search`` ``u_vector_gate``        ``changed_past[0]``                           a chain's seed vector moves only after ``changed``
+``lce_search`` ``u_seed_gate``          ``|changed_past[1:0]``                        the seed step follows the vector step
+``lce_search`` ``u_desc_gate``          ``~desc_valid & |changed_past``               a descriptor is read only while valid, and cannot
+                                                                                      move then
+``lce_search`` ``u_bi_gate``            ``&ctx_final & ctx_prep != 3``                the bidirectional set is read only at its issue,
+                                                                                      after both finals and the three-cycle preparation
+``lce_search`` ``u_rec_next_gate``      ``rec_loaded``                                the next record number follows the record number
+``lce_search`` ``u_rows_gate``          ``cols_done | rows_allowed & rows_seen != 8`` the row count moves only at a record's end
+``lce_search`` ``u_tail_gate``          turnaround window                             the turnaround tail counts only in its window
+``lce_search`` ``u_ta_cycles_gate``     ``|ta_report``                                read only with ``ta_valid``
+``lce_search`` ``u_final_gate``         fetch, finals and preparation of the context  context flags move only then
+``lce_best`` ``u_group_gate``           any lane or group result valid                with no valid lane the group minimum holds the
+                                                                                      empty candidate
+``lce_best`` ``u_pass_gate``            any group or pass result valid                the same, one stage later
+``lce_lane_feed`` ``u_difference_gate`` ``issued_e1``                                 the differences move only with a descriptor
+``lce_lane_feed`` ``u_bits_gate``       ``issued_e2``                                 the lanes take the rate bits with row 0 alone
+``lce_lane_feed`` ``u_end_gate``        ``end_row``                                   the end-of-pass tags load only at a pass's end
+``lce_intra_pred`` ``u_row_gate``       ``running_moved``                             planar and horizontal rows follow the running sums
+``lce_in_stream`` ``u_parser_gate``     not partway through a record                  the parser state holds within a record
+``lce_out_stream`` ``u_pointer_gate``   ``blk_take | summary_push | fifo_read``       FIFO pointers move only on a push or a read
+``lce_out_stream`` ``u_thresh_gate``    ``frame_start | thresh_pop``                  threshold queue moves only then
+``lce_out_stream`` ``u_frames_gate``    ``frame_start | frame_done``                  open frame count moves only then
+``lce_regs`` ``u_both_reset_gate``      ``|core_both_reset``                          the shift register is all zero outside reset
+``lce_regs`` ``u_event_gate``           any request, event, drop or core reset        event requests move only then
+``lce_regs`` ``u_turnaround_gate``      ``ta_valid | core_clear_counters``            largest turnaround moves only then
+``lce_regs`` ``u_settings_gate``        ``cfg_write_go``                              configuration registers load on a write alone
+======================================= ============================================= ==================================================
+
+Three more groups joined existing gates with the same enable: the lanes'
+``acc_bottom`` (accumulator gate) and ``half_bottom`` (half-sum gate), the
+intra predictor's ``steps_left`` (running gate), and the output stream's
+``summary_step`` (product gate) and ``main_last`` (main gate). The lanes'
+gates keep the differences and butterflies still between passes without any
+logic in their datapath, because the row registers no longer follow the
+feed's prediction bus, which moves in about one idle cycle in ten.
+
+The search's ``bi_*`` registers became ``g_bidir[].col``, ``q``, ``row``,
+``vph``, ``dx``, ``dy``, ``bits_x``, ``bits_y`` and ``total``, one set a
+context, and its descriptor and context flag registers are assigned from
+locals on the gated clocks. Their values in cycles where nothing reads them
+differ from 1.2's, and every output is the same in every cycle.

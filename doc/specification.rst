@@ -431,8 +431,19 @@ enable is the bank's load enable ORed with the inverted reset of its own
 domain (the synchronizer's second stage), so the bank sees its reset and the
 gate is open during reset. Its test enable is ``scan_en``. The gated registers
 sit in an ``always_ff`` of their own on the gated clock and keep no enable
-mux. A register that loads in every cycle, such as a pipeline stage, needs no
-gate.
+mux. In release 1.2 a register that loads in every cycle, such as a pipeline
+stage, has no gate.
+
+Release 1.4 gates such registers too where their value is read only under a
+valid or changes only after a flag, and gives every group of registers that
+shares such an enable a gate from three flops on, since at a low duty one
+register already pays for a gate. The lanes' row registers load only with the
+feed's load, and each butterfly stage only under the valid of the stage
+before it. The enable is a valid, state or load flag, a shallow decode of
+them, or a flag registered a cycle ahead that covers the load. Where the
+bank's exact load condition is narrower, it stays on the bank's enable mux
+behind the gate. The microarchitecture's "Clock enables of release 1.4" lists
+the new gates.
 
 The gate sits earlier in the clock tree than the flops it drives, so its
 enable has less time than their data. Enables are therefore taken from flops

@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
 test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
-  prove-mutants prove-mutants-bad test-function lockstep lockstep-bad test-lp-flow test-lp-early
+  prove-mutants prove-mutants-bad test-function lockstep lockstep-bad lp-gate-rules lp-gate-rules-bad test-lp-flow test-lp-early
 	@echo "make test: every step passed"
 
 # Reference model
