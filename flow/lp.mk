@@ -43,15 +43,18 @@ define lp_stage
 endef
 
 # Gated copy of 1.2's patched sources
-# The bench and design.json are 1.2's, with the copy's paths.
-LP_BASE_FILES = $(addprefix $(ECO_SRC)/,$(ECO_SOURCES))
-
-$(LP_BASE_FILES): $(ECO_SRC)/rooted ;
-
+# The bench and design.json are 1.2's, with the copy's paths. The digest of
+# 1.2's copy is taken here, since a rule for its files would enter 1.2's own
+# stages.
 .PHONY: lp-src
 lp-src: $(LP_SRC)/patched
 
-$(LP_BUILD)/src.sum: $(LP_BASE_FILES) $(LP_PATCHES)
+$(LP_BUILD)/src.sum: $(ECO_SRC)/rooted $(LP_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@{ cd $(ECO_SRC) && sha256sum $(ECO_SOURCES); } > $@.new
+	@sha256sum $(LP_PATCHES) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(LP_SRC)/patched: $(LP_BUILD)/src.sum
 	@rm -rf $(LP_SRC)
 	@mkdir -p $(LP_SRC)

@@ -231,7 +231,8 @@ lp-gate-duty-bad:
 	  fi
 
 # Hand-off views by release. make handoff builds the newest signed-off
-# release's, 1.4's, and 1.1's own rule brings 1.1's and 1.2's along.
+# release's, 1.4's, and 1.1's own rule brings 1.1's and 1.2's along. The
+# sub-makes of the other builds call handoff for their own files alone.
 handoff-1.1: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(BUILD) --handoff $(HANDOFF) > $(HANDOFF)/MANIFEST
 
@@ -239,4 +240,6 @@ handoff-1.2: eco-handoff
 
 handoff-1.4: lp-handoff
 
+ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 handoff: handoff-1.4
+endif
