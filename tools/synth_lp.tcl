@@ -42,10 +42,11 @@ set_keep_hierarchy -ports lce_reset_sync
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Power has a weight in mapping. Every clock gate is the RTL's own, so none
-# is inferred.
+# Every clock gate is the RTL's own, so none is inferred. A weight on power
+# (-power 1) gave 2.4% more cells and 0.4 mW more at sign-off (runs lp14-1 and
+# lp14-2), so mapping is 1.1's.
 set_clock_gating -off
-synthesize -power 1 -stages $out/stages
+synthesize -stages $out/stages
 
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
