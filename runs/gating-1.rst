@@ -77,6 +77,6 @@ macro power out. No enable rule was changed for them.
 Margin
 ------
 
-The gates add up to 3.026 mW against the 1.749 mW missing, a margin of
-1.277 mW (73%). The estimate leaves out the new gates' enable flops (11), the
+The gates add up to 3.025 mW against the 1.749 mW missing, a margin of
+1.276 mW (73%). The estimate leaves out the new gates' enable flops (11), the
 trees' rebalancing and the layout's repairs, which the layout records measure.

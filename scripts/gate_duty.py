@@ -50,7 +50,13 @@ def main():
             print(f"FAIL  {gate}: no such clock gate in the run")
             status = 1
             continue
-        estimate = float(row[estimate_at])
+        # An estimate may carry a note after its number.
+        found_estimate = re.match(r"\s*([0-9.]+)", row[estimate_at])
+        if not found_estimate:
+            print(f"FAIL  {gate}: estimate {row[estimate_at]!r} is not a number")
+            status = 1
+            continue
+        estimate = float(found_estimate.group(1))
         mean = sum(found) / len(found)
         print(f"{gate:60s} {len(found):6d} {estimate:9.4f} {mean:9.4f} {max(found):7.4f}")
         checked += 1

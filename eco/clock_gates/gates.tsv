@@ -1,6 +1,6 @@
 unit	registers	flops	gate_instance	enable	load_share_1.2	enable_duty	condition_unused_or_unchanged	decision_and_reason
 g_lane	g_lane[].u_lane.cur_q[],g_lane[].u_lane.pred_q[],g_lane[].u_lane.row_q[],g_lane[].u_lane.g_bidir.bidir_q	-	g_lane[].u_lane.u_input_gate	in_load (lane feed's active flag)	1.0	0.8368	Unused in every cycle after one without in_load, since the first butterfly stage reads them only under load_q.	Gate: 131 flops a lane, enable from the feed's register.
-g_lane	g_lane[].u_lane.g_bidir.pred_b_q[]	-	g_lane[].u_lane.u_backward_gate	in_load & in_bidir (feed's active and bidir flags)	1.0	0.0351	Read only when bidir_q is set, that is after a load in a bidirectional pass.	Gate: 64 flops in lane 0.
+g_lane	g_lane[].u_lane.g_bidir.pred_b_q[]	-	g_lane[].u_lane.g_bidir.u_backward_gate	in_load & in_bidir (feed's active and bidir flags)	1.0	0.0351	Read only when bidir_q is set, that is after a load in a bidirectional pass.	Gate: 64 flops in lane 0.
 g_lane	g_lane[].u_lane.h1_row[],g_lane[].u_lane.pair_sum[][][],g_lane[].u_lane.pair_diff[][][]	-	g_lane[].u_lane.u_pair_gate	load_q	1.0	0.8368	Read by the second butterfly only under h1_valid, one cycle after load_q.	Gate: 83 flops a lane.
 g_lane	g_lane[].u_lane.h2_row[],g_lane[].u_lane.restart,g_lane[].u_lane.negate[],g_lane[].u_lane.horizontal[][][]	-	g_lane[].u_lane.u_horizontal_gate	h1_valid	1.0	0.8368	Read by the accumulators and acc_done only under h2_valid, one cycle after h1_valid.	Gate: 96 flops a lane.
 g_lane	g_lane[].u_lane.acc_bottom	-	joins g_lane[].u_lane.u_acc_gate	h2_valid	1.0	0.8368	Read by half_bottom, which is used only with half_valid, two cycles after h2_valid.	Joins the accumulators' gate.
@@ -15,7 +15,7 @@ u_search	u_search.desc_col[],u_search.desc_row[],u_search.desc_vph[],u_search.de
 u_search	u_search.bi_col[][],u_search.bi_q[][],u_search.bi_row[][],u_search.bi_vph[][],u_search.bi_dx[][],u_search.bi_dy[][],u_search.bi_bits_x[][],u_search.bi_bits_y[][],u_search.bi_total[][]	180	u_search.g_bidir[].u_bi_gate	(&ctx_final[c]) & (ctx_prep[c] != 2'd3)	1.0000	0.0066	Read only at the bidirectional issue of the context, which needs ctx_prep == 3; the inputs (ctx_n, final and predictor vectors) hold from the later final to that issue, and values before the count are unused.	Gated per context over all three steps. Superset in time only for the read: on 1.2 about 670 changes per context fall outside the enable (the first reference's final), none of them read, and the steps settle by ctx_prep == 3.
 u_search	u_search.rec_number_next[]	16	u_search.u_rec_next_gate	rec_loaded (flop, D = frame_start | blk_rows_done)	1.0000	0.0044	Unchanged except in the cycle after rec_number has loaded.	Gated with an exact cover.
 u_search	u_search.rows_seen[]	4	u_search.u_rows_gate	cols_done | (rows_allowed & (rows_seen != 4'd8))	0.0396	0.0396	Holds outside a column record end and the rows count up to 8.	Gated; the exact condition (with ~blk_rows_done) stays on the enable mux behind the gate.
-u_search	u_search.ta_wait[],u_search.ta_tail[]	8	u_search.g_turn[].u_tail_gate	window (ta_wait | begin_wait | (ta_tail != 0))	0.0193	0.0725	Hold outside the turnaround window, because they load only on begin_wait, on a start while waiting and while the tail counts down.	Gated per reference (4 flops each); the start select stays on the enable mux behind the gate. Reference 1 waits longer, so its window is 0.115.
+u_search	u_search.ta_wait[],u_search.ta_tail[]	8	u_search.g_turn[].u_tail_gate	window (ta_wait | begin_wait | (ta_tail != 0))	0.0193	0.1152 (reference 1; reference 0 0.0725)	Hold outside the turnaround window, because they load only on begin_wait, on a start while waiting and while the tail counts down.	Gated per reference (4 flops each); the start select stays on the enable mux behind the gate. Reference 1 waits longer, so its window is 0.115.
 u_search	u_search.ta_cycles[]	4	u_search.u_ta_cycles_gate	|ta_report	1.0000	0.0087	Read only with ta_valid (the register file's largest turnaround), which is ta_report one cycle late.	Gated; the value differs from 1.2 only in cycles with ta_valid low, where nothing reads it.
 u_search	u_search.ctx_final[][],u_search.ctx_prep[][]	8	u_search.g_ctx_final[].u_final_gate	fetch_here | final_now[0] & (ch_ctx[0] == c) | final_now[1] & (ch_ctx[1] == c) | (&ctx_final[c]) & (ctx_prep[c] != 2'd3)	0.0131	0.0131	Hold outside the fetch of the context, the finals of its references and the three-cycle preparation count.	Gated per context (4 flops each) with the exact load condition, all terms register decodes.
 u_search	u_search.ch_fin[]	10	-	-	0.0864	0.1660	Holds at zero between a chain's final countdowns; a cover would be (ch_fin != 0) | (desc_valid & ch_stage == HALF & desc_last), duty given.	Kept ungated because the specification's Clock gating section lists it as left ungated and the clock-gating report checks that list; 5 flops per reference would save only about 6 uW each.
