@@ -16,3 +16,4 @@ include tests/inputs.mk
 include tests/lp.mk
 include tests/lockstep.mk
 include tests/clock_gates.mk
+include tests/mutants.mk

@@ -90,7 +90,8 @@ signoff: final views handoff eco-handoff
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
 	  check-views check-views-bad || status=1; \
 	$(MAKE) -k eco-checks eco-checks-bad || status=1; \
-	$(MAKE) -k lp-checks lp-checks-bad lockstep lockstep-bad || status=1; \
+	$(MAKE) -k lp-checks lp-checks-bad lockstep lockstep-bad lp-gate-rules lp-gate-rules-bad \
+	  lp-prove-mutants lp-prove-mutants-bad || status=1; \
 	mkdir -p $(LP_BUILD); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(ECO_BUILD)/signoff.log 2>&1 || status=1; \

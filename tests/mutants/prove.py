@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Proves with SymbiYosys that a mutant of the RTL changes no output of yecla_lce.
 
-The design and its mutant are built from the same sources, one text change apart. In
-both, the units that the mutant cannot reach are cut out, and their outputs become
-inputs that the two copies share, while their inputs and every remaining register
-are compared. Both copies start from zeros, as in the sign-off's own mutant proofs,
-with the core reset held over the first two clk_core edges, and k-induction must
-prove every comparison for all time. An unfinished proof fails like a
-counterexample.
+The design and its mutant are built from the same sources, one text change apart. The
+sources are those that design.json lists in the source root (--src, the project's own by
+default, or a patched copy such as release 1.4's gated one), and a mutant's place is
+relative to that root. In both, the units that the mutant cannot reach are cut out, and
+their outputs become inputs that the two copies share, while their inputs and every
+remaining register are compared. Both copies start from zeros, as in the sign-off's own
+mutant proofs, with the core reset held over the first two clk_core edges, and
+k-induction must prove every comparison for all time. An unfinished proof fails like a
+counterexample, and so does one that the solver has not finished within --timeout
+seconds.
 
 Clock gates inside a kept unit are kept and then folded into load enables. The kit's
 cell latches ENA or SE while CLK is low and gives CLK and that latch, so its output
@@ -31,6 +34,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -109,10 +113,69 @@ MUTANTS = {
         "invariants": [],
         "depth": 6,
     },
+    # Release 1.4's draw, on the gated copy of 1.2's sources
+    "gate_rec_next_open": {
+        "what": "lce_search: rec_loaded stuck at 1 in the enable of the rec_number_next clock gate",
+        "number": 2,
+        "place": "rtl/lce_search.sv:306",
+        "old": "(rec_loaded | ~rst_n)",
+        "new": "(1'b1 | ~rst_n)",
+        "keep": ["lce_search"],
+        "differ": [],
+        # rec_number moves only on the edge after which rec_loaded is high, so with the
+        # gate shut rec_number_next already holds rec_number + 1. The first step is
+        # excluded because the start of zeros precedes the reset.
+        "invariants": [
+            "(reset_edges == 2'd0) | gold_rec_loaded | (gold_rec_number_next == gold_rec_number + 16'd1)",
+        ],
+        "views": {
+            "rec_loaded": r"u_search\.rec_loaded",
+            "rec_number": r"u_search\.rec_number",
+            "rec_number_next": r"u_search\.rec_number_next",
+        },
+        "depth": 2,
+    },
+    # The draw changes one inlined copy of lce_bits, the one for diff_y in lane 5: a
+    # magnitude from 128 to 255 then gives a length of 0 instead of 8. No input reaches
+    # it, because every vector in the engine is in the window's range, so |diff_y| <= 111.
+    # That range is kept by the loop through the lanes, lce_best and the line vector
+    # SRAM, which this cut leaves as free inputs, so the proof fails here.
+    "lane_bits_length": {
+        "what": "lce_lane_feed: bit 3 of the Exp-Golomb length of diff_y stuck at 0 in lane 5",
+        "number": 13,
+        "place": "rtl/lce_lane_feed.sv:188",
+        "old": "6'(lce_bits(diff_y))",
+        "new": "6'(((l == 5) && (((diff_y[8] ? 9'(-diff_y) : 9'(diff_y)) & 9'h180) == 9'h080)) "
+               "? 5'd1 : lce_bits(diff_y))",
+        "keep": ["lce_lane_feed", "lce_search"],
+        "differ": [],
+        "invariants": [],
+        "depth": 4,
+    },
 }
+
+# 1.1's survivors again in 1.4's draw, at their places in the gated copy
+MUTANTS["line_read_14"] = dict(MUTANTS["line_read"], number=11)
+MUTANTS["bidir_done_reset_14"] = dict(MUTANTS["bidir_done_reset"], number=95, place="rtl/lce_search.sv:1338", span=11)
+
+# Not a survivor: the rec_number_next gate kept shut after reset, so the record number
+# stops at 1 from a frame's third record on. The proof must fail on it.
+MUTANTS["bad_rec_next_shut"] = dict(
+    MUTANTS["gate_rec_next_open"], new="(1'b0 | ~rst_n)",
+    what="lce_search: the rec_number_next clock gate kept shut after reset (changes outputs)")
+del MUTANTS["bad_rec_next_shut"]["number"]
 
 KIT_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
               "tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO22x1_ASAP7_75t_R.v"]
+
+
+def inside(source, name):
+    """A file of the source root's design.json, which a copy may list with its own path in front."""
+    parts = Path(name).parts
+    for start in range(len(parts)):
+        if (source / Path(*parts[start:])).is_file():
+            return source / Path(*parts[start:])
+    sys.exit("FAIL  {} of design.json is not found in {}".format(name, source))
 
 
 def run(command, log, cwd):
@@ -156,11 +219,11 @@ def clock_problems(path, name):
     return sorted(problems)
 
 
-def yosys_scripts(files, top, keep, name, modules):
+def yosys_scripts(files, top, keep, name, modules, models):
     cut = cut_modules(modules, top, keep)
     read = [
         "read_slang --top {} --keep-hierarchy --ignore-assertions --ignore-timing --compat vcs "
-        "-I{} {}".format(top, ROOT / "tb/models", " ".join(str(f) for f in files)),
+        "-I{} {}".format(top, models / "tb/models", " ".join(str(f) for f in files)),
     ]
     read += ["blackbox {}".format(re.sub(r"([\[\]$.])", r"\\\1", m)) for m in cut]
     read += [
@@ -270,10 +333,10 @@ def fold_gates(source, target, top):
     return len(gated), loads
 
 
-def module_list(files, top, work):
+def module_list(files, top, work, models):
     script = work / "list.ys"
     script.write_text("read_slang --top {} --keep-hierarchy --ignore-assertions --ignore-timing --compat vcs "
-                      "-I{} {}\nwrite_json modules.json\n".format(top, ROOT / "tb/models", " ".join(map(str, files))))
+                      "-I{} {}\nwrite_json modules.json\n".format(top, models / "tb/models", " ".join(map(str, files))))
     if run(["yosys", "-q", "-s", str(script)], work / "list.log", work) != 0:
         sys.exit("FAIL  the RTL does not read (see {})".format(work / "list.log"))
     return list(json.loads((work / "modules.json").read_text())["modules"])
@@ -311,24 +374,29 @@ def miter(gold, gate, mutant):
     lines[-1] = lines[-1].rstrip(",")
     lines += [");"]
     for side, table in (("gold", gold), ("gate", gate)):
-        for p in outputs:
+        own = sorted(p for p, (d, _) in table.items() if d == "output")
+        for p in own:
             lines.append("  wire [{}:0] {};".format(table[p][1] - 1, escaped(side + "." + p)))
         connections = ["    .{}({})".format(escaped(p), escaped(p)) for p in inputs]
-        connections += ["    .{}({})".format(escaped(p), escaped(side + "." + p)) for p in outputs]
+        connections += ["    .{}({})".format(escaped(p), escaped(side + "." + p)) for p in own]
         lines += ["  {} u_{} (".format(side, side), ",\n".join(connections), "  );"]
 
     # Views of registers named in the invariants: a pair of contexts, or one register
     for view, pattern in mutant.get("views", {}).items():
         regex = re.compile(pattern)
         found = {}
-        for p in outputs:
+        for p in outputs + lost:
             match = regex.fullmatch(p)
             if match:
                 found[int(match.group(1)) if regex.groups else None] = p
         if sorted(found, key=str) != ([0, 1] if regex.groups else [None]):
             sys.exit("FAIL  the invariant's register {} is not exposed as expected: {}".format(view, found))
         width = gold[next(iter(found.values()))][1]
-        for side in ("gold", "gate"):
+        # A register that the mutant leaves unused is gone from its copy, which then has
+        # no view of it.
+        for side, table in (("gold", gold), ("gate", gate)):
+            if any(p not in table for p in found.values()):
+                continue
             if regex.groups:
                 lines.append("  wire [{}:0] {}_{} [0:1];".format(width - 1, side, view))
                 for index, p in sorted(found.items()):
@@ -357,16 +425,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("work", type=Path)
+    parser.add_argument("--src", type=Path, default=ROOT,
+                        help="source root holding design.json and the RTL (default: the project's)")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for the solver, after which the proof fails")
     args = parser.parse_args()
     mutant = MUTANTS[args.mutant]
     work = args.work.resolve() / args.mutant
     shutil.rmtree(work, ignore_errors=True)
     (work / "gate_rtl").mkdir(parents=True)
 
-    design = json.loads((ROOT / "design.json").read_text())
-    files = [ROOT / f for f in design["files"]] + [ROOT / f for f in KIT_MODELS]
+    source = args.src.resolve()
+    design = json.loads((source / "design.json").read_text())
+    models = source if all((source / f).is_file() for f in KIT_MODELS) else ROOT
+    files = [inside(source, f) for f in design["files"]] + [models / f for f in KIT_MODELS]
     path, line = mutant["place"].rsplit(":", 1)
-    lines = (ROOT / path).read_text().split("\n")
+    lines = (source / path).read_text().split("\n")
     span = range(int(line) - 1, min(int(line) - 1 + mutant.get("span", 1), len(lines)))
     hits = [number for number in span for _ in range(lines[number].count(mutant["old"]))]
     if len(hits) != 1:
@@ -375,11 +448,13 @@ def main():
     lines[hits[0]] = lines[hits[0]].replace(mutant["old"], mutant["new"])
     changed = work / "gate_rtl" / Path(path).name
     changed.write_text("\n".join(lines))
-    gate_files = [changed if f == ROOT / path else f for f in files]
+    if source / path not in files:
+        sys.exit("FAIL  {}: {} is not one of the design's files in {}".format(args.mutant, path, source))
+    gate_files = [changed if f == source / path else f for f in files]
 
-    modules = module_list(files, design["top"], work)
+    modules = module_list(files, design["top"], work, models)
     for name, sources in (("gold", files), ("gate", gate_files)):
-        read, finish = yosys_scripts(sources, design["top"], mutant["keep"], name, modules)
+        read, finish = yosys_scripts(sources, design["top"], mutant["keep"], name, modules, models)
         (work / (name + "_read.ys")).write_text(read)
         (work / (name + ".ys")).write_text(finish)
         if run(["yosys", "-q", "-s", name + "_read.ys"], work / (name + "_read.log"), work) != 0:
@@ -397,12 +472,14 @@ def main():
     (work / "miter.sv").write_text(text)
     (work / "prove.sby").write_text("\n".join([
         "[options]", "mode prove", "depth {}".format(mutant["depth"]),
-        "multiclock off", "",
+        "multiclock off", "timeout {}".format(args.timeout), "",
         "[engines]", mutant.get("engine", "smtbmc yices"), "",
         "[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read_verilog -formal miter.sv",
         "prep -top miter", "",
         "[files]", str(work / "gold.il"), str(work / "gate.il"), str(work / "miter.sv"), ""]))
+    started = time.monotonic()
     status = run(["sby", "-f", "prove.sby"], work / "sby.log", work)
+    seconds = time.monotonic() - started
     verdict = (work / "prove" / "status").read_text().split()[0] if (work / "prove" / "status").is_file() else "ERROR"
     print("{}: {}{}".format(args.mutant, mutant["what"],
                             ", number {} of the draw".format(mutant["number"]) if "number" in mutant else ""))
@@ -411,9 +488,9 @@ def main():
     print("  {} clock gates kept and folded into the enables of {} registers".format(*folded))
     if status == 0 and verdict == "PASS":
         method = "PDR" if "pdr" in mutant.get("engine", "") else "{}-induction".format(mutant["depth"])
-        print("PASS  {}: proved by {}: the mutant changes no output".format(args.mutant, method))
+        print("PASS  {}: proved by {} in {:.0f} s: the mutant changes no output".format(args.mutant, method, seconds))
         return 0
-    print("FAIL  {}: sby says {} (see {})".format(args.mutant, verdict, work / "sby.log"))
+    print("FAIL  {}: sby says {} after {:.0f} s (see {})".format(args.mutant, verdict, seconds, work / "sby.log"))
     return 1
 
 
