@@ -62,13 +62,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # The enable rules of the specification's "Enables", checked at SRAM and clock gate
-# pins, which the design's own bench may not reach, and at each gate of release
-# 1.4 against its bank's load condition
+# pins, which the design's own bench may not reach. The check of each gate of
+# release 1.4 against its bank's load condition binds into the RTL's units,
+# which the mutant runs flatten, so it runs apart (make lp-gate-rules).
 [[extra_bench]]
 top = "yecla_lce_tb"
 files = ["$build/src/tb/models/INVx1_ASAP7_75t_R.v", "$build/src/tb/models/AO22x1_ASAP7_75t_R.v",
-         "$build/src/tb/models/ICGx1_ASAP7_75t_R.v", "$build/src/tb/yecla_lce_rules.sv",
-         "tests/clock_gates/lce_gate_rules.sv", "$build/src/tb/yecla_lce_tb.sv"]
+         "$build/src/tb/models/ICGx1_ASAP7_75t_R.v", "$build/src/tb/yecla_lce_rules.sv", "$build/src/tb/yecla_lce_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=halfpel +case=halfpel", "+test=narrow +case=narrow", "+test=reset_core +case=small"]
 
