@@ -1,11 +1,10 @@
-# Clock tree of release 1.4 (1.3's flow): 1.1's, with the clock gates moved to their registers and hold repair left to the route stage
+# Clock tree of release 1.4 (1.3's flow): 1.1's, with hold repair left to the route stage
 
 read_db $::env(BUILD_DIR)/3_place.odb
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/report.tcl
 set block [ord::get_db_block]
 lp_fences_drop
-lp_gates_to_registers
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well

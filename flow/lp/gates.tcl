@@ -1,38 +1,4 @@
-# Clock gates beside the registers they clock
-
-# The placer puts a gate by its enable, up to 100 um from its registers, and
-# the wire from the tree to the gate toggles on every edge. Each gate that
-# lies further than gate_move_min from the middle of its registers is moved
-# there before the tree is built, and legalised with the rest.
-proc lp_gates_to_registers {} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set moved 0
-  set distance 0.0
-  foreach inst [$::block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {![llength $xs]} continue
-    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    lassign [$inst getLocation] gx gy
-    set away [expr {double(abs($cx - $gx) + abs($cy - $gy)) / $dbu}]
-    if {$away < $::gate_move_min} continue
-    $inst setLocation $cx $cy
-    $inst setPlacementStatus PLACED
-    incr moved
-    set distance [expr {$distance + $away}]
-  }
-  puts [format "gates: %d clock gates moved to their registers, %.0f um in all" $moved $distance]
-}
+# Clock gates' enable paths
 
 # Worst paths into the gates' enables at the first corner
 proc lp_gate_enable_report {stage} {

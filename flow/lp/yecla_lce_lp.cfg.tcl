@@ -23,9 +23,10 @@ set fences {
   lanes_east {g_lane[4] g_lane[5] g_lane[6]}        {}                         {114.696 160.992 102.492 top}
 }
 
-# Clock gates further than this from the middle of their registers, in um,
-# are moved there before the tree is built.
-set gate_move_min 5
+# Clock gates stay where the placer puts them. Moved to the middle of their
+# registers before the tree, 162 gates saved 0.15 mW in the tree and cost as
+# much in the registers and logic, with 1.5 ps less hold (lp14-2 against
+# lp14-4).
 
 # Clock tree
 # 1.1's buffers. Trees of BUFx6f and BUFx8 leaves took twice the buffers for
