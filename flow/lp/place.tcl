@@ -77,6 +77,25 @@ foreach bterm [$block getBTerms] {
 puts "place: $index ports buffered beside buffer_ports"
 repair_design
 
+# Each port keeps a buffer of its own. Repair after the tree took the one
+# buffer between rst_cfg_n and its synchronizer out of a 1.4 layout, which
+# left the port on logic, so each port's buffer is now dont_touch.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] > 1} { error "place: port [$bterm getName] meets [llength $iterms] pins, not one buffer" }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "place: port [$bterm getName] meets [$inst getName] without a buffer"
+  }
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "place: $kept port buffers kept from repair"
+
 # Legal placement
 lp_fences_adopt
 detailed_placement
