@@ -243,3 +243,14 @@ handoff-1.4: lp-handoff
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
 handoff: handoff-1.4
 endif
+
+# Worst paths into the clock gates' enables on the final database at SS, with
+# the extraction of the views
+.PHONY: lp-gate-enables
+
+lp-gate-enables:
+	@test -f $(LP_BUILD)/views/$(DESIGN)_ss.spef || { echo "FAIL  no views in $(LP_BUILD)"; exit 1; }
+	$(LP_LAYOUT_ENV) VIEW_CORNER=ss STAGE_DB=$(LP_BUILD)/6_final.odb STAGE=6_final SPEF=$(LP_BUILD)/views/$(DESIGN)_ss.spef \
+	  GATE_TABLE=$(LP_GATE_TABLE) \
+	  $(PNR) scripts/gate_enables.tcl > $(LP_BUILD)/logs/gate_enables.log 2>&1 || (tail -20 $(LP_BUILD)/logs/gate_enables.log; exit 1)
+	@grep "^gates:" $(LP_BUILD)/logs/gate_enables.log
