@@ -36,18 +36,18 @@ yecla_lce_eco,wire_length_um,422127
 yecla_lce_lp,bench_cycles_per_block,227.36
 yecla_lce_lp,bench_lanes,7
 yecla_lce_lp,bench_turnaround_cycles,6
-yecla_lce_lp,cell_area_um2,10719.7
-yecla_lce_lp,cell_power_mw,34.0056
+yecla_lce_lp,cell_area_um2,10856.2
+yecla_lce_lp,cell_power_mw,32.0457
 yecla_lce_lp,core_area_um2,25039
 yecla_lce_lp,cycles_per_block_at_8_lanes,198.94
 yecla_lce_lp,die_area_um2,26430.5
-yecla_lce_lp,excepted_endpoints,2391
+yecla_lce_lp,excepted_endpoints,2533
 yecla_lce_lp,exceptions,17
-yecla_lce_lp,hold_slack_ns,0.008963
+yecla_lce_lp,hold_slack_ns,0.008742
 yecla_lce_lp,max_delays_ns,12.5251
 yecla_lce_lp,period_ns,0.8417
-yecla_lce_lp,power_mw,72.0194
-yecla_lce_lp,setup_slack_ns,0.018128
-yecla_lce_lp,synth_cells,56791
-yecla_lce_lp,timed_endpoints,55082
-yecla_lce_lp,wire_length_um,381810
+yecla_lce_lp,power_mw,70.0622
+yecla_lce_lp,setup_slack_ns,0.016623
+yecla_lce_lp,synth_cells,57203
+yecla_lce_lp,timed_endpoints,55248
+yecla_lce_lp,wire_length_um,390515
