@@ -300,3 +300,43 @@ at the band's ends and on the east edge cost 13% more wire at placement and
      - A second flow to placement with its equivalence would take CI well past 20 minutes.
      - CI runs 1.3's flow to placement, its floorplan and fence checks, equivalence at placement and the early sign-off in place of 1.1's, and the digest list guards 1.1 and 1.2.
      - CI's time on the release commit: 983 s (16 minutes) in a clean clone of ``1bd3238``, against 1,084 s on release 1.2's commit.
+
+Release 1.4 review
+==================
+
+Release 1.4 adds clock gates to release 1.2's RTL and lays it out with 1.3's
+flow, as a full mask set that drops in where 1.2 sits. Its plan was reviewed
+against 1.3's records before the first RTL edit, and the review left four
+findings. The gate rules checker that DR-38 asks for binds into the RTL's
+units, which the sign-off's mutant runs flatten, so it runs beside the
+sign-off (``make lp-gate-rules``) and not as its extra bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-38
+     - high
+     - A new gate whose enable is coarser than its load condition, or stuck at 1, changes no output, so the locked bench and the lockstep pass, and CI ran coverage and mutants only on 1.1's configuration.
+     - CI runs the sign-off's lock, design, bench, coverage and mutants on 1.4's configuration. Every new gate's enable is compared at each edge with its bank's load condition, rebuilt from the source flops (``tests/clock_gates``). Survivors get a proof that they change no output. Each gate's duty on the workload is read from the sign-off's activity and held to its estimate.
+     - CI's ``test-function`` on 1.4: control mutants 18 of 20 caught by the design's own bench (bar 14), 19 of 20 with the extra bench, 27 of 30 drawn over all modules. Of the four survivors, 2 (the record gate held open), 11 and 95 are proved by ``make lp-prove-mutants``; 13 is open (see the README). ``make lp-gate-rules`` checks 78 gates on the extra bench's runs, and ``lp-gate-rules-bad`` fails on the lane input gate and the search bound gate held open. ``make lp-gate-duty`` passes for all 31 new gates on run signoff-10 (``runs/release-1.4.rst``).
+   * - DR-39
+     - medium
+     - Inferred gates or new synthesis settings in the shared synthesis script would change 1.1's netlist and 1.2's start DEF, and would escape the RTL checks.
+     - Every new gate is an ``lce_clock_gate`` instance in the patch (``eco/clock_gates/rtl.patch``). 1.4's synthesis reads ``tools/synth_lp.tcl`` with gate inference off, beside 1.1's script, which stays as it is.
+     - ``make check-inputs`` passes in CI. The clock gating report on 1.4's synthesized and final netlists: 13,171 of 13,507 flops behind a gate (97.5%), three listed banks. Equivalence of 1.4's synthesized, placed and final netlists with its RTL: EQUIVALENT.
+   * - DR-40
+     - high
+     - The lever's figures were signoff-8's with the activity halved, a closed gate costs about as much as one rarely changing flop saves, and 1.2 leaves small groups on hold muxes.
+     - The record gating-1 takes signoff-9's run with the activity's unit checked, every ungated group with its load share, change share, clock pin power and condition, each gate's saving at its own duty less its own power closed and open and its clock pin on the tree, and the break-even size. Groups from three flops get a gate.
+     - ``runs/gating-1.rst``: 3.025 mW estimated against 1.749 mW missing. The layouts lp14-1 to lp14-4 and run signoff-10 measure the result against signoff-9 and signoff-8 by group and unit: the standard cells draw 32.046 mW, 1.960 mW under signoff-9's.
+   * - DR-41
+     - medium
+     - Gating logic in the lanes' datapath would cost 29 to 48 ps on the paths that hold the worst setup slack.
+     - The lanes' row registers are held by a gate on the feed's load flag, and each butterfly stage by a gate on the stage before's valid. No logic is added to the datapath or the sample bus.
+     - Worst setup paths at SS and the Vt mix in ``runs/release-1.4.rst`` (run signoff-10): setup +16.6 ps, led by a path from the search to the output stream, then the lanes' half sums; SLVT 8.0%; the lanes draw 26.912 mW against signoff-9's 27.434 mW.

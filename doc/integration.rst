@@ -14,7 +14,10 @@ layout of release 1.1, and ``make signoff`` in it also gave the sensor's
 supply figures. Release 1.2 changes only a few wires of that layout, so the
 figures of release 1.1 hold for it unless the section Release 1.2 below says
 otherwise. Release 1.3 is a new layout of the same block, and the section
-Release 1.3 gives what differs. Run integ-3 measured what signoff-7 does not report, with
+Release 1.3 gives what differs. Release 1.4, the newest signed-off release,
+adds clock gates to the same function and lays the block out again; the
+section Release 1.4 gives what differs, and its sensor supply figures come
+from run signoff-11. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -493,3 +496,54 @@ earlier, because ``u_regs`` now sits by its pins. The stream outputs come out
 up to 213 ps later at SS, because ``u_out`` is placed south of the centre,
 near ``u_search`` and ``u_best``, rather than by the east pins. Every port
 path still meets the budgets of the SDC, which the sign-off times.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.2's function with clock gates added where registers
+were clocked for nothing, laid out again with release 1.3's flow as a full
+mask set. It drops in where release 1.2 sits: the outline, keep-out,
+corridor, strap pins, signal pins and the M8 and M9 supply straps are release
+1.1's, and so are the SDC of both modes, the ports, the register map and the
+cycle timing. No output moves by a cycle: a lockstep of 1.2's and 1.4's RTL
+compares every output at every clock edge on every bench run. The ID
+register reads the same in 1.2 and 1.4, so a driver cannot tell them apart by
+register. The figures below come from run signoff-10.
+
+============================== =================================================================
+item                           release 1.4 against release 1.2
+============================== =================================================================
+masks                          all layers new (new RTL, placement, clock tree and routing)
+LEF abstract                   the same pins, pin shapes and obstructions on every routing and
+                               cut layer (``make lp-abstract``); the obstructions on the
+                               threshold implant layers differ, and 1.4's own file is handed off
+SDC of both modes              unchanged
+power at TT, workload run      70.06 mW, of which 32.046 mW in the standard cells (1.2:
+                               35.842 mW, 1.3: 34.006 mW) and 38.02 mW in the SRAMs
+leakage at SS, standard cells  0.700 mW (1.2: 0.913 mW)
+clock gates                    197 gate cells (1.2: 136), 13,171 of 13,507 registers behind
+                               one (1.2: 9,671 of 13,496); 11 new enable flops
+clock insertion (tree report)  244 ps at SS (1.2: 246 ps); skew 37.5 ps (1.2: 22.9 ps)
+static IR drop                 1.13% on VDD, 1.01% on VSS (1.2: 1.00%, 0.99%)
+Vt mix                         SLVT 8.0%, LVT 26.3%, RVT 65.8% (1.2: 11.8%, 28.8%, 59.4%)
+spares                         1,000 in 50 clusters, as in 1.1, all free
+============================== =================================================================
+
+The new gates are the microarchitecture's "Clock enables of release 1.4".
+Every one is an ``lce_clock_gate`` with ``scan_en`` on its test pin, so scan
+shift opens it as it opens 1.2's.
+The gated branches put 97.5% of the registers behind a
+gate's delay, which the tree builder balances coarsely, so the skew inside
+clk_core rose to 37.5 ps, within the 40 ps that the integration assumes.
+
+Most Liberty tables moved, as any new layout moves them (``make
+lp-liberty-arcs`` against 1.2's views: 843 of 1,368 tables at SS and 874 at
+FF by 0.5 ps or more). The clock tree paths of the views are shorter: clk_cfg's
+by 11 to 17 ps at SS and clk_core's shortest by 12 to 16 ps, while its longest
+grew by 3 ps, so a chip that balanced its tree to 1.2's views must balance it
+again. The stream outputs come out 44 to 144 ps later at SS than 1.2's,
+because ``u_out`` is placed south of the centre, as in release 1.3, and
+``m_axis_tready`` is needed up to 65 ps earlier. The minimum period of
+clk_core rose by 15 ps at SS and that of clk_cfg by 133 ps, both far inside
+their periods. Every port path still meets the budgets of the SDC, which the
+sign-off times.

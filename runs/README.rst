@@ -43,6 +43,11 @@ lp-6            power     2beabdb+     +20.2     0          +9.5       0        
 lp-7            power     b4096fe      +10.2     0          +9.4       0         0               10,834
 signoff-9       sign-off  3d5ce77      +18.1     0          +9.0       0         0               10,720
 release-1.3     release   1bd3238      +18.1     0          +9.0       0         0               10,720
+gating-1        power     1bd3238      -         -          -          -         -               -
+lp14-1          power     4ddba0b      +17.3     0          +8.4       0         -               11,081
+lp14-2          power     6c3d8d4+     +16.9     0          +7.2       0         0               10,892
+lp14-3          power     71dfa0c+     +16.6     0          +9.3       0         0               10,845
+lp14-4          power     8a6f3d6+     +16.3     0          +8.7       0         0               10,930
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -133,3 +138,15 @@ release-1.3     release   1bd3238      +18.1     0          +9.0       0        
   on 1.3's configuration in the same clone at ``1bd3238``: SIGNOFF FAIL on the
   power goal alone (34.006 mW against 32.258 mW). Release 1.3 is not signed
   off.
+* gating-1 (``gating-1.rst``): the ungated registers of signoff-9 by group,
+  with their load and change shares, clock pin power and the condition under
+  which each is unused, an enable and its duty on 1.2's RTL for each, and
+  each gate's estimated saving (3.025 mW against the 1.749 mW missing), taken
+  before release 1.4's first RTL edit.
+* lp14-1 to lp14-4 (``lp14-1.rst`` to ``lp14-4.rst``): the layouts of release
+  1.4's gated RTL with 1.3's flow, each priced by the sign-off's power, slack
+  and clock checks (and routing from lp14-2 on). Slack and hold here are the
+  sign-off's; area is the flow's less the SRAMs. The standard cells drew
+  32.131, 31.732, 31.792 and 31.710 mW against the goal of 32.258 mW.
+  lp14-4's settings are release 1.4's, with each port's buffer kept from
+  repair added after it.
