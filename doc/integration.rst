@@ -531,10 +531,22 @@ spares                         1,000 in 50 clusters, as in 1.1, all free
 
 The new gates are the microarchitecture's "Clock enables of release 1.4".
 Every one is an ``lce_clock_gate`` with ``scan_en`` on its test pin, so scan
-shift opens it as it opens 1.2's.
-The gated branches put 97.5% of the registers behind a
+shift opens it as it opens 1.2's. The eight chains hold 1,687 to 1,688 flops
+each (11 more flops than 1.2's), and in run signoff-11 the scan check
+shifted through all eight on 1.4's final netlist. The gated branches put 97.5% of the registers behind a
 gate's delay, which the tree builder balances coarsely, so the skew inside
 clk_core rose to 37.5 ps, within the 40 ps that the integration assumes.
+
+The sensor's supply figures were taken again on 1.4's layout and IR output
+(run signoff-11, ``make lp-sensor-supply``): the keep-out's straps drop
+2.38 mV on VDD and 1.94 mV on VSS, the probed resistance is 7.80 ohm, and the
+sensor may draw 1.49 mA static, set by VDD (1.1: 1.53 mA). The views report
+(``make lp-views-report``, same run) times 1.4's views in a wrapper beside the
+sign-off's port timing. Each compared port's view slack less the sign-off's
+is, at SS, -44.7 to +4.7 ps for input setup, +0.8 to +23.2 ps for input
+hold, -26.7 to +3.3 ps for output setup and -17.1 to +1.0 ps for output
+hold, and at FF -29.1 to +3.5, +0.4 to +7.7, -14.1 to -2.7 and -10.5 to
+-3.1 ps.
 
 Most Liberty tables moved, as any new layout moves them (``make
 lp-liberty-arcs`` against 1.2's views: 843 of 1,368 tables at SS and 874 at

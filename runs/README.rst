@@ -48,6 +48,9 @@ lp14-1          power     4ddba0b      +17.3     0          +8.4       0        
 lp14-2          power     6c3d8d4+     +16.9     0          +7.2       0         0               10,892
 lp14-3          power     71dfa0c+     +16.6     0          +9.3       0         0               10,845
 lp14-4          power     8a6f3d6+     +16.3     0          +8.7       0         0               10,930
+signoff-10      sign-off  b3711df      +16.6     0          +8.7       0         0               10,856
+release-1.4     release   e5a118c      +16.6     0          +8.7       0         0               10,856
+signoff-11      sign-off  b3711df      +16.6     0          +8.7       0         0               10,856
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -150,3 +153,12 @@ lp14-4          power     8a6f3d6+     +16.3     0          +8.7       0        
   32.131, 31.732, 31.792 and 31.710 mW against the goal of 32.258 mW.
   lp14-4's settings are release 1.4's, with each port's buffer kept from
   repair added after it.
+* signoff-10, release-1.4 and signoff-11 (``release-1.4.rst``): the sign-off
+  run of release 1.4 with ``--record`` in a clean clone of ``b3711df``
+  (SIGNOFF PASS, 28 checks), ``--release`` in the same clone at ``e5a118c``,
+  which commits its record (SIGNOFF PASS, 29 checks, nothing open), and
+  ``make signoff`` with the record in another clean clone of ``b3711df``,
+  which built releases 1.1, 1.2 and 1.4 and ran every own check and the three
+  sign-off runs one after another (SIGNOFF PASS for each). Release 1.4's
+  standard cells draw 32.046 mW against the goal of 32.258 mW. Area here is
+  the sign-off's cell area.
