@@ -37,7 +37,9 @@ Runs
    those of signoff-10, byte for byte.
 4. CI (``.ci/run`` with an empty ``HOME``) in a clean clone of ``e5a118c``:
    ``make test`` passed in 1,557 s (26 minutes), while release-1.4 and
-   signoff-11 shared the machine (983 s for release 1.3 on a quieter machine).
+   signoff-11 shared the machine, and in 1,213 s (20 minutes) on the quiet
+   machine in a clean clone of ``d150e87``, whose later commits change only
+   records and documents (983 s for release 1.3).
 
 Verdicts
 --------
