@@ -6,9 +6,11 @@ all: place
 include flow/flow.mk
 include flow/eco.mk
 include flow/lp.mk
+include flow/fast.mk
 include flow/power.mk
 include tools/tools.mk
 include tools/lp.mk
+include tools/fast.mk
 include tests/tests.mk
 include tests/checks.mk
 include tests/eco.mk
