@@ -19,3 +19,4 @@ include tests/lp.mk
 include tests/lockstep.mk
 include tests/clock_gates.mk
 include tests/mutants.mk
+include tests/speed.mk

@@ -51,6 +51,7 @@ lp14-4          power     8a6f3d6+     +16.3     0          +8.7       0        
 signoff-10      sign-off  b3711df      +16.6     0          +8.7       0         0               10,856
 release-1.4     release   e5a118c      +16.6     0          +8.7       0         0               10,856
 signoff-11      sign-off  b3711df      +16.6     0          +8.7       0         0               10,856
+speed-0         timing    cba943a      -74.3     -56,079    +8.9       -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -162,3 +163,10 @@ signoff-11      sign-off  b3711df      +16.6     0          +8.7       0        
   sign-off runs one after another (SIGNOFF PASS for each). Release 1.4's
   standard cells draw 32.046 mW against the goal of 32.258 mW. Area here is
   the sign-off's cell area.
+* speed-0 (``speed-0.rst``): release 1.4's routed database, as ``make
+  lp-final`` builds it at ``cba943a``, timed at release 2.0's periods (757.5
+  and 1515 ps) on the flow's own extraction, before any layout edit of 2.0.
+  Slack and hold are the flow's. At 1.4's periods the same script reads
+  +9.9 ps and +8.9 ps against signoff-10's +16.6 and +8.7 ps. 1,822
+  endpoints fail at SS, and with every failing path's cells in SLVT 101 still
+  fail, at -24.8 ps, within the Vt limits.
