@@ -14,6 +14,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set out $::env(SPEED_DIR)
 set run $::env(SPEED_RUN)
 file mkdir $out
+# Setup endpoints under this slack are listed: failing ones by default, and
+# those nearest to failing on a layout that meets timing.
+set setup_limit 0.0
+if {[info exists ::env(SETUP_LIMIT)]} { set setup_limit $::env(SETUP_LIMIT) }
 set hold_limit 15.0
 if {[info exists ::env(HOLD_LIMIT)]} { set hold_limit $::env(HOLD_LIMIT) }
 set swap_pairs 0
@@ -126,7 +130,7 @@ proc write_summary {file} {
   close $handle
 }
 
-# Failing setup endpoints, functional mode at SS, one line each. Gives their
+# Setup endpoints under the limit, functional mode at SS, one line each. Gives their
 # count, and the cells of their paths with master, path count and worst slack.
 proc write_setup {file} {
   set cell_paths [dict create]
@@ -135,7 +139,7 @@ proc write_setup {file} {
     launch_delay cell_delay wire_delay launch_latency capture_latency slvt lvt rvt cells} \t]
   set rows 0
   foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max 0 -sort_by_slack] {
+                  -slack_max $::setup_limit -sort_by_slack] {
     set slack [get_property $path slack]
     set figures [path_figures $path max]
     lassign [end_name $path] end end_pin

@@ -66,3 +66,37 @@ speed-record-bad: $(SPEED_DIR)/timing_fast.log $(SPEED_DIR)/timing_base.log
 	    echo "FAIL  the speed record took a setup file that is $$case"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# A layout of release 2.0 at its own periods: the setup endpoints nearest to
+# failing by path group, hold at FF by mode with the scan hops apart, and the
+# ports. LAYOUT_TAG names the run; LAYOUT_DB its database.
+LAYOUT_TAG ?= final
+LAYOUT_DB ?= $(FAST_BUILD)/6_final.odb
+LAYOUT_LIMIT ?= 30
+LAYOUT_DIR = build/speed-layout/$(LAYOUT_TAG)
+
+.PHONY: layout-groups layout-groups-bad
+
+layout-groups: THREADS = 4
+layout-groups:
+	@mkdir -p $(LAYOUT_DIR)
+	@test -f $(LAYOUT_DB) || { echo "FAIL  no database $(LAYOUT_DB)"; exit 1; }
+	$(LAYOUT_ENV) SDC_FILE=$(FAST_SDC_FUNC) SDC_SHIFT_FILE=$(FAST_SDC_SHIFT) BUILD_DIR=$(LAYOUT_DIR) \
+	  STAGE_DB=$(LAYOUT_DB) SPEED_DIR=$(LAYOUT_DIR) SPEED_RUN=$(LAYOUT_TAG) SETUP_LIMIT=$(LAYOUT_LIMIT) \
+	  $(PNR) scripts/speed_timing.tcl > $(LAYOUT_DIR)/timing.log 2>&1 || (tail -20 $(LAYOUT_DIR)/timing.log; exit 1)
+	python3 scripts/layout_groups.py --dir $(LAYOUT_DIR) --run $(LAYOUT_TAG) --sdc $(FAST_SDC_FUNC) \
+	  --limit $(LAYOUT_LIMIT) --out $(LAYOUT_DIR)/groups.txt
+
+# The same tables with the port rows cut off must fail.
+layout-groups-bad:
+	@test -f $(LAYOUT_DIR)/ports_$(LAYOUT_TAG).tsv || { echo "FAIL  run make layout-groups first"; exit 1; }
+	@rm -rf $(LAYOUT_DIR)/bad && mkdir -p $(LAYOUT_DIR)/bad
+	@for file in $(abspath $(LAYOUT_DIR))/*_$(LAYOUT_TAG).tsv; do ln -s $$file $(LAYOUT_DIR)/bad/; done
+	@rm $(LAYOUT_DIR)/bad/ports_$(LAYOUT_TAG).tsv && head -1 $(LAYOUT_DIR)/ports_$(LAYOUT_TAG).tsv > $(LAYOUT_DIR)/bad/ports_$(LAYOUT_TAG).tsv
+	@python3 scripts/layout_groups.py --dir $(LAYOUT_DIR)/bad --run $(LAYOUT_TAG) --sdc $(FAST_SDC_FUNC) \
+	  --limit $(LAYOUT_LIMIT) > $(LAYOUT_DIR)/bad/run.log 2>&1; status=$$?; tail -1 $(LAYOUT_DIR)/bad/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  layout groups" $(LAYOUT_DIR)/bad/run.log; then \
+	    echo "PASS  the layout groups reject tables without their port rows"; \
+	  else \
+	    echo "FAIL  the layout groups took tables without their port rows"; exit 1; \
+	  fi
