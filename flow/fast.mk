@@ -94,7 +94,7 @@ $(FAST_BUILD)/3_place.odb: $(FAST_BUILD)/place.sum
 
 $(FAST_BUILD)/3_place.def $(FAST_BUILD)/3_place.v: $(FAST_BUILD)/3_place.odb ;
 
-$(FAST_BUILD)/cts.sum: $(FAST_BUILD)/3_place.odb $(FAST_DIR)/cts.tcl $(FAST_DIR)/clone_gates.tcl $(LP_DIR)/scan_order.tcl flow/report.tcl flow/spares.tcl \
+$(FAST_BUILD)/cts.sum: $(FAST_BUILD)/3_place.odb $(FAST_DIR)/cts.tcl $(LP_DIR)/scan_order.tcl flow/report.tcl flow/spares.tcl \
   $(FAST_COMMON)
 $(FAST_BUILD)/4_cts.odb: $(FAST_BUILD)/cts.sum
 	$(call fast_stage,cts,4_cts)

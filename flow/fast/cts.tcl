@@ -20,13 +20,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Clock gate clones
-# A gate whose registers spread across the core drives one long gated
-# branch, which the tree builder balances coarsely against the rest.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-source $fast_dir/clone_gates.tcl
-fast_clone_gates $clone_span $clone_min_sinks
-
 # Trees
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
