@@ -52,6 +52,8 @@ signoff-10      sign-off  b3711df      +16.6     0          +8.7       0        
 release-1.4     release   e5a118c      +16.6     0          +8.7       0         0               10,856
 signoff-11      sign-off  b3711df      +16.6     0          +8.7       0         0               10,856
 speed-0         timing    cba943a      -74.3     -56,079    +8.9       -         -               -
+fast-1          speed     cba943a      +16.0     0          +7.2       0         0               10,949
+fast-2          speed     e8ed6ff      -23.6     -793       -20.7      -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -170,3 +172,10 @@ speed-0         timing    cba943a      -74.3     -56,079    +8.9       -        
   +9.9 ps and +8.9 ps against signoff-10's +16.6 and +8.7 ps. 1,822
   endpoints fail at SS, and with every failing path's cells in SLVT 101 still
   fail, at -24.8 ps, within the Vt limits.
+* fast-1 (``fast-1.rst``): release 1.4's flow at release 2.0's periods, with
+  synthesis at 757.5 ps, signed off without the record (every check but
+  the record passes). Standard cells 36.352 mW against 39.828 mW, SLVT
+  18.0%, tree skew 34.1 ps.
+* fast-2 (``fast-2.rst``): fast-1 with 70 clones of 65 clock gates whose
+  registers spread over 50 um, judged at the clock tree (the slack and hold
+  are the tree stage's): no less skew and 35 ps less setup, so dropped.
