@@ -19,4 +19,5 @@ include tests/lp.mk
 include tests/lockstep.mk
 include tests/clock_gates.mk
 include tests/mutants.mk
+include tests/fast.mk
 include tests/speed.mk

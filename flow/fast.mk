@@ -52,11 +52,11 @@ endef
 # them. The root design.json stays as it is.
 fast-src: $(FAST_SRC)/patched
 
-$(FAST_BUILD)/src.sum: $(LP_SRC)/patched $(FAST_PATCHES) scripts/grade_design_json.py FORCE
+# The sum names each file by its path from the project's root, so that the
+# hand-off manifest can check it, and this file holds the grade's clocks.
+$(FAST_BUILD)/src.sum: $(LP_SRC)/patched $(FAST_PATCHES) scripts/grade_design_json.py flow/fast.mk FORCE
 	@mkdir -p $(@D)
-	@{ cd $(LP_SRC) && sha256sum $(ECO_SOURCES); } > $@.new
-	@sha256sum $(FAST_PATCHES) scripts/grade_design_json.py >> $@.new
-	@echo "$(FAST_CLOCKS) $(FAST_SDC_FUNC)" >> $@.new
+	@sha256sum $(addprefix $(LP_SRC)/,$(ECO_SOURCES)) $(FAST_PATCHES) scripts/grade_design_json.py flow/fast.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FAST_SRC)/patched: $(FAST_BUILD)/src.sum
@@ -114,10 +114,10 @@ fast-final: $(FAST_BUILD)/5_eco.odb
 	$(FAST_ON_BUILD) -o $(FAST_BUILD)/1_synth.v -o $(FAST_BUILD)/5_eco.odb final views
 endif
 
-# Power of a stage at TT with the grade's own workload activity, which the
-# sign-off's power check of yecla_lce_fast writes (make fast-activity)
+# Power of a stage at TT with the grade's own workload activity, from the
+# power check of a sign-off run of yecla_lce_fast
 FAST_POWER_STAGE ?= $(FAST_BUILD)/5_route.odb
-FAST_ACTIVITY ?= $(FAST_BUILD)/signoff-activity/activity/activity.tcl
+FAST_ACTIVITY ?= build/signoff/$(DESIGN)_fast/activity/activity.tcl
 
 fast-power-estimate:
 	@mkdir -p $(FAST_BUILD)/logs

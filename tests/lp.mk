@@ -230,9 +230,9 @@ lp-gate-duty-bad:
 	    echo "FAIL  the duty check took a gate that opens three times as often as its estimate"; exit 1; \
 	  fi
 
-# Hand-off views by release. make handoff builds the newest signed-off
-# release's, 1.4's, and 1.1's own rule brings 1.1's and 1.2's along. The
-# sub-makes of the other builds call handoff for their own files alone.
+# Hand-off views by release. make handoff builds the newest release's, 2.0's,
+# and 1.1's own rule brings 1.1's and 1.2's along. The sub-makes of the other
+# builds call handoff for their own files alone.
 handoff-1.1: $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(BUILD) --handoff $(HANDOFF) > $(HANDOFF)/MANIFEST
 
@@ -241,7 +241,7 @@ handoff-1.2: eco-handoff
 handoff-1.4: lp-handoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
-handoff: handoff-1.4
+handoff: handoff-2.0
 endif
 
 # Worst paths into the clock gates' enables on the final database at SS, with

@@ -11,7 +11,8 @@ SIGNOFF_RECORD ?=
   check-turnaround check-turnaround-bad turnaround-figures test-clock-gating
 
 test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
-  prove-mutants prove-mutants-bad test-function lockstep lockstep-bad lp-gate-rules lp-gate-rules-bad test-lp-flow test-lp-early
+  prove-mutants prove-mutants-bad test-function fast-lockstep fast-lockstep-bad fast-gate-rules fast-gate-rules-bad \
+  test-fast-flow test-fast-early
 	@echo "make test: every step passed"
 
 # Reference model
@@ -57,10 +58,10 @@ check-turnaround-bad:
 turnaround-figures:
 	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround --write
 
-# Sign-off of the RTL and bench, on release 1.4's gated copy, since 1.1's
-# RTL no longer changes
-test-function: lp-src
-	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
+# Sign-off of the RTL and bench, on release 2.0's copy at the grade's
+# periods. 1.1's and 1.4's RTL no longer change.
+test-function: fast-src
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
 
 # Flow through global placement, the floorplan check and equivalence, with
 # the clock gating report on the synthesized netlist
@@ -70,32 +71,52 @@ test-flow: clock-gating-synth clock-gating-report-bad place check-floorplan chec
 test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
-# Everything from synthesis to GDS and the hand-off, for release 1.1, for the
-# change made on its layout (1.2) and for release 1.4, the project's own
-# checks of all three, the sign-off runs, and the views report and the
-# sensor's supply figures of 1.4. Every step runs even when an earlier one
-# fails. The three sign-off runs go one after another, since three side by
-# side took more than the machine's 47 GB. A recorded run renews 1.4's
-# figures. 1.1's and 1.2's runs are not recorded, and their record checks
-# hold them to the figures on record.
+# Everything from synthesis to GDS and the hand-off, for releases 1.1, 1.2
+# (the change made on 1.1's layout), 1.4 and 2.0, the project's own checks of
+# all four, the sign-off runs, and the views report, the sensor's supply
+# figures and the gates' duty of 1.4 and 2.0. Every step runs even when an
+# earlier one fails, and the steps that failed are listed at the end. The
+# hand-offs of 1.4 and 2.0 are such steps rather than prerequisites. The
+# sign-off runs go one after another, since three side by side took more than
+# the machine's 47 GB. A recorded run renews 2.0's figures, and the record
+# checks hold the runs of 1.1, 1.2 and 1.4 to the figures on record.
+# Make runs every recipe line that calls $(MAKE) even under -n. The sign-off
+# runs therefore stand on lines of their own, to keep a dry run dry.
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 SIGNOFF_JOBS_ALONE ?= 14
+# A dry run keeps no list of failed steps, since make -n skips the line that
+# clears it.
+SIGNOFF_FAILED = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(BUILD)/signoff.failed)
 
-signoff: final views handoff eco-handoff
-	status=0; \
-	$(MAKE) -k lp-final || status=1; \
-	$(MAKE) -k lp-handoff || status=1; \
+signoff: final views handoff-1.1 eco-handoff
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -k lp-final || echo lp-final >> $(SIGNOFF_FAILED)
+	$(MAKE) -k lp-handoff || echo lp-handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) -k fast-final || echo fast-final >> $(SIGNOFF_FAILED)
+	$(MAKE) -k fast-handoff || echo fast-handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) -k flow-checks flow-checks-bad check-floorplan check-floorplan-routed check-floorplan-routed-bad \
 	  check-scan check-scan-bad check-scan-spare-bad check-xprop check-xprop-bad \
 	  check-turnaround check-turnaround-bad check-bench-fourstate check-rules-bad prove-mutants prove-mutants-bad \
-	  check-views check-views-bad || status=1; \
-	$(MAKE) -k eco-checks eco-checks-bad || status=1; \
+	  check-views check-views-bad || echo "1.1's checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k eco-checks eco-checks-bad || echo "1.2's checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k lp-checks lp-checks-bad lockstep lockstep-bad lp-gate-rules lp-gate-rules-bad \
-	  lp-prove-mutants lp-prove-mutants-bad || status=1; \
-	mkdir -p $(LP_BUILD); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(BUILD)/signoff.log 2>&1 || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(ECO_BUILD)/signoff.log 2>&1 || status=1; \
-	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 || status=1; \
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log; \
-	$(MAKE) -k lp-views-report lp-sensor-supply lp-sensor-supply-bad lp-gate-duty || status=1; \
-	exit $$status
+	  lp-prove-mutants lp-prove-mutants-bad || echo "1.4's checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k fast-checks fast-checks-bad fast-lockstep fast-lockstep-bad fast-gate-rules fast-gate-rules-bad \
+	  fast-prove-mutants fast-prove-mutants-bad || echo "2.0's checks" >> $(SIGNOFF_FAILED)
+	@mkdir -p $(LP_BUILD) $(FAST_BUILD)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(BUILD)/signoff.log 2>&1 \
+	  || echo "1.1's sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(ECO_BUILD)/signoff.log 2>&1 \
+	  || echo "1.2's sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(LP_BUILD)/signoff.log 2>&1 \
+	  || echo "1.4's sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(FAST_BUILD)/signoff.log 2>&1 \
+	  || echo "2.0's sign-off" >> $(SIGNOFF_FAILED)
+	-cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log $(FAST_BUILD)/signoff.log
+	$(MAKE) -k lp-views-report lp-sensor-supply lp-sensor-supply-bad lp-gate-duty \
+	  fast-views-report fast-sensor-supply fast-sensor-supply-bad fast-gate-duty fast-gate-duty-bad \
+	  || echo "views reports, sensor supply and gate duty" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+	  echo "make signoff: failed in"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; \
+	fi
+	@echo "make signoff: every step passed"
