@@ -54,6 +54,7 @@ signoff-11      sign-off  b3711df      +16.6     0          +8.7       0        
 speed-0         timing    cba943a      -74.3     -56,079    +8.9       -         -               -
 fast-1          speed     cba943a      +16.0     0          +7.2       0         0               10,949
 fast-2          speed     e8ed6ff      -23.6     -793       -20.7      -         -               -
+fast-3          speed     03f1e7e+     +13.7     0          +9.4       0         0               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -179,3 +180,8 @@ fast-2          speed     e8ed6ff      -23.6     -793       -20.7      -        
 * fast-2 (``fast-2.rst``): fast-1 with 70 clones of 65 clock gates whose
   registers spread over 50 um, judged at the clock tree (the slack and hold
   are the tree stage's): no less skew and 35 ps less setup, so dropped.
+* fast-3 (``fast-3.rst``): release 1.4's synthesized netlist laid out with
+  fast-1's flow, the sign-off's slack, power and clocks checks alone: repair
+  in layout closes the grade without synthesis at its period, at 0.51 mW
+  more and 2.3 ps less setup. The ``+`` marks 1.4's netlist in place of
+  2.0's synthesis.
