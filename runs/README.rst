@@ -55,6 +55,7 @@ speed-0         timing    cba943a      -74.3     -56,079    +8.9       -        
 fast-1          speed     cba943a      +16.0     0          +7.2       0         0               10,949
 fast-2          speed     e8ed6ff      -23.6     -793       -20.7      -         -               -
 fast-3          speed     03f1e7e+     +13.7     0          +9.4       0         0               -
+prove-13        proof     d78a872      -         -          -          -         -               -
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -185,3 +186,7 @@ fast-3          speed     03f1e7e+     +13.7     0          +9.4       0        
   in layout closes the grade without synthesis at its period, at 0.51 mW
   more and 2.3 ps less setup. The ``+`` marks 1.4's netlist in place of
   2.0's synthesis.
+* prove-13 (``prove-13.rst``): mutant 13 of release 1.4's draw, the last
+  survivor without a proof, proved to change no output under a bound on the
+  lane feed's ``diff_y`` that a second proof establishes over the vector
+  loop (``make lp-prove-mutant-13``, and ``fast-prove-mutants`` on 2.0).

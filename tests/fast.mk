@@ -87,7 +87,13 @@ fast-prove-mutants-bad:
 	  else \
 	    echo "PASS  the mutant proof refuses $$mutant, which changes results"; \
 	  fi; \
-	done; exit $$status
+	done; \
+	if python3 tests/mutants/bound.py lane_bits_length $(FAST_PROVE_WORK) --src $(FAST_SRC) --change half_row_open; then \
+	  echo "FAIL  the bound on diff_y holds with the half-pel row above the window issued"; status=1; \
+	else \
+	  echo "PASS  the bound on diff_y is refused with the half-pel row above the window issued"; \
+	fi; \
+	exit $$status
 
 # Fences
 FAST_FENCES_DEF ?= $(FAST_BUILD)/3_place.def

@@ -10,7 +10,9 @@ remaining register are compared. Both copies start from zeros, as in the sign-of
 mutant proofs, with the core reset held over the first two clk_core edges, and
 k-induction must prove every comparison for all time. An unfinished proof fails like a
 counterexample, and so does one that the solver has not finished within --timeout
-seconds.
+seconds. A mutant whose change only shows outside a range that the engine never reaches
+may assume that range on a register of the design's copy. bound.py proves exactly that
+assumption on the unmutated design first, and the proof fails if it does not hold.
 
 Clock gates inside a kept unit are kept and then folded into load enables. The kit's
 cell latches ENA or SE while CLK is low and gives CLK and that latch, so its output
@@ -139,7 +141,9 @@ MUTANTS = {
     # magnitude from 128 to 255 then gives a length of 0 instead of 8. No input reaches
     # it, because every vector in the engine is in the window's range, so |diff_y| <= 111.
     # That range is kept by the loop through the lanes, lce_best and the line vector
-    # SRAM, which this cut leaves as free inputs, so the proof fails here.
+    # SRAM, which no cut of this miter holds, so the miter keeps lce_lane_feed alone and
+    # assumes the bound on gold's diff_y. bound.py proves exactly these assumptions on the
+    # same register of the unmutated design first, and the proof fails unless it holds.
     "lane_bits_length": {
         "what": "lce_lane_feed: bit 3 of the Exp-Golomb length of diff_y stuck at 0 in lane 5",
         "number": 13,
@@ -147,10 +151,17 @@ MUTANTS = {
         "old": "6'(lce_bits(diff_y))",
         "new": "6'(((l == 5) && (((diff_y[8] ? 9'(-diff_y) : 9'(diff_y)) & 9'h180) == 9'h080)) "
                "? 5'd1 : lce_bits(diff_y))",
-        "keep": ["lce_lane_feed", "lce_search"],
+        "keep": ["lce_lane_feed"],
         "differ": [],
         "invariants": [],
-        "depth": 4,
+        "views": {"diff_y": r"u_feed\.diff_y"},
+        "assumptions": ["($signed(gold_diff_y) >= -9'sd127) && ($signed(gold_diff_y) <= 9'sd127)"],
+        "bound": "lane_bits_length",
+        # Yices had not shown the lane feed's sample shifter equal in the two copies after
+        # ten minutes, so cells and registers of the two copies with the same inputs are
+        # merged first. Both copies start from zeros, so a merge changes no behaviour.
+        "merge": True,
+        "depth": 6,
     },
 }
 
@@ -164,6 +175,14 @@ MUTANTS["bad_rec_next_shut"] = dict(
     MUTANTS["gate_rec_next_open"], new="(1'b0 | ~rst_n)",
     what="lce_search: the rec_number_next clock gate kept shut after reset (changes outputs)")
 del MUTANTS["bad_rec_next_shut"]["number"]
+
+# Not a survivor: a difference of magnitude 1 in lane 5 loses bit 0 of its length, which
+# the bound on diff_y allows. The proof must fail on it with the bound proved.
+MUTANTS["bad_lane_bits_one"] = dict(
+    MUTANTS["lane_bits_length"],
+    new="6'(((l == 5) && ((diff_y[8] ? 9'(-diff_y) : 9'(diff_y)) == 9'd1)) ? 5'd1 : lce_bits(diff_y))",
+    what="lce_lane_feed: bit 0 of the Exp-Golomb length of diff_y stuck at 0 in lane 5 (changes outputs)")
+del MUTANTS["bad_lane_bits_one"]["number"]
 
 KIT_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.v",
               "tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO22x1_ASAP7_75t_R.v"]
@@ -415,6 +434,7 @@ def miter(gold, gate, mutant):
     lines += ["    if (reset_edges != 2'd2) begin"]
     lines += ["      assume ({} == 1'b0);".format(escaped(p)) for p in resets]
     lines += ["    end"]
+    lines += ["    assume ({});".format(text) for text in mutant.get("assumptions", [])]
     lines += ["    assert ({} == {});".format(escaped("gold." + p), escaped("gate." + p)) for p in compared]
     lines += ["    assert ({});".format(text) for text in mutant["invariants"]]
     lines += ["  end", "endmodule", ""]
@@ -430,6 +450,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the solver, after which the proof fails")
     args = parser.parse_args()
     mutant = MUTANTS[args.mutant]
+    if mutant.get("assumptions"):
+        proved = MUTANTS[mutant["bound"]]
+        if (proved["assumptions"], proved["views"]) != (mutant["assumptions"], mutant["views"]):
+            print("FAIL  {}: its assumptions differ from those that bound.py proves".format(args.mutant))
+            return 1
+        bound = [sys.executable, str(Path(__file__).with_name("bound.py")), mutant["bound"], str(args.work),
+                 "--src", str(args.src), "--timeout", str(args.timeout)]
+        if subprocess.run(bound).returncode != 0:
+            print("FAIL  {}: the bound that the proof assumes is not proved".format(args.mutant))
+            return 1
     work = args.work.resolve() / args.mutant
     shutil.rmtree(work, ignore_errors=True)
     (work / "gate_rtl").mkdir(parents=True)
@@ -475,7 +505,8 @@ def main():
         "multiclock off", "timeout {}".format(args.timeout), "",
         "[engines]", mutant.get("engine", "smtbmc yices"), "",
         "[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read_verilog -formal miter.sv",
-        "prep -top miter", "",
+        "prep -top miter"] + (["flatten", "opt_merge", "opt_clean"] if mutant.get("merge") else []) + [
+        "",
         "[files]", str(work / "gold.il"), str(work / "gate.il"), str(work / "miter.sv"), ""]))
     started = time.monotonic()
     status = run(["sby", "-f", "prove.sby"], work / "sby.log", work)
@@ -483,8 +514,10 @@ def main():
     verdict = (work / "prove" / "status").read_text().split()[0] if (work / "prove" / "status").is_file() else "ERROR"
     print("{}: {}{}".format(args.mutant, mutant["what"],
                             ", number {} of the draw".format(mutant["number"]) if "number" in mutant else ""))
-    print("  {} outputs and registers compared, {} allowed to differ ({}), {} invariants, reset at the start on {}".format(
-        len(compared), len(allowed), ", ".join(allowed) or "none", len(mutant["invariants"]), ", ".join(resets)))
+    print("  {} outputs and registers compared, {} allowed to differ ({}), {} invariants, {} assumptions, "
+          "reset at the start on {}".format(len(compared), len(allowed), ", ".join(allowed) or "none",
+                                            len(mutant["invariants"]), len(mutant.get("assumptions", [])),
+                                            ", ".join(resets)))
     print("  {} clock gates kept and folded into the enables of {} registers".format(*folded))
     if status == 0 and verdict == "PASS":
         method = "PDR" if "pdr" in mutant.get("engine", "") else "{}-induction".format(mutant["depth"])
