@@ -33,6 +33,24 @@ yecla_lce_eco,setup_slack_ns,0.034742
 yecla_lce_eco,synth_cells,56791
 yecla_lce_eco,timed_endpoints,55084
 yecla_lce_eco,wire_length_um,422127
+yecla_lce_fast,bench_cycles_per_block,227.36
+yecla_lce_fast,bench_lanes,7
+yecla_lce_fast,bench_turnaround_cycles,6
+yecla_lce_fast,cell_area_um2,10948.6
+yecla_lce_fast,cell_power_mw,36.3519
+yecla_lce_fast,core_area_um2,25039
+yecla_lce_fast,cycles_per_block_at_8_lanes,198.94
+yecla_lce_fast,die_area_um2,26430.5
+yecla_lce_fast,excepted_endpoints,2533
+yecla_lce_fast,exceptions,17
+yecla_lce_fast,hold_slack_ns,0.007244
+yecla_lce_fast,max_delays_ns,12.2725
+yecla_lce_fast,period_ns,0.7575
+yecla_lce_fast,power_mw,78.5413
+yecla_lce_fast,setup_slack_ns,0.016004
+yecla_lce_fast,synth_cells,57614
+yecla_lce_fast,timed_endpoints,55248
+yecla_lce_fast,wire_length_um,397827
 yecla_lce_lp,bench_cycles_per_block,227.36
 yecla_lce_lp,bench_lanes,7
 yecla_lce_lp,bench_turnaround_cycles,6
