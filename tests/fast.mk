@@ -255,3 +255,15 @@ fast-gate-enables:
 	  $(PNR) scripts/gate_enables.tcl > $(FAST_BUILD)/logs/gate_enables.log 2>&1 \
 	  || (tail -20 $(FAST_BUILD)/logs/gate_enables.log; exit 1)
 	@grep "^gates:" $(FAST_BUILD)/logs/gate_enables.log
+
+# Pictures of 2.0's layout for the documents: each unit in its colour on the
+# routed DEF, the nets between the units at placement, and the layout with its
+# wires at the size of 1.4's picture
+.PHONY: fast-pictures
+
+fast-pictures:
+	@test -f $(FAST_BUILD)/6_final.png || { echo "FAIL  no $(FAST_BUILD)/6_final.png, which make fast-final draws"; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py $(FAST_BUILD)/6_final.def --platform $(PLATFORM_DIR) --out doc/placement-2.0.png
+	$(PYTHON_EXE) scripts/flight_lines.py $(FAST_BUILD)/3_place.def --platform $(PLATFORM_DIR) --title "release 2.0" \
+	  --out doc/flight-lines-2.0.png
+	convert $(FAST_BUILD)/6_final.png -resize 639x543 doc/layout-2.0.png
