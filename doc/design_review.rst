@@ -324,7 +324,7 @@ sign-off (``make lp-gate-rules``) and not as its extra bench.
      - high
      - A new gate whose enable is coarser than its load condition, or stuck at 1, changes no output, so the locked bench and the lockstep pass, and CI ran coverage and mutants only on 1.1's configuration.
      - CI runs the sign-off's lock, design, bench, coverage and mutants on 1.4's configuration. Every new gate's enable is compared at each edge with its bank's load condition, rebuilt from the source flops (``tests/clock_gates``). Survivors get a proof that they change no output. Each gate's duty on the workload is read from the sign-off's activity and held to its estimate.
-     - CI's ``test-function`` on 1.4: control mutants 18 of 20 caught by the design's own bench (bar 14), 19 of 20 with the extra bench, 27 of 30 drawn over all modules. Of the four survivors, 2 (the record gate held open), 11 and 95 are proved by ``make lp-prove-mutants``; 13 is open (see the README). ``make lp-gate-rules`` checks 78 gates on the extra bench's runs, and ``lp-gate-rules-bad`` fails on the lane input gate and the search bound gate held open. ``make lp-gate-duty`` passes for all 31 new gates on run signoff-10 (``runs/release-1.4.rst``).
+     - CI's ``test-function`` on 1.4: control mutants 18 of 20 caught by the design's own bench (bar 14), 19 of 20 with the extra bench, 27 of 30 drawn over all modules. Of the four survivors, 2 (the record gate held open), 11 and 95 are proved by ``make lp-prove-mutants``; 13 was open at release 1.4 and is proved since, under a bound on the lane feed's ``diff_y`` (``runs/prove-13.rst``). ``make lp-gate-rules`` checks 78 gates on the extra bench's runs, and ``lp-gate-rules-bad`` fails on the lane input gate and the search bound gate held open. ``make lp-gate-duty`` passes for all 31 new gates on run signoff-10 (``runs/release-1.4.rst``).
    * - DR-39
      - medium
      - Inferred gates or new synthesis settings in the shared synthesis script would change 1.1's netlist and 1.2's start DEF, and would escape the RTL checks.
@@ -340,3 +340,49 @@ sign-off (``make lp-gate-rules``) and not as its extra bench.
      - Gating logic in the lanes' datapath would cost 29 to 48 ps on the paths that hold the worst setup slack.
      - The lanes' row registers are held by a gate on the feed's load flag, and each butterfly stage by a gate on the stage before's valid. No logic is added to the datapath or the sample bus.
      - Worst setup paths at SS and the Vt mix in ``runs/release-1.4.rst`` (run signoff-10): setup +16.6 ps, led by a path from the search to the output stream, then the lanes' half sums; SLVT 8.0%; the lanes draw 26.912 mW against signoff-9's 27.434 mW.
+
+Release 2.0 review
+==================
+
+Release 2.0 is the block's faster speed grade: release 1.4's function, ports,
+register map, cycle timing and bench at 1.32 GHz, laid out again as its own
+mask set in 1.4's outline. Its plan was reviewed against 1.4's records before
+the first layout, and the review left five findings. Run speed-0 timed 1.4's
+routed layout at the grade's periods before any edit (``runs/speed-0.rst``),
+and the layouts fast-1 to fast-3 and the sign-off runs give the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-42
+     - high
+     - 1.4's worst hold path at FF is a scan hop out of the lane accumulator bank that also launches the worst lane setup paths. A faster launch flop loses hold at FF, and 1.4's flow makes only threshold swaps after routing, so no hold cell can follow a swap there.
+     - 2.0's flow makes its speed swaps and sizing after the tree and on global-route parasitics, then repairs hold with the scan hops, and routes once. After routing, a threshold swap stays only while hold at FF keeps 8 ps in both modes, timed again after the swaps (``flow/fast/eco.tcl``).
+     - fast-1 and the release runs: hold at FF +7.2 ps in func and shift at sign-off (goal +6 ps), on the search's write data into the line SRAM; the worst scan hop is +8.8 ps (``u_interp_bwd.row_prev[26]`` to ``row_cur[67]``). The ECO made four swaps and restored none. speed-0 measured the hazard: every failing path in SLVT without hold repair took 1.4's hold from +8.9 to +3.8 ps.
+   * - DR-43
+     - medium
+     - The bench takes its period from the first clock of the configuration's design.json. A 2.0 copy made as 1.4's was would run the workload at 0.8417 ns, and the power check, IR drop and every power estimate would read about 10% low.
+     - 2.0's source copy writes both clocks (0.7575 and 1.515 ns, period and target) into its own design.json (``scripts/grade_design_json.py``), yecla_lce_fast names that copy, and the root design.json stays as it was. Power estimates of 2.0's layouts take the activity of a 2.0 sign-off run.
+     - Every bench run of the sign-off prints ``clk_core period 0.75750 ns``, the power check and IR drop pass on yecla_lce_fast (36.352 mW of standard cells, 1.10% drop), and the lockstep's reference runs at the grade's periods too.
+   * - DR-44
+     - medium
+     - Useful skew large enough to help a lane stage would break the 40 ps skew that the chip's tree relies on.
+     - No useful skew. The tree is built and balanced as 1.4's. Cloning the clock gates whose registers spread was tried (fast-2) and dropped.
+     - Tree report of the release layout: insertion 243.7 ps, skew 34.1 ps inside clk_core, the trees 1.7 ps apart. fast-2's 70 clones of 65 gates left the skew at 34.3 ps and cost 35 ps of setup at the tree.
+   * - DR-45
+     - medium
+     - Placing u_out against the east pins lengthens its worst path from the search, and 1.4's late outputs did not come from u_out's position.
+     - u_out's record and sum logic is placed by the placer beside u_search and u_best, as in 1.4, and no unit is fenced to the east edge. The result port keeps its share without a fence for its registers.
+     - fast-1 and the release runs: the search-to-u_out paths no longer come within 30 ps of failing, ``m_axis_*`` outputs keep +31.9 ps of their 312.5 ps share and ``m_axis_tready`` +34.3 ps (``make layout-groups``); ``doc/placement-2.0.png`` shows u_out south of the centre beside the search.
+   * - DR-46
+     - medium
+     - An extra pipeline stage fails the locked bench's turnaround, the record's cycles and the lockstep, so it has nowhere legal to land.
+     - The grade adds no latency. Synthesis at the grade's period and repair in layout closed every path, so no RTL change was needed and ``eco/speed_grade`` holds no patch.
+     - ``make fast-lockstep``: 12 of 12 bench runs, no difference at any edge of either clock between 1.4's and 2.0's RTL, and ``fast-lockstep-bad`` fails. The bench's cycles (227.36 at 7 lanes, 198.94 at 8) and turnaround (6) are 1.4's.

@@ -14,10 +14,12 @@ layout of release 1.1, and ``make signoff`` in it also gave the sensor's
 supply figures. Release 1.2 changes only a few wires of that layout, so the
 figures of release 1.1 hold for it unless the section Release 1.2 below says
 otherwise. Release 1.3 is a new layout of the same block, and the section
-Release 1.3 gives what differs. Release 1.4, the newest signed-off release,
-adds clock gates to the same function and lays the block out again; the
-section Release 1.4 gives what differs, and its sensor supply figures come
-from run signoff-11. Run integ-3 measured what signoff-7 does not report, with
+Release 1.3 gives what differs. Release 1.4, the 1.188 GHz release, adds
+clock gates to the same function and lays the block out again; the section
+Release 1.4 gives what differs, and its sensor supply figures come from run
+signoff-11. Release 2.0 is 1.4's function as a faster speed grade at
+1.32 GHz, with a layout of its own, and the section Release 2.0 gives what a
+chip changes to take it. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -559,3 +561,62 @@ because ``u_out`` is placed south of the centre, as in release 1.3, and
 clk_core rose by 15 ps at SS and that of clk_cfg by 133 ps, both far inside
 their periods. Every port path still meets the budgets of the SDC, which the
 sign-off times.
+
+Release 2.0
+===========
+
+Release 2.0 is the block's faster speed grade: release 1.4's function at a
+core clock of 1.32 GHz (757.5 ps) and a register clock of 660 MHz (1515 ps),
+from the same source, laid out again as its own mask set. It drops in where
+releases 1.2 and 1.4 sit. The outline, keep-out, corridor, strap pins,
+signal pins, the M8 and M9 supply straps and the 1,000 spare cells in 50
+clusters are 1.1's, and the LEF abstract equals 1.1's in pins, shapes and
+routing and cut obstructions (``make fast-abstract``). The ports, register
+map and cycle timing are 1.4's, and so is the ID register, so software cannot
+tell the grades apart. The figures below come from run signoff-12 and the
+hand-off of run signoff-13.
+
+A chip that takes release 2.0 changes these:
+
+============================== =================================================================
+item                           release 2.0 against release 1.4
+============================== =================================================================
+clock periods                  clk_core 757.5 ps, clk_cfg 1515 ps (1.4: 841.7 and 1683.4 ps);
+                               scan shift stays at 10 ns
+SDC                            the periods alone; the port budgets in ps, uncertainty, derates
+                               and every exception stay, and each exception's bound follows
+                               the period (``yecla_lce_func.sdc`` and ``_shift.sdc`` of 2.0's
+                               hand-off)
+Liberty views                  new tables at SS and FF, written one corner a session (1,214 of
+                               1,368 tables at SS and 1,140 at FF moved by 0.5 ps or more)
+power at TT, workload run      78.54 mW at 1.32 GHz, of which 36.352 mW in the standard cells
+                               (1.4: 32.046 mW at 1.188 GHz; 2.1% more energy a cycle) and
+                               42.19 mW in the SRAMs, each modeled at 3.34 mW for IR drop
+leakage at SS, standard cells  1.153 mW (1.4: 0.700 mW)
+static IR drop                 1.10% on VDD, 0.97% on VSS (1.4: 1.13%, 1.01%)
+sensor's supply                1.51 mA static, set by VDD (1.4: 1.49 mA)
+Vt mix                         SLVT 18.0%, LVT 22.5%, RVT 59.5% (1.4: 8.0%, 26.3%, 65.8%)
+clock insertion (tree report)  243.7 ps at SS (1.4: 244 ps); skew 34.1 ps (1.4: 37.5 ps)
+============================== =================================================================
+
+These stay as in 1.4: the outline, abstract and pins, the supply pins and
+straps, the keep-out and corridor, the scan chains (eight, shifted through
+on 2.0's final netlist), the clock gates (13,171 of 13,507 registers behind
+one), the reset and the register map. The clock tree paths of the views are
+close to 1.4's: clk_core's run from 191.5 to 243.0 ps at SS at the smallest
+input slew (1.4: 187.5 to 244.3 ps) and clk_cfg's from 193.1 to 228.5 ps
+(1.4: 202.7 to 231.2 ps), so a top balanced to 1.4's views needs only a
+small correction.
+
+The sensor's supply figures were taken again on 2.0's layout and IR output
+(``make fast-sensor-supply``): the keep-out's straps drop 2.22 mV on VDD and
+1.82 mV on VSS, the probed resistance is 7.80 ohm, and the sensor may draw
+1.51 mA static. The views report (``make fast-views-report``) times 2.0's
+views in a wrapper beside the sign-off's port timing. Each compared port's
+view slack less the sign-off's is, at SS, -0.8 to +4.7 ps for input setup,
+-15.7 to +8.2 ps for output setup and -19.4 to -1.2 ps for output hold, and
+at FF +0.4 to +3.8, -0.1 to +9.8, -11.7 to +0.8 and -10.4 to -2.6 ps. Input
+hold at SS reads -82.3 to +25.5 ps. The -82.3 ps is ``s_axil_wvalid``, whose
+view gives 56.0 ps of hold where the sign-off gives 138.2 ps, so the view is
+the safer of the two there. The stream outputs keep +65.0 ps of setup at SS
+in the sign-off (``m_axis_tdata[34]``), and ``m_axis_tready`` +31.4 ps.
