@@ -56,6 +56,8 @@ fast-1          speed     cba943a      +16.0     0          +7.2       0        
 fast-2          speed     e8ed6ff      -23.6     -793       -20.7      -         -               -
 fast-3          speed     03f1e7e+     +13.7     0          +9.4       0         0               -
 prove-13        proof     d78a872      -         -          -          -         -               -
+signoff-12      sign-off  d78a872      +16.0     0          +7.2       0         0               10,949
+release-2.0     release   1f48c5f      +16.0     0          +7.2       0         0               10,949
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -190,3 +192,6 @@ prove-13        proof     d78a872      -         -          -          -        
   survivor without a proof, proved to change no output under a bound on the
   lane feed's ``diff_y`` that a second proof establishes over the vector
   loop (``make lp-prove-mutant-13``, and ``fast-prove-mutants`` on 2.0).
+* signoff-12 and release-2.0 (``release-2.0.rst``): release 2.0 signed off
+  with the record, then at ``--release`` with nothing open. Standard cells
+  36.352 mW against 39.828 mW.
