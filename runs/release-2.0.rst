@@ -35,8 +35,8 @@ Runs
 3. ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS_ALONE=8`` in another
    clean clone of ``d78a872``, run signoff-13: releases 1.1, 1.2, 1.4 and 2.0 from synthesis to GDS and
    their hand-offs, every own check of the four with each bad input, then the
-   four sign-off runs one after another. At this writing 1.1's and 1.2's
-   sign-off runs had passed and 1.4's and 2.0's were running.
+   four sign-off runs one after another. At this writing the sign-off runs
+   of 1.1, 1.2 and 1.4 had passed and 2.0's was running.
 4. CI (``.ci/run`` with an empty ``HOME``) in a clean clone of ``c2bcc7a``:
    ``make test`` passed in 1,709 s (28 minutes) while run
    signoff-13's sign-off of 1.1 and the mutant proofs of run 2 shared the
@@ -120,6 +120,10 @@ signoff-13::
 
     release 1.2 (signoff/yecla_lce_eco.toml):
     SIGNOFF PASS yecla_lce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    release 1.4 (signoff/yecla_lce_lp.toml):
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS yecla_lce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Proof of function
 -----------------
