@@ -35,13 +35,21 @@ Runs
 3. ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS_ALONE=8`` in another
    clean clone of ``d78a872``, run signoff-13: releases 1.1, 1.2, 1.4 and 2.0 from synthesis to GDS and
    their hand-offs, every own check of the four with each bad input, then the
-   four sign-off runs one after another. At this writing the sign-off runs
-   of 1.1, 1.2 and 1.4 had passed and 2.0's was running.
+   four sign-off runs one after another. The sign-off runs of 1.1, 1.2 and
+   1.4 passed; the machine stopped during 2.0's, which ended that run with
+   no verdict on 2.0 and before its views report, sensor figures and gate
+   duty.
 4. CI (``.ci/run`` with an empty ``HOME``) in a clean clone of ``c2bcc7a``:
    ``make test`` passed in 1,709 s (28 minutes) while run
    signoff-13's sign-off of 1.1 and the mutant proofs of run 2 shared the
    machine (1.4's CI took 1,213 s on a quiet machine and 1,557 s under
    load).
+5. CI (``.ci/run`` with an empty ``HOME``) in a clean clone of ``795162a``
+   with nothing else on the machine, run ci-2.0: ``make test`` passed in
+   1,345 s (22 minutes).
+6. ``make signoff SIGNOFF_JOBS_ALONE=8`` in a clean clone of ``795162a``,
+   run signoff-14, without ``--record``, so that 2.0's record check compares
+   its figures to signoff-12's. It was running at this writing.
 
 Verdicts
 --------
