@@ -573,8 +573,9 @@ signal pins, the M8 and M9 supply straps and the 1,000 spare cells in 50
 clusters are 1.1's, and the LEF abstract equals 1.1's in pins, shapes and
 routing and cut obstructions (``make fast-abstract``). The ports, register
 map and cycle timing are 1.4's, and so is the ID register, so software cannot
-tell the grades apart. The figures below come from run signoff-12 and the
-hand-off of run signoff-13.
+tell the grades apart. The figures below come from run signoff-12, and the
+views' figures, the views report and the sensor's supply from the hand-off
+and reports of run signoff-14.
 
 A chip that takes release 2.0 changes these:
 

@@ -58,6 +58,7 @@ fast-3          speed     03f1e7e+     +13.7     0          +9.4       0        
 prove-13        proof     d78a872      -         -          -          -         -               -
 signoff-12      sign-off  d78a872      +16.0     0          +7.2       0         0               10,949
 release-2.0     release   1f48c5f      +16.0     0          +7.2       0         0               10,949
+signoff-14      sign-off  795162a      +16.0     0          +7.2       0         0               10,949
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -195,3 +196,7 @@ release-2.0     release   1f48c5f      +16.0     0          +7.2       0        
 * signoff-12 and release-2.0 (``release-2.0.rst``): release 2.0 signed off
   with the record, then at ``--release`` with nothing open. Standard cells
   36.352 mW against 39.828 mW.
+* signoff-14 (``release-2.0.rst``): ``make signoff`` in a clean clone
+  rebuilt and signed off releases 1.1, 1.2, 1.4 and 2.0 one after another,
+  each record equal to its release run's, with every own check and its bad
+  inputs; every step passed. The row gives 2.0's figures.

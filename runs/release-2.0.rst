@@ -48,8 +48,16 @@ Runs
    with nothing else on the machine, run ci-2.0: ``make test`` passed in
    1,345 s (22 minutes).
 6. ``make signoff SIGNOFF_JOBS_ALONE=8`` in a clean clone of ``795162a``,
-   run signoff-14, without ``--record``, so that 2.0's record check compares
-   its figures to signoff-12's. It was running at this writing.
+   run signoff-14, 11,570 s, without ``--record``, so that 2.0's record
+   check compares its figures to signoff-12's: every step passed
+   (``make signoff: every step passed``). It rebuilt 1.1, 1.2, 1.4 and 2.0
+   from synthesis to GDS and their hand-offs (1.1's routed DEF matched the
+   digest that 1.2 starts from), ran every own check of the four with each
+   bad input, the four sign-off runs one after another, then the views
+   reports, the sensor's supply figures and the gates' duty of 1.4 and 2.0.
+   2.0's views report, sensor figures (1.51 mA static, set by VDD) and gate
+   duty (31 of 31 gates within their estimates) are the figures given below
+   and in the integration notes. The machine ran nothing else.
 
 Verdicts
 --------
@@ -132,6 +140,29 @@ signoff-13::
     release 1.4 (signoff/yecla_lce_lp.toml):
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS yecla_lce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    release 2.0 (signoff/yecla_lce_fast.toml): no verdict, the machine stopped during the run
+
+signoff-14::
+
+    release 1.1 (signoff/yecla_lce.toml):
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS yecla_lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    release 1.2 (signoff/yecla_lce_eco.toml):
+    PASS  frozen       17 of 17 items passed, 279 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS yecla_lce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    release 1.4 (signoff/yecla_lce_lp.toml):
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS yecla_lce_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    release 2.0 (signoff/yecla_lce_fast.toml):
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS yecla_lce_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    make signoff: every step passed
 
 Proof of function
 -----------------
