@@ -46,7 +46,8 @@ Runs
    load).
 5. CI (``.ci/run`` with an empty ``HOME``) in a clean clone of ``795162a``
    with nothing else on the machine, run ci-2.0: ``make test`` passed in
-   1,345 s (22 minutes).
+   1,345 s (22 minutes), and in a clean clone of ``ce9e987`` (after run
+   signoff-14) in 1,261 s (21 minutes).
 6. ``make signoff SIGNOFF_JOBS_ALONE=8`` in a clean clone of ``795162a``,
    run signoff-14, 11,570 s, without ``--record``, so that 2.0's record
    check compares its figures to signoff-12's: every step passed
