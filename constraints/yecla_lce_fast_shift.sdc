@@ -26,9 +26,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-# fakeram_256x64 has a typical view only, so its own delays get twice the margin.
+# fakeram_256x64 has a typical view only, so its clock-to-output delay gets
+# twice the margin, and its setup and hold checks, which -cell_delay leaves
+# alone, are lengthened by 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # Mode
 # Shift mode: every scan flop takes SI.

@@ -10,11 +10,14 @@ LP_BUILD ?= build/$(DESIGN)_lp
 LP_DIR = flow/lp
 LP_GATES_DIR = eco/clock_gates
 LP_SRC = $(LP_BUILD)/src
-LP_PATCHES = $(sort $(wildcard $(LP_GATES_DIR)/*.patch))
+LP_FRAME_DIR = eco/frame_start
+LP_PATCHES = $(sort $(wildcard $(LP_GATES_DIR)/*.patch)) $(sort $(wildcard $(LP_FRAME_DIR)/*.patch))
 LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(ECO_RTL))
 LP_LEFS = $(ECO_LEFS)
-LP_COMMON = $(LP_DIR)/setup.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl $(LP_DIR)/fences.tcl $(LAYOUT_COMMON)
-LP_LAYOUT_ENV = $(LAYOUT_ENV) BUILD_DIR=$(LP_BUILD) UNIT_MEMBERS=$(LP_BUILD)/unit_members.tsv
+LP_COMMON = $(LP_DIR)/setup.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl $(LP_DIR)/fences.tcl flow/setup.tcl flow/$(DESIGN).cfg.tcl \
+  $(LP_SDC_FUNC) $(LP_SDC_SHIFT)
+LP_LAYOUT_ENV = $(LAYOUT_ENV) BUILD_DIR=$(LP_BUILD) SDC_FILE=$(LP_SDC_FUNC) SDC_SHIFT_FILE=$(LP_SDC_SHIFT) \
+  UNIT_MEMBERS=$(LP_BUILD)/unit_members.tsv
 
 .PHONY: lp-place lp-cts lp-route lp-final lp-handoff lp-power-estimate
 

@@ -44,11 +44,11 @@ min = 0.006
 
 [[mode]]
 name = "func"
-sdc = ["constraints/yecla_lce_func.sdc"]
+sdc = ["constraints/yecla_lce_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/yecla_lce_shift.sdc"]
+sdc = ["constraints/yecla_lce_lp_shift.sdc"]
 
 # the project's own SRAM model: a write replaces the word
 [[macro]]

@@ -1,7 +1,7 @@
-# Inputs of the stages of releases 1.1, 1.2 and 1.4, held to their digests
+# Inputs of the stages of releases 1.1 and 1.2, held to their digests
 
 INPUTS_BAD = $(BUILD)/tests/inputs_bad
-INPUTS_BAD_FILES ?= flow/place.tcl flow/lp/route.tcl
+INPUTS_BAD_FILES ?= flow/place.tcl flow/eco_route.tcl
 
 .PHONY: check-inputs check-inputs-bad
 
@@ -9,7 +9,7 @@ check-inputs:
 	python3 scripts/stage_inputs.py --check
 
 # Copies of the tracked tree, each with one comment line added to a listed
-# file, 1.1's placement and 1.4's routing. Each must fail on that file alone.
+# file, 1.1's placement and 1.2's ECO routing. Each must fail on that file alone.
 check-inputs-bad:
 	@status=0; for file in $(INPUTS_BAD_FILES); do \
 	  copy=$(INPUTS_BAD)/$$(echo $$file | tr / _); \
