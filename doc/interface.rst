@@ -82,6 +82,10 @@ source that never drops ``tvalid`` sees these stalls only:
 * a prefill waits until the last block of the previous row has finished;
 * block rows wait while the current block buffer holds two blocks.
 
+The input takes two beats ahead of these rules, so each wait shows at
+``s_axis`` two beats after the beat that waits. For example, a prefill that
+waits for the previous row is stalled at the port on its third beat.
+
 A beat with ``tuser`` where no frame start is expected, or a record whose
 ``tlast`` is not on its last beat, sets ``STATUS.ERR_FRAMING``. The engine
 keeps parsing by count and does not resynchronise until the next frame.
@@ -111,7 +115,7 @@ summary      31:0     intra sum
              63       scene cut
 ============ ======== ===========================================
 
-The output holds 16 beats. While it is full the engine finishes no block, so
+The output holds 18 beats, a 16-beat buffer and two output registers. While it is full the engine finishes no block, so
 ``m_axis_tready`` low for a long time stops the input stream after a few
 blocks and loses nothing.
 
@@ -142,7 +146,10 @@ Registers
 
 The register file is on clk_cfg, at 32-bit word addresses. Reserved bits read
 0. An address not in the table, or one with bits 1:0 not zero, answers SLVERR,
-and a write there changes nothing. ``wstrb`` is honoured for each byte of a read-write register.
+and a write there changes nothing. A write to a read-only register is
+answered OKAY and changes nothing. ``wstrb`` is honoured for each byte of
+every writable register, ``IRQ_STATUS`` and ``CMD`` included, so a
+write-one-to-clear or a command whose ``wstrb[0]`` is low does nothing.
 
 ======= ================= ==== ========== ==========================================================
 address name              type reset      fields
@@ -166,7 +173,9 @@ address name              type reset      fields
 0x040   STALL_CYCLES      RO   0          clk_core cycles with s_axis_tvalid high and tready low
 ======= ================= ==== ========== ==========================================================
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``. ABORTED is set once by a
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a flop one clk_cfg
+cycle behind them, so a write-one-to-clear lowers ``irq`` at the second
+clk_cfg edge after its handshake. ABORTED is set once by a
 core reset that drops a frame in progress, and not by a core reset while the
 engine is idle. The specification (*Clocks, resets and modes*) gives when a
 frame is in progress and how a core reset inside a register reset is reported.

@@ -77,8 +77,11 @@ matrix in both directions, ``T = H * D4 * H`` with::
 
 SATD is the sum of ``|T|`` over the 64 coefficients of the four blocks,
 shifted right by one (truncation). The sum over one 4x4 block is always even,
-so the shift drops nothing, and SATD is at most 32,640 (a residual of +255
-and -255 in a Hadamard pattern reaches it).
+so the shift drops nothing, and SATD is at most 32,640. A residual of +-255 reaches it when every 4x4
+transform has its 16 coefficients at the same magnitude (1,020), as with the
+sign pattern ``x1 x2 xor x3 x4`` over the four index bits: +255 everywhere
+but the last row and column of each 4x4 block, -255 there, and +255 where
+they cross.
 
 Table bits and cost
 -------------------
@@ -188,7 +191,9 @@ Frame sums and scene cut
 Over a frame, ``intra_sum`` adds up the intra costs (32 bits) and
 ``inter_sum`` the forward costs (31 bits). A 4K frame at half resolution has
 32,400 blocks, and both sums fit. ``inter_sum`` saturates at 2^31 - 1, which
-only a frame taller than 135 block rows can reach. At the end of the frame::
+no frame reaches, since a forward cost is at most seed 0's, 32,640 + 2 x 255
+= 33,150, and the largest frame has 240 x 255 = 61,200 blocks
+(2,028,780,000 in all). At the end of the frame::
 
     scene_cut = INTRA_EN and (16 * inter_sum > SCENE_THRESH * intra_sum)
 
@@ -392,7 +397,8 @@ Number the domain's clock edges from the first one after the pin falls. The
 first stage samples the pin at edge 1 and the second at edge 2. From edge 2
 the ready and valid outputs are low, and at edge 3 the domain's flops clear.
 Transfers at edges 1 and 2 take place as usual, and the reset then drops what
-they brought in. Release takes the same path, so the domain leaves reset at
+they brought in. Whether a framing error in a beat taken at edge 1 or 2 is
+reported is free. Release takes the same path, so the domain leaves reset at
 the second edge after the pin rises and its flops run from the third.
 
 The shortest reset pulse and the power-on sequence that the chip must give
@@ -404,7 +410,7 @@ one with ``tuser``) at ``s_axis`` until its summary beat leaves at
 
 * ``rst_core_n`` alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low, the
   frame in progress and its buffered results are dropped, and the core counters
-  clear. AXI4-Lite keeps answering. A command written during the core reset is
+  and ``STATUS.ERR_FRAMING`` clear, while ``IRQ_STATUS.ERROR`` is kept. AXI4-Lite keeps answering. A command written during the core reset is
   held pending (``STATUS.CMD_PENDING``) and is carried out once, after the
   reset ends. After the reset the engine waits for a beat with ``tuser`` (the
   start of a frame) and discards beats until then. If a frame was in progress
