@@ -31,3 +31,4 @@ include tests/clock_gates.mk
 include tests/mutants.mk
 include tests/fast.mk
 include tests/speed.mk
+include tests/frame_start.mk

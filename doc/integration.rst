@@ -259,10 +259,10 @@ reprogramming, and a command written during the reset is carried out once
 after it.
 
 A register reset alone (``rst_cfg_n``) returns every register to its reset
-value while the core finishes the current frame with the settings it latched
-at its start. The result DMA carries on as usual. Software must set the
-registers up again and set ``CTRL.ENABLE``, because the core takes no further
-frame until then. Events that the core raised during the reset show in
+value while the core finishes every frame that has started with the settings
+it latched at its start. The result DMA carries on as usual. Software must
+set the registers up again and set ``CTRL.ENABLE``, because the core starts
+no further frame until then. Events that the core raised during the reset show in
 ``IRQ_STATUS`` afterwards, but ``irq`` stays low until ``IRQ_ENABLE`` is set
 again.
 

@@ -161,14 +161,15 @@ address name              type reset      fields
 0x010   LAMBDA            RW   4          7:0 lambda
 0x014   SCENE_THRESH      RW   12         4:0 threshold in sixteenths
 0x018   CMD               WO   0          0 CLEAR_COUNTERS, 1 CLEAR_ERRORS; reads 0
-0x01C   STATUS            RO   0          0 CORE_RESET, 1 BUSY, 2 CMD_PENDING, 8 ERR_FRAMING
+0x01C   STATUS            RO   0          0 CORE_RESET, 1 BUSY (a frame is counted in BUSY_CYCLES),
+                                          2 CMD_PENDING, 8 ERR_FRAMING
 0x020   IRQ_STATUS        W1C  0          0 FRAME_DONE, 1 SCENE_CUT, 2 ERROR, 3 ABORTED
 0x024   IRQ_ENABLE        RW   0          3:0 enables for IRQ_STATUS
 0x028   FRAME_COUNT       RO   0          frames finished
 0x02C   LAST_INTRA_SUM    RO   0          intra sum of the last frame
 0x030   LAST_INTER_SUM    RO   0          inter sum of the last frame
 0x034   BLOCK_COUNT       RO   0          blocks finished
-0x038   BUSY_CYCLES       RO   0          clk_core cycles with a frame in progress
+0x038   BUSY_CYCLES       RO   0          busy clk_core cycles (below)
 0x03C   MAX_TURNAROUND    RO   0          3:0 largest vector turnaround in cycles
 0x040   STALL_CYCLES      RO   0          clk_core cycles with s_axis_tvalid high and tready low
 ======= ================= ==== ========== ==========================================================
@@ -182,13 +183,15 @@ frame is in progress and how a core reset inside a register reset is reported.
 FRAME_COUNT, BLOCK_COUNT, BUSY_CYCLES, MAX_TURNAROUND and STALL_CYCLES count
 in the core domain, clear on the core reset and on CLEAR_COUNTERS, and
 saturate. LAST_INTRA_SUM and LAST_INTER_SUM keep the last frame's summary and
-clear on the core reset only. BUSY_CYCLES counts from the frame's start, two
-cycles after its first beat is taken, until its summary beat leaves the
-output.
+clear on the core reset only. BUSY_CYCLES counts the clk_core cycles from
+each frame's start until its summary beat leaves, with frames that overlap
+counted once. It runs two cycles behind the ports.
 
-CTRL, FRAME_SIZE, LAMBDA and SCENE_THRESH are taken by the core at the first
-beat of each frame and held until the frame's summary has been written to the
-output. A write to them during a frame affects the next frame.
+A frame starts at the edge that takes its first beat or, when CTRL.ENABLE is 0
+then, at the edge at which the core sees ENABLE set. Until then the input
+holds at most two of its beats. At its start the frame takes CTRL,
+FRAME_SIZE, LAMBDA and SCENE_THRESH and keeps them until its summary has
+left. Writes and a register reset after that affect the next frame.
 
 Shared resources and collisions
 ===============================

@@ -199,13 +199,15 @@ Block sequencing
 ================
 
 ``lce_in_stream`` parses records by count, from the frame size that
-``lce_search`` latched at the frame's first beat. It talks to
+``lce_search`` latched at ``frame_start``. It talks to
 ``lce_search`` by these signals (both directions on clk_core):
 
 =================== ===== ===========================================================
 signal              dir   meaning
 =================== ===== ===========================================================
-frame_start         out   the first beat of a frame was taken (pulse); settings latch here
+frame_start         out   the parser took a frame's first beat out of the skid buffer
+                          (pulse); the search and the output stream latch that frame's
+                          settings here
 blk_rows_done       out   the header and 8 rows of the next block in raster order are in
                           current block buffer ``blk_buf`` (pulse), with its co-located
                           vectors ``blk_col_f``, ``blk_col_b`` (16 bits each)
@@ -251,8 +253,8 @@ the next frame can start before the summary is formed. It also gives
 ``busy`` and ``blk_done`` to the counters.
 
 ``cols_done`` is raised only once the window has written the record's last
-beat, and a new frame's first beat waits until the previous frame has left
-the search, so the latched settings never change under a block in flight.
+beat, and the parser takes a new frame's first beat out of the skid buffer
+only once the previous frame has left the search, so the latched settings never change under a block in flight.
 The drain holds the next record until the window has written the last column
 beat, so the next block's passes never read a column that still waits in the
 window's holding register. A block's header is taken in the cycle that ends
@@ -279,14 +281,28 @@ clk_core part (counters, the core side of the command handshake). The core
 part takes ``blk_done``, ``frame_done`` with its sums and flag, ``busy``,
 ``stall`` (from ``lce_in_stream``), ``framing_error``, and the turnaround of
 each left-neighbour pair (``ta_valid``, ``ta_cycles``), and gives the core
-``clear_counters`` and ``clear_errors`` pulses. The configuration registers
-are flops on clk_cfg that the core reads directly (a path timed at one core
-period) at ``frame_start``.
+``clear_counters`` and ``clear_errors`` pulses.
+
+The configuration registers are flops on clk_cfg. Each entry of
+``lce_in_stream``'s skid buffer that takes a ``tuser`` beat copies
+CTRL.ENABLE, CTRL.INTRA_EN, FRAME_SIZE, LAMBDA and SCENE_THRESH at that edge
+(a path timed at one core period). An entry that took ENABLE clear copies
+them again at the first clk_core edge that sees ENABLE set, one core edge
+after the clk_cfg edge that sets it, because its frame starts there. At
+``frame_start``, ``lce_search`` latches the copy of the entry that the parser
+has just read out and ``lce_out_stream`` queues its SCENE_THRESH, so a write
+or a register reset after a frame's start reaches only later frames. A frame
+whose entry took ENABLE set is read out whatever ENABLE reads later.
 
 ``lce_in_stream`` and ``lce_out_stream`` each give ``frame_open``. The input
-side holds it from the edge that takes a frame's first beat at the port (a
-``tuser`` beat in the skid buffer counts) until the parser is idle again, and
-the output side from ``frame_start`` until the summary beat has left. At the
+side holds it while a frame's first beat (a ``tuser`` beat) waits in the skid
+buffer, whatever ENABLE it took, and in the ``frame_start`` cycle. The output
+side holds it from the edge after ``frame_start`` until the summary beat has
+left. The last beats of a frame's last record, which can still arrive after
+its summary, count on neither side. ``busy`` is high from two edges after a
+frame's start at the port (``lce_in_stream``'s ``frame_waiting``, a started
+frame's first beat in the skid buffer, registered once) until one edge after
+its summary beat left. At the
 first core edge of a core reset these still hold their state from before the
 reset, and ``lce_regs`` raises the ABORTED request from their OR. That
 request flop has no reset of its own, so the core reset does not clear it. An
@@ -364,3 +380,8 @@ The search's ``bi_*`` registers became ``g_bidir[].col``, ``q``, ``row``,
 context, and its descriptor and context flag registers are assigned from
 locals on the gated clocks. Their values in cycles where nothing reads them
 differ from 1.2's, and every output is the same in every cycle.
+
+Release 1.5 adds one gate in each of the input's two skid buffer entries,
+``g_settings[e].u_settings_gate``, open when a ``tuser`` beat is pushed into
+the entry or when its waiting frame sees ENABLE set, since the entry's copy
+of the settings loads only then.

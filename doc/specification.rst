@@ -406,7 +406,9 @@ are in *Yecla-LCE integration notes*, Resets.
 
 A frame is in progress from the clk_core edge that takes its first beat (the
 one with ``tuser``) at ``s_axis`` until its summary beat leaves at
-``m_axis``.
+``m_axis``. The summary can leave before the last beats of the frame's last
+record are taken, since no block reads that column. Those beats are still
+taken, and the frame has finished.
 
 * ``rst_core_n`` alone: ``s_axis_tready`` and ``m_axis_tvalid`` are low, the
   frame in progress and its buffered results are dropped, and the core counters
@@ -420,8 +422,8 @@ one with ``tuser``) at ``s_axis`` until its summary beat leaves at
   every event that the core raised before edge 3 reaches ``IRQ_STATUS`` after
   the reset, so each frame whose first beat was taken is reported once.
 * ``rst_cfg_n`` alone: the AXI4-Lite ready and valid outputs and ``irq`` are
-  low and the registers return to their reset values. The core finishes the
-  current frame with the settings it latched at its start. Events that the
+  low and the registers return to their reset values. The core finishes
+  every frame that has started with the settings it latched at its start. Events that the
   core raised during the reset are delivered after it.
 * ``rst_core_n`` during ``rst_cfg_n``: a frame aborted by the core reset is
   reported as ``ABORTED`` after the register reset, like the other events. At

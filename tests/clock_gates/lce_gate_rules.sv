@@ -1,4 +1,4 @@
-// Clock gates of release 1.4 against the load conditions of their banks
+// Clock gates of release 1.4 and later against the load conditions of their banks
 `timescale 1ns/1ps
 
 // The checkers sample at the gate's clock edge, where flops still hold their
@@ -401,7 +401,17 @@ module lce_in_gate_rules (
   input logic       rst_n,
   input logic [2:0] state,
   input logic [5:0] row,
-  input logic       parser_open
+  input logic       s_axis_tvalid,
+  input logic       s_axis_tuser,
+  input logic       tready_q,
+  input logic [1:0] count,
+  input logic       write_ptr,
+  input logic       read_ptr,
+  input logic [1:0] entry_user,
+  input logic [1:0] entry_enable,
+  input logic       cfg_enable,
+  input logic       parser_open,
+  input logic [1:0] settings_open
 );
   import lce_gate_rules_pkg::*;
 
@@ -411,9 +421,15 @@ module lce_in_gate_rules (
   localparam logic [2:0] COLUMNS = 3'd4;
 
   int parser_id;
+  int settings_id [2];
 
   initial begin
-    parser_id = watch(parent_of($sformatf("%m")), "u_parser_gate");
+    string scope;
+    scope = parent_of($sformatf("%m"));
+    parser_id = watch(scope, "u_parser_gate");
+    for (int e = 0; e < 2; e++) begin
+      settings_id[e] = watch(scope, $sformatf("g_settings[%0d].u_settings_gate", e));
+    end
   end
 
   // Covering enable: shut only partway through a record. The exact
@@ -422,11 +438,23 @@ module lce_in_gate_rules (
 
   always @(posedge clk) begin
     logic midway;
+    logic push;
+    logic held;
+    logic settings_load;
     midway = (((state == PREFILL) | (state == COLUMNS)) & (row != 6'd63))
            | ((state == ROWS) & (row[2:0] != 3'd7));
+    push = s_axis_tvalid & tready_q;
     ready = (rst_n === 1'b1) ? ready + 1 : 0;
     if (ready > SETTLE) begin
       judge(parser_id, parser_open, ~midway, 1'b0);
+
+      // entry settings: a tuser beat pushed in, or its waiting frame seeing ENABLE set
+      for (int e = 0; e < 2; e++) begin
+        held = (count == 2'd2) | ((count == 2'd1) & (read_ptr == 1'(e)));
+        settings_load = (push & s_axis_tuser & (write_ptr == 1'(e)))
+                      | (held & entry_user[e] & ~entry_enable[e] & cfg_enable);
+        judge(settings_id[e], settings_open[e], settings_load, settings_load);
+      end
     end
   end
 
@@ -583,7 +611,7 @@ module lce_top_gate_rules #(
 
   localparam string LANE_GATES [6] = '{"u_input_gate", "u_pair_gate", "u_horizontal_gate", "u_acc_gate",
                                        "u_half_gate", "u_cost_gate"};
-  localparam string UNIT_GATES [36] = '{
+  localparam string UNIT_GATES [38] = '{
     "g_lane[0].u_lane.g_bidir.u_backward_gate",
     "u_search.u_rec_next_gate", "u_search.u_rows_gate", "u_search.u_neighbour_gate", "u_search.u_bound_gate",
     "u_search.u_place_gate", "u_search.g_chain[0].u_vector_gate", "u_search.g_chain[1].u_vector_gate",
@@ -594,7 +622,7 @@ module lce_top_gate_rules #(
     "u_best.u_group_gate", "u_best.u_pass_gate",
     "u_feed.u_difference_gate", "u_feed.u_bits_gate", "u_feed.u_end_gate",
     "u_intra.u_running_gate", "u_intra.u_row_gate",
-    "u_in.u_parser_gate",
+    "u_in.u_parser_gate", "u_in.g_settings[0].u_settings_gate", "u_in.g_settings[1].u_settings_gate",
     "u_out.u_pointer_gate", "u_out.u_thresh_gate", "u_out.u_frames_gate", "u_out.u_product_gate",
     "u_out.u_main_gate",
     "u_regs.u_both_reset_gate", "u_regs.u_event_gate", "u_regs.u_turnaround_gate", "u_regs.u_settings_gate"
@@ -752,11 +780,21 @@ bind lce_intra_pred lce_intra_gate_rules u_gate_rules (
 );
 
 bind lce_in_stream lce_in_gate_rules u_gate_rules (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .state       (state),
-  .row         (row),
-  .parser_open (u_parser_gate.en)
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .state         (state),
+  .row           (row),
+  .s_axis_tvalid (s_axis_tvalid),
+  .s_axis_tuser  (s_axis_tuser),
+  .tready_q      (tready_q),
+  .count         (count),
+  .write_ptr     (write_ptr),
+  .read_ptr      (read_ptr),
+  .entry_user    ({g_entry[1].user, g_entry[0].user}),
+  .entry_enable  ({g_settings[1].enable, g_settings[0].enable}),
+  .cfg_enable    (cfg_enable),
+  .parser_open   (u_parser_gate.en),
+  .settings_open ({g_settings[1].u_settings_gate.en, g_settings[0].u_settings_gate.en})
 );
 
 bind lce_out_stream lce_out_gate_rules u_gate_rules (
