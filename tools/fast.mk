@@ -1,5 +1,5 @@
-# Synthesis of release 2.0's copy, with its own script and the grade's SDC,
-# beside the rules of 1.1 and 1.4, which stay as they are
+# Synthesis of release 2.1's copy, with its own script and the grade's SDC,
+# beside the rules of 1.1 and 1.5, which stay as they are
 
 FAST_SYNTH_SCRIPT = tools/synth_fast.tcl
 
