@@ -1,5 +1,6 @@
-# Synthesis of release 2.0 of yecla_lce at the grade's periods; tools/fast.mk
-# passes the settings in the environment. 1.1's and 1.4's scripts stay as they are.
+# Synthesis of release 2.1 of yecla_lce; tools/fast.mk passes the settings in
+# the environment, 1.5's functional SDC among them. 1.1's and 1.5's scripts
+# stay as they are.
 
 set top $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
