@@ -51,6 +51,21 @@ spare_check recovery
 estimate_parasitics -global_routing
 puts [format "route: after recovery setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Scan enable tree
+# scan_en is a constant in both modes, so no slew reaches its tree, and
+# repair and recovery can leave a weak driver on a long scan_en net (1.5's
+# first layout read 394 ps at SS on 20 SE pins at sign-off, over the limit
+# of 320 ps). Repair sees the tree with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set scan_enable_slews [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "route: $scan_enable_slews pins over the slew limit with scan_en free"
+if {$scan_enable_slews} {
+  puts "route: stopped, repair left $scan_enable_slews pins over the slew limit"
+  exit 1
+}
+
 # Hold repair after recovery, and the touched nets routed again. Setup
 # repair then mends only what hold repair broke: aiming at a margin, even at
 # recovery's own, it put back 4,000 to 10,000 of recovery's swaps, since the
