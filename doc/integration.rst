@@ -19,7 +19,10 @@ clock gates to the same function and lays the block out again; the section
 Release 1.4 gives what differs, and its sensor supply figures come from run
 signoff-11. Release 2.0 is 1.4's function as a faster speed grade at
 1.32 GHz, with a layout of its own, and the section Release 2.0 gives what a
-chip changes to take it. Run integ-3 measured what signoff-7 does not report, with
+chip changes to take it. Releases 1.5 and 2.1 are 1.4 and 2.0 with a frame
+started at the port and the SRAMs' checks timed with margin, each laid out
+again, and the section Releases 1.5 and 2.1 gives what changes for the chip
+and its software. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -621,3 +624,72 @@ hold at SS reads -82.3 to +25.5 ps. The -82.3 ps is ``s_axil_wvalid``, whose
 view gives 56.0 ps of hold where the sign-off gives 138.2 ps, so the view is
 the safer of the two there. The stream outputs keep +65.0 ps of setup at SS
 in the sign-off (``m_axis_tdata[34]``), and ``m_axis_tready`` +31.4 ps.
+
+Releases 1.5 and 2.1
+====================
+
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with a frame started where the
+port takes its first beat (``eco/frame_start``), each laid out again as a
+full mask set that drops in where its predecessor sits. The outline,
+keep-out, corridor, strap pins, signal pins, the M8 and M9 straps, the 1,000
+spares and the abstract's pins and obstructions are 1.1's, and the ports,
+register map, cycle timing and clocks of each grade are 1.4's and 2.0's. The
+ID register reads as in every release. Both releases are synthesized from
+one netlist, mapped at 841.7 ps. The figures below come from runs
+signoff-15 (1.5) and signoff-16 (2.1).
+
+A driver sees three changes (*Yecla-LCE interface*, Registers):
+
+* A frame takes CTRL, FRAME_SIZE, LAMBDA and SCENE_THRESH at the edge that
+  takes its first beat, or at the edge at which the core sees ENABLE set if
+  ENABLE was clear then, and keeps them until its summary has left. A write
+  or a register reset after that reaches the next frame.
+* BUSY_CYCLES counts from each frame's start until its summary beat leaves.
+  A frame held with ENABLE clear is counted from the edge at which it
+  starts, one cycle later than in 1.4.
+* A core reset after a frame's summary has left, while the last beats of
+  its last record still arrive, sets no ABORTED.
+
+Releases 1.1 to 2.0 carry the faults that these mend. A frame reads the four
+registers when the parser reaches it, which for a frame that follows
+another at once can be long after its first beat, so a write in that window
+changes the frame's lambda, intra enable or threshold, stops it (ENABLE) or
+makes it unparseable (FRAME_SIZE), and a register reset in it leaves the
+frame waiting for ENABLE. BUSY_CYCLES reads one cycle short for each frame
+whose first beat arrives while the previous frame's last record is still
+being taken, and a core reset in that tail reports the finished frame again
+as ABORTED. Software for those releases avoids the first by writing the four
+registers only while the input DMA holds the next frame back and
+``STATUS.BUSY`` is clear.
+
+============================== =================================================================
+item                           release 1.5 against 1.4, and 2.1 against 2.0
+============================== =================================================================
+masks                          all layers new in both releases (new RTL, placement, clock
+                               tree and routing)
+RTL                            63 flops and two clock gates more (``g_settings`` in
+                               ``lce_in_stream``); 13,570 registers
+SDC                            the SRAMs' setup and hold checks derated by 10%; 1.5's pair
+                               is ``yecla_lce_lp_*.sdc``, and both hand-offs carry theirs
+setup at SS                    1.5: +14.9 ps (1.4: +16.6); 2.1: +4.9 ps (2.0: +16.0), on
+                               ``m_axis_tready`` into the output stream's main clock gate
+hold at FF, both modes         1.5: +8.3 ps (1.4: +8.7); 2.1: +8.4 ps (2.0: +7.2)
+worst hold into an SRAM pin    1.5: +11.4 ps; 2.1: +11.9 ps, both with the check derate
+power at TT, workload run      1.5: 69.86 mW, 31.852 mW in the standard cells (1.4:
+                               32.046); 2.1: 79.30 mW, 37.125 mW (2.0: 36.352)
+static IR drop                 1.5: 1.00% on VDD, 0.89% on VSS; 2.1: 1.10%, 1.08%
+clock insertion and skew       1.5: 247.6 ps, skew 40.0 ps by the tree report (38.7 ps at
+(tree report)                  sign-off), at the edge of the 40 ps assumed; 2.1: 236.6 ps,
+                               31.0 ps
+Vt mix                         1.5: SLVT 8.1%, LVT 23.7%, RVT 68.2%; 2.1: 26.4%, 20.2%, 53.4%
+sensor's supply, views report  not measured again; 1.4's and 2.0's figures above stand for
+                               them only as estimates
+============================== =================================================================
+
+The SDC pairs of both grades derate the SRAMs' setup and hold checks by 10%
+(``set_timing_derate -cell_check``) besides their clock-to-output delay, and
+1.5's pair is ``yecla_lce_lp_func.sdc`` and ``_shift.sdc``. The views carry
+no derate, so nothing changes for the chip's own timing. Releases 1.1 to 2.0
+timed those checks on the typical view's bare values. Release 2.0's layout, timed with 2.1's SDC
+on the flow's extraction, keeps +5.3 ps of hold into the line SRAM's write
+data, against +10.3 ps with its own (``runs/release-2.1.rst``).

@@ -11,8 +11,8 @@ Ports
 =================== ===== ====== ========= ====== =================================================
 port                dir   width  clock     edge   notes
 =================== ===== ====== ========= ====== =================================================
-clk_core            in    1                west   1.188 GHz (1.32 GHz in release 2.0)
-clk_cfg             in    1                west   594 MHz (660 MHz in 2.0), same source, edges aligned
+clk_core            in    1                west   1.188 GHz (1.32 GHz in 2.0 and 2.1)
+clk_cfg             in    1                west   594 MHz (660 MHz in 2.0, 2.1), same source, edges aligned
 rst_core_n          in    1      async     west   active low, core domain, synchronized to clk_core
 rst_cfg_n           in    1      async     west   active low, register file, synchronized to clk_cfg
 s_axis_tdata        in    64     clk_core  north  input records

@@ -12,8 +12,8 @@ The encoder uses these figures to choose frame types and to plan its bit
 budget.
 
 The block is hardened flat on ASAP7 as one level, ``yecla_lce``, with a core
-clock of 1.188 GHz. Release 2.0 is the same design as a faster speed grade,
-with a core clock of 1.32 GHz and its own layout. The requirements are in the brief "Yecla-LCE partition
+clock of 1.188 GHz. Releases 2.0 and 2.1 are the same design as a faster speed
+grade, with a core clock of 1.32 GHz and their own layouts. The requirements are in the brief "Yecla-LCE partition
 hand-off". The median vector predictor and its skip test follow "A MPEG-4
 Video Codec Chip with Low Power Scheme for Mobile Application" (Park et al.,
 ITC-CSCC 2002), section 4. Ports, registers and record formats are in
@@ -363,14 +363,14 @@ Clocks, resets and modes
 ========================
 
 ==========  ===========  ============  ===================================================
-clock       period       period, 2.0   use
+clock       period       period, 2.x   use
 ==========  ===========  ============  ===================================================
 clk_core    841.7 ps     757.5 ps      everything but the register file
 clk_cfg     1683.4 ps    1515 ps       AXI4-Lite register file and interrupt; same source,
                                        rising edges aligned with every second clk_core edge
 ==========  ===========  ============  ===================================================
 
-The speed grade of release 2.0 changes the periods alone. Cycle timing, the
+The speed grade of releases 2.0 and 2.1 changes the periods alone. Cycle timing, the
 port budgets in ps and every rule below are the same in both grades.
 
 clk_cfg is timed as a synchronous clock, so every path between the domains is

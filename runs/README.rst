@@ -59,6 +59,13 @@ prove-13        proof     d78a872      -         -          -          -        
 signoff-12      sign-off  d78a872      +16.0     0          +7.2       0         0               10,949
 release-2.0     release   1f48c5f      +16.0     0          +7.2       0         0               10,949
 signoff-14      sign-off  795162a      +16.0     0          +7.2       0         0               10,949
+lp15-1          sign-off  343ef70      +15.8     0          +8.4       0         0               10,866
+signoff-15      sign-off  5ec1e5d      +14.9     0          +8.3       0         0               10,867
+release-1.5     release   221b3cb      +14.9     0          +8.3       0         0               10,867
+fast21-1        synthesis 343ef70      -         -          -          -         -               59,207 cells
+fast21-2        GDS       0141a65      +6.9      0          +8.8       0         0               -
+signoff-16      sign-off  5ec1e5d      +4.9      0          +8.4       0         0               10,919
+release-2.1     release   221b3cb      +4.9      0          +8.4       0         0               10,919
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -200,3 +207,16 @@ signoff-14      sign-off  795162a      +16.0     0          +7.2       0        
   rebuilt and signed off releases 1.1, 1.2, 1.4 and 2.0 one after another,
   each record equal to its release run's, with every own check and its bad
   inputs; every step passed. The row gives 2.0's figures.
+* lp15-1, signoff-15 and release-1.5 (``release-1.5.rst``): release 1.5,
+  1.4's RTL with the frame start patch and the SRAM check derate. lp15-1
+  failed the electrical check on 20 SE pins of one weak scan enable net,
+  which the flow could not see while ``scan_en`` is a constant; the route
+  stage now repairs that tree with the constant lifted, and signoff-15
+  passed with the record.
+* fast21-1, fast21-2, signoff-16 and release-2.1 (``release-2.1.rst``):
+  release 2.1 at 1.32 GHz on 1.5's RTL. fast21-1's synthesis at 757.5 ps
+  overfilled the floorplan's band and stopped there (the row gives its cell
+  count); fast21-2 mapped the netlist at 841.7 ps and closed (the flow's own
+  figures; its sign-off passed 26 checks and was stopped when the route
+  stage changed), and signoff-16 passed with the record after the route
+  stage's scan enable repair.

@@ -94,7 +94,10 @@ share (``m_axis_tdata[19]``) and ``m_axis_tready`` +34.3 ps, so the output
 registers stay where the placer puts them. At FF, 612 scan hops and 42
 functional endpoints sit under 15 ps in func, the worst at +9.0 ps in the
 flow; the sign-off's worst is +7.2 ps, on ``u_search.vec_wdata[23]`` into
-the line SRAM's write data, whose typical-only view carries the 10% derate.
+the line SRAM's write data. Its hold check carries no margin: the SDC's 10%
+derate on the SRAM is a -cell_delay derate, which scales the clock-to-output
+arc and leaves the setup and hold checks as the typical view gives them
+(corrected for releases 1.5 and 2.1).
 
 Cells and power
 ---------------

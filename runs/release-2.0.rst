@@ -341,8 +341,10 @@ the east pins.
 Not checked
 -----------
 
-* The SRAMs have typical-only views; their paths carry a 10% derate, and the
-  worst hold path of the release ends at one. Their power and IR share are
+* The SRAMs have typical-only views. The SDC's 10% derate on them scales
+  their clock-to-output arc only, so their setup and hold checks, at one of
+  which the worst hold path of the release ends, carry no margin (corrected
+  for releases 1.5 and 2.1). Their power and IR share are
   estimates, and DRC and LVS take them as black boxes.
 * The views leave out the paths between the two clocks and the scan shift
   mode, as 1.4's did.

@@ -187,7 +187,8 @@ What the views leave out
   ``scan_out`` has no arc. The shift SDC's budgets of 2,000 ps are in no
   view, and the chip cannot time scan hold at its ports from them.
 * The SRAMs' own timing, which the kit gives at a typical corner only, and
-  the 10% derate that sign-off gives it.
+  the 10% derate that sign-off gives its clock-to-output arc (and, from
+  releases 1.5 and 2.1, its setup and hold checks).
 * The 18 write-data inputs that nothing reads, which have no arc.
 * The block's 5% derates, which the arcs do not hold. A chip that derates
   the view moves its clock-to-output arcs but not its setup and hold arcs.
