@@ -682,8 +682,14 @@ clock insertion and skew       1.5: 247.6 ps, skew 40.0 ps by the tree report (3
 (tree report)                  sign-off), at the edge of the 40 ps assumed; 2.1: 236.6 ps,
                                31.0 ps
 Vt mix                         1.5: SLVT 8.1%, LVT 23.7%, RVT 68.2%; 2.1: 26.4%, 20.2%, 53.4%
-sensor's supply, views report  not measured again; 1.4's and 2.0's figures above stand for
-                               them only as estimates
+sensor's supply                1.5: the keep-out's straps drop 2.26 mV on VDD and 1.83 mV on
+                               VSS, 7.80 ohm probed, 1.50 mA static allowed; 2.1: 2.55 and
+                               2.06 mV, 7.80 ohm, 1.47 mA; both set by VDD
+views against the sign-off     view slack less sign-off slack, SS: 1.5 -27.2 to +7.5 ps for
+                               input setup, +2.9 to +31.3 for input hold, -19.6 to +9.6 for
+                               output setup, -23.7 to -1.3 for output hold; 2.1 -27.5 to
+                               +4.7, +4.0 to +23.3, -15.7 to -1.9, -26.8 to -11.9
+gate duty                      31 of 31 gates of 1.4 open within their estimates in both
 ============================== =================================================================
 
 The SDC pairs of both grades derate the SRAMs' setup and hold checks by 10%

@@ -227,6 +227,13 @@ main (``make check-inputs``), its LEF copied into this build folder, and
 ``make lp-abstract fast-abstract`` then gave "abstracts equal: 266 pins and
 the obstructions, 363 shapes" for both releases, implant layers left out.
 
+After the release runs, ``make lp-views-report lp-sensor-supply
+lp-gate-duty`` on signoff-15's outputs: the views lie within 32 ps of the
+sign-off's port timing at every compared port (the integration notes give
+the ranges), the keep-out's straps drop 2.26 mV on VDD and 1.83 mV on VSS
+with 7.80 ohm probed, so the sensor may draw 1.50 mA static, set by VDD, and
+31 of 31 gates of 1.4 open within their estimates.
+
 Not checked
 -----------
 
@@ -241,7 +248,5 @@ Not checked
   and IR share are estimates, and DRC and LVS take them as black boxes. The
   power is the sign-off's, without glitches. The timing views leave out the
   paths between the clocks and scan shift, as before.
-* Release 1.5's views report, sensor supply figures and gate duty were not
-  run (``make lp-views-report``, ``lp-sensor-supply``, ``lp-gate-duty``);
-  neither was ``make signoff``, which would build and sign off 1.1, 1.2,
-  1.5 and 2.1 one after another in about three hours.
+* ``make signoff``, which would build and sign off 1.1, 1.2, 1.5 and 2.1
+  one after another in about three hours, was not run.

@@ -194,6 +194,13 @@ layout-groups`` on 2.1's layout reads setup +7.0 ps and hold +8.8 ps in
 both modes on the flow's extraction, and the result outputs keep +58.5 ps
 of their 312.5 ps share at SS.
 
+After the release runs, ``make fast-views-report fast-sensor-supply
+fast-gate-duty`` on signoff-16's outputs: the views lie within 32 ps of the
+sign-off's port timing at every compared port, input hold at SS reading
+4.0 to 23.3 ps above the sign-off, the keep-out's straps drop 2.55 mV on VDD
+and 2.06 mV on VSS with 7.80 ohm probed, so the sensor may draw 1.47 mA
+static, set by VDD, and 31 of 31 gates open within their estimates.
+
 Not checked
 -----------
 
@@ -201,7 +208,6 @@ Not checked
   and IR share are estimates, and DRC and LVS take them as black boxes. The
   power is the sign-off's, without glitches. The timing views leave out the
   paths between the clocks and scan shift.
-* Release 2.1's views report, sensor supply figures and gate duty were not
-  run, nor ``make signoff``.
+* ``make signoff`` was not run.
 * Release 1.4's and 2.0's layouts were timed with the check derate on the
   flow's extraction only, not by their sign-off configurations.
