@@ -58,7 +58,10 @@ Runs
    build/signoff-release-lp``. 2,520 s with
    the machine shared: SIGNOFF PASS, 29 checks, the record among them (20 of
    20 equal to signoff-15), nothing open.
-4. Release 1.4's layout rebuilt by ``make lp-final`` in a clean clone of
+4. ci-2.1: CI (``.ci/run`` with an empty ``HOME``) in a clean clone of
+   ``04257cb`` passed in 1,422 s, the frame start tests and their runs on
+   1.4's RTL among its steps.
+5. Release 1.4's layout rebuilt by ``make lp-final`` in a clean clone of
    ``e5a118c``, and timed with its own SDC pair and with 1.5's by ``make
    layout-groups`` on the flow's extraction (``LAYOUT_DB`` that database,
    ``FAST_SDC_FUNC`` and ``FAST_SDC_SHIFT`` each pair). The

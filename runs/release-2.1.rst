@@ -39,7 +39,9 @@ Runs
    build/signoff-release-fast``. 2,539 s, beside
    release-1.5: SIGNOFF PASS, 29 checks, the record among them (20 of 20
    equal to signoff-16), nothing open.
-5. Release 2.0's layout rebuilt by ``make fast-final`` in a clean clone of
+5. ci-2.1: CI in a clean clone of ``04257cb`` passed in 1,422 s
+   (``release-1.5.rst``).
+6. Release 2.0's layout rebuilt by ``make fast-final`` in a clean clone of
    ``1f48c5f`` and timed by ``make layout-groups`` on the flow's extraction,
    with 2.0's SDC (in that clone) and with 2.1's (``LAYOUT_DB`` that
    database, from main). The hold of ``u_search.vec_wdata[23]`` into
