@@ -11,7 +11,9 @@ LP_DIR = flow/lp
 LP_GATES_DIR = eco/clock_gates
 LP_SRC = $(LP_BUILD)/src
 LP_FRAME_DIR = eco/frame_start
-LP_PATCHES = $(sort $(wildcard $(LP_GATES_DIR)/*.patch)) $(sort $(wildcard $(LP_FRAME_DIR)/*.patch))
+LP_TAIL_DIR = eco/frame_tail
+LP_PATCHES = $(sort $(wildcard $(LP_GATES_DIR)/*.patch)) $(sort $(wildcard $(LP_FRAME_DIR)/*.patch)) \
+  $(sort $(wildcard $(LP_TAIL_DIR)/*.patch))
 LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(ECO_RTL))
 LP_LEFS = $(ECO_LEFS)
 LP_COMMON = $(LP_DIR)/setup.tcl $(LP_DIR)/yecla_lce_lp.cfg.tcl $(LP_DIR)/fences.tcl flow/setup.tcl flow/$(DESIGN).cfg.tcl \

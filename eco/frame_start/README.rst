@@ -1,10 +1,11 @@
 Releases 1.5 and 2.1: a frame starts at the port
 ================================================
 
-This folder holds the RTL change that releases 1.5 and 2.1 are laid out from.
-``make lp-src`` applies ``rtl.patch`` after ``eco/clock_gates/rtl.patch`` to the
-copy of release 1.2's patched sources in ``build/yecla_lce_lp/src``, and
-``make fast-src`` copies the result for the speed grade. ``rtl/``,
+This folder holds the RTL change that releases 1.5 and 2.1 were laid out
+from, and that 1.6 and 2.2 carry with ``eco/frame_tail`` over it. ``make
+lp-src`` applies ``rtl.patch`` after ``eco/clock_gates/rtl.patch`` to the copy
+of release 1.2's patched sources in ``build/yecla_lce_lp/src``, and ``make
+fast-src`` copies the result for the speed grade. ``rtl/``,
 ``eco/frame_report`` and ``eco/clock_gates`` stay as they are.
 
 The patch starts a frame at the edge that takes its first beat at the port,
@@ -31,6 +32,8 @@ name                change
                     written or reset afterwards
 ``frame_open``      the input side counts a tuser beat in the skid buffer and
                     the ``frame_start`` cycle, and no longer the parser's tail
+                    (``eco/frame_tail`` narrows this to a tuser beat that the
+                    parser will take as a frame start)
 ``frame_waiting``   a started frame's first beat in the skid buffer, one edge
                     late (one flop). ``busy`` takes it in place of
                     ``frame_start``, so BUSY_CYCLES counts from two edges after
