@@ -3,9 +3,10 @@
 .PHONY: all
 all: place
 
-# Releases 1.5 and 2.1 time the SRAM's checks with margin, and 1.5 does so
-# with a constraint pair of its own, since 1.1's and 1.2's stay as they were
-# signed off. Every make that works on 1.5's build reads that pair.
+# Releases from 1.5 and 2.1 on time the SRAM's checks with margin, and the
+# 1.188 GHz ones do so with a constraint pair of their own, since 1.1's and
+# 1.2's stay as they were signed off. Every make that works on the low-power
+# build reads that pair.
 LP_SDC_FUNC = constraints/yecla_lce_lp_func.sdc
 LP_SDC_SHIFT = constraints/yecla_lce_lp_shift.sdc
 ifeq ($(abspath $(BUILD)),$(abspath build/yecla_lce_lp))

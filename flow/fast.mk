@@ -1,6 +1,6 @@
-# Release 2.1: release 1.5's RTL at 1.32 GHz, laid out again as its own mask
-# set in 1.4's outline. Release 2.0 is built from its own commit.
-# The source copy is 1.5's copy with any patch of the grade and a
+# Release 2.2: release 1.6's RTL at 1.32 GHz, laid out again as its own mask
+# set in 1.4's outline. Releases 2.0 and 2.1 are built from their own commits.
+# The source copy is 1.6's copy with any patch of the grade and a
 # design.json of its own, whose clocks carry the grade's periods. 1.1's
 # floorplan and grid stages run unchanged in this build; placement, clock
 # tree, routing and the ECO are the grade's own (flow/fast), and the final
@@ -47,7 +47,7 @@ define fast_stage
 endef
 
 # Source copy
-# 1.5's copy, any patch of the grade over it, and a design.json whose
+# 1.6's copy, any patch of the grade over it, and a design.json whose
 # clocks read the grade's periods, so that the bench runs the workload at
 # them. The root design.json stays as it is.
 fast-src: $(FAST_SRC)/patched

@@ -1,7 +1,9 @@
-# Release 1.5: release 1.4's gated RTL with the frame start mend, laid out
-# for less power with the flow of releases 1.3 and 1.4
-# The gates and then the mend are patches over 1.2's patched copy, applied
-# to a copy of their own. Release 1.4 is built from its own commit. Synthesis there has its own script. 1.1's floorplan and grid stages
+# Release 1.6: release 1.4's gated RTL with the frame start mend and the
+# framing error mend, laid out for less power with the flow of releases 1.3
+# to 1.5
+# The gates and then the two mends are patches over 1.2's patched copy,
+# applied to a copy of their own. Releases 1.4 and 1.5 are built from their
+# own commits. Synthesis there has its own script. 1.1's floorplan and grid stages
 # run unchanged in this build. Placement, clock tree, routing and the ECO are
 # the low-power flow's own (flow/lp), and the final stage, GDS, views and
 # hand-off follow 1.1's rules there.

@@ -1,5 +1,5 @@
-# Sign-off of release 2.1 of yecla_lce, the 1.32 GHz speed grade: release
-# 1.5's RTL and 1.2's bench at the grade's periods, laid out again as its
+# Sign-off of release 2.2 of yecla_lce, the 1.32 GHz speed grade: release
+# 1.6's RTL and 1.2's bench at the grade's periods, laid out again as its
 # own mask set in 1.4's outline. The locked limits hold the grade's
 # goals (standard cells' power, hold at the fast corner).
 include = "signoff/yecla_lce_fast.limits.toml"
@@ -40,7 +40,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # The enable rules of the specification's "Enables", checked at SRAM and clock gate
 # pins, which the design's own bench may not reach. The check of each gate of
-# release 1.4, which 1.5 and 2.1 keep, against its bank's load condition binds into
+# release 1.4, which 1.5, 1.6, 2.1 and 2.2 keep, against its bank's load condition binds into
 # the RTL's units, which the mutant runs flatten, so it runs apart (make
 # fast-gate-rules).
 [[extra_bench]]

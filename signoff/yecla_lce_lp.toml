@@ -1,5 +1,5 @@
-# Sign-off of release 1.5 of yecla_lce: release 1.4's gated RTL with the
-# frame start mend, and 1.2's bench, laid out for less power as a full mask
+# Sign-off of release 1.6 of yecla_lce: release 1.4's gated RTL with the
+# frame start and framing error mends, and 1.2's bench, laid out for less power as a full mask
 # set with release 1.4's goals
 include = "signoff/yecla_lce.limits.toml"
 design = "$build/src/design.json"
@@ -64,7 +64,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # The enable rules of the specification's "Enables", checked at SRAM and clock gate
 # pins, which the design's own bench may not reach. The check of each gate of
-# releases 1.4 and 1.5 against its bank's load condition binds into the RTL's units,
+# releases 1.4 to 1.6 against its bank's load condition binds into the RTL's units,
 # which the mutant runs flatten, so it runs apart (make lp-gate-rules).
 [[extra_bench]]
 top = "yecla_lce_tb"

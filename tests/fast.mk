@@ -1,4 +1,4 @@
-# Release 2.1: its RTL against 1.5's, its fences, release 1.1's own checks on
+# Release 2.2: its RTL against 1.6's, its fences, release 1.1's own checks on
 # its layout, and its hand-off
 
 FAST_SIGNOFF_CONFIG = signoff/$(DESIGN)_fast.toml
@@ -6,8 +6,8 @@ FAST_HANDOFF = $(FAST_BUILD)/handoff
 FAST_WORK = $(FAST_BUILD)/tests
 FAST_SETTINGS = flow/$(DESIGN).cfg.tcl $(LP_DIR)/$(DESIGN)_lp.cfg.tcl $(FAST_DIR)/$(DESIGN)_fast.cfg.tcl
 
-# 1.1's rules run on 2.1's build with the files of 2.1's own stages taken as
-# made, as on 1.5's build.
+# 1.1's rules run on 2.2's build with the files of 2.2's own stages taken as
+# made, as on 1.6's build.
 FAST_STAGES_MADE = $(addprefix -o $(FAST_BUILD)/,1_synth.v 3_place.odb 3_place.def 3_place.v 4_cts.odb 5_route.odb 5_eco.odb)
 FAST_MADE = $(FAST_STAGES_MADE) $(addprefix -o $(FAST_BUILD)/,6_final.odb 6_final.def 6_final.v)
 FAST_ON_LAYOUT = $(FAST_ON_BUILD) $(FAST_MADE)
@@ -15,10 +15,10 @@ FAST_ON_LAYOUT = $(FAST_ON_BUILD) $(FAST_MADE)
 .PHONY: fast-lockstep fast-lockstep-bad fast-gate-rules fast-gate-rules-bad fast-prove-mutants fast-prove-mutants-bad \
   fast-check-fences fast-check-fences-bad fast-check-floorplan fast-equiv fast-equiv-place fast-equiv-final \
   fast-abstract fast-abstract-bad fast-checks fast-checks-bad test-fast-flow test-fast-early fast-clock-gating-synth \
-  fast-clock-gating-synth-bad fast-handoff handoff-2.1
+  fast-clock-gating-synth-bad fast-handoff handoff-2.2
 
-# Lockstep with 1.5's RTL
-# The reference is 1.5's copy with the grade's design.json, so that both
+# Lockstep with 1.6's RTL
+# The reference is 1.6's copy with the grade's design.json, so that both
 # sides and the reference's own workload run go at the grade's periods.
 FAST_LOCKSTEP_WORK = $(FAST_WORK)/lockstep
 FAST_LOCKSTEP_REF = $(FAST_LOCKSTEP_WORK)/reference
@@ -37,7 +37,7 @@ fast-lockstep: $(FAST_LOCKSTEP_REF)/copied
 fast-lockstep-bad: $(FAST_LOCKSTEP_REF)/copied
 	@$(FAST_LOCKSTEP) lockstep-bad
 
-# Gate rules on 2.1's copy, at its period
+# Gate rules on 2.2's copy, at its period
 FAST_GATE_RULES_WORK = $(FAST_WORK)/gate_rules
 
 fast-gate-rules fast-gate-rules-bad: GATE_RULES_PERIOD = $(shell python3 -c \
@@ -62,8 +62,8 @@ fast-gate-rules-bad: $(FAST_SRC)/patched
 	  || status=1; \
 	done; exit $$status
 
-# Mutant proofs of 1.5's survivors on 2.1's copy
-# They hold for 2.1 while its copy is 1.5's RTL unchanged. A patch of the
+# Mutant proofs of 1.6's survivors on 2.2's copy
+# They hold for 2.2 while its copy is 1.6's RTL unchanged. A patch of the
 # grade stops them until they are reviewed against it.
 FAST_PROVE_WORK = $(FAST_WORK)/prove
 
@@ -72,7 +72,7 @@ fast-prove-mutants fast-prove-mutants-bad: fast-prove-same-rtl
 .PHONY: fast-prove-same-rtl
 fast-prove-same-rtl: $(FAST_SRC)/patched
 	@if [ -n "$(FAST_PATCHES)" ]; then \
-	  echo "FAIL  the mutant proofs are of 1.5's RTL, and 2.1's copy has patches: $(FAST_PATCHES)"; exit 1; \
+	  echo "FAIL  the mutant proofs are of 1.6's RTL, and 2.2's copy has patches: $(FAST_PATCHES)"; exit 1; \
 	fi
 
 fast-prove-mutants:
@@ -102,7 +102,7 @@ FAST_FENCES_BAD = $(FAST_WORK)/fences_bad
 fast-check-fences: $(FAST_FENCES_DEF)
 	$(check_fences) $(FAST_FENCES_DEF) --settings $(FAST_SETTINGS)
 
-# The cases of 1.5's fence check, each of which must fail on its own line
+# The cases of 1.6's fence check, each of which must fail on its own line
 fast-check-fences-bad: $(FAST_FENCES_DEF)
 	@mkdir -p $(FAST_FENCES_BAD)
 	@status=0; for case in $(LP_FENCE_CASES); do \
@@ -112,9 +112,9 @@ fast-check-fences-bad: $(FAST_FENCES_DEF)
 	  result=$$?; grep "^FAIL" $(FAST_FENCES_BAD)/$$mode.log; \
 	  if [ $$result -eq 1 ] && [ $$(grep -v "^FAIL  fence check:" $(FAST_FENCES_BAD)/$$mode.log | grep -c "^FAIL") -eq 1 ] \
 	     && grep -q "^FAIL  fence $$fence: $$expected" $(FAST_FENCES_BAD)/$$mode.log; then \
-	    echo "PASS  the fence check rejects 2.1's DEF broken by $$mode on fence $$fence"; \
+	    echo "PASS  the fence check rejects 2.2's DEF broken by $$mode on fence $$fence"; \
 	  else \
-	    echo "FAIL  the fence check did not reject 2.1's DEF broken by $$mode on fence $$fence alone"; status=1; \
+	    echo "FAIL  the fence check did not reject 2.2's DEF broken by $$mode on fence $$fence alone"; status=1; \
 	  fi; \
 	done; exit $$status
 
@@ -122,12 +122,12 @@ fast-check-fences-bad: $(FAST_FENCES_DEF)
 fast-check-floorplan: $(FAST_BUILD)/3_place.odb
 	$(FAST_ON_LAYOUT) check-floorplan
 
-# Equivalence with 2.1's RTL
+# Equivalence with 2.2's RTL
 fast-equiv-place: $(FAST_BUILD)/3_place.odb
 	$(FAST_ON_LAYOUT) equiv-place
 
 # The final netlist under the placed netlist's rule, in a folder of its own,
-# as for 1.5
+# as for 1.6
 FAST_FINAL_EQUIV = $(FAST_BUILD)/final_equiv
 
 fast-equiv-final: $(FAST_BUILD)/6_final.v
@@ -144,37 +144,37 @@ fast-equiv:
 	exit $$status
 
 # Abstract
-# 2.1 keeps 1.1's pins too, so its abstract must equal 1.1's bar the implant
+# 2.2 keeps 1.1's pins too, so its abstract must equal 1.1's bar the implant
 # layers.
 fast-abstract:
 	$(FAST_ON_LAYOUT) $(FAST_HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(FAST_WORK)/abstract
 	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(FAST_WORK)/abstract/release_1.1.lef
-	python3 scripts/lef_layers.py $(FAST_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(FAST_WORK)/abstract/release_2.1.lef
-	python3 scripts/lef_same.py $(FAST_WORK)/abstract/release_1.1.lef $(FAST_WORK)/abstract/release_2.1.lef
+	python3 scripts/lef_layers.py $(FAST_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(FAST_WORK)/abstract/release_2.2.lef
+	python3 scripts/lef_same.py $(FAST_WORK)/abstract/release_1.1.lef $(FAST_WORK)/abstract/release_2.2.lef
 
-# One pin shape moved by 54 nm in a copy of 2.1's abstract must fail.
+# One pin shape moved by 54 nm in a copy of 2.2's abstract must fail.
 fast-abstract-bad:
 	$(FAST_ON_LAYOUT) $(FAST_HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(FAST_WORK)/abstract_bad
 	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(FAST_WORK)/abstract_bad/release_1.1.lef
 	python3 scripts/lef_layers.py $(FAST_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) \
-	  --out $(FAST_WORK)/abstract_bad/release_2.1.lef
+	  --out $(FAST_WORK)/abstract_bad/release_2.2.lef
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"RECT  0 (\d+\.\d+)", text); \
 	  sys.stdout.write(text[:match.start(1)] + f"{float(match.group(1)) + 0.054:.3f}" + text[match.end(1):])' \
-	  $(FAST_WORK)/abstract_bad/release_2.1.lef > $(FAST_WORK)/abstract_bad/$(DESIGN).lef
+	  $(FAST_WORK)/abstract_bad/release_2.2.lef > $(FAST_WORK)/abstract_bad/$(DESIGN).lef
 	@python3 scripts/lef_same.py $(FAST_WORK)/abstract_bad/release_1.1.lef $(FAST_WORK)/abstract_bad/$(DESIGN).lef \
 	  > $(FAST_WORK)/abstract_bad/run.log; \
 	  status=$$?; cat $(FAST_WORK)/abstract_bad/run.log; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  abstract differs: PIN " $(FAST_WORK)/abstract_bad/run.log; then \
-	    echo "PASS  the abstract comparison rejects a moved pin shape in 2.1's abstract"; \
+	    echo "PASS  the abstract comparison rejects a moved pin shape in 2.2's abstract"; \
 	  else \
-	    echo "FAIL  the abstract comparison took a moved pin shape in 2.1's abstract"; exit 1; \
+	    echo "FAIL  the abstract comparison took a moved pin shape in 2.2's abstract"; exit 1; \
 	  fi
 
 # Hand-off
 # The views, timed at the grade's periods, and the layout by 1.1's rules on
-# 2.1's build, then the abstract compared with 1.1's before the manifest is
+# 2.2's build, then the abstract compared with 1.1's before the manifest is
 # written
 FAST_HANDOFF_FILES = $(patsubst $(HANDOFF)/%,$(FAST_HANDOFF)/%,$(HANDOFF_FILES))
 
@@ -182,12 +182,12 @@ fast-handoff: fast-final $(HANDOFF)/$(DESIGN).lef
 	$(FAST_ON_BUILD) $(FAST_STAGES_MADE) $(FAST_HANDOFF_FILES)
 	$(MAKE) --no-print-directory fast-abstract
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(FAST_BUILD) --handoff $(FAST_HANDOFF) \
-	  --title "release 2.1: release 1.5's RTL at 1.32 GHz, laid out as its own mask set" > $(FAST_HANDOFF)/MANIFEST
+	  --title "release 2.2: release 1.6's RTL at 1.32 GHz, laid out as its own mask set" > $(FAST_HANDOFF)/MANIFEST
 	@cat $(FAST_HANDOFF)/MANIFEST
 
-handoff-2.1: fast-handoff
+handoff-2.2: fast-handoff
 
-# Release 1.1's own checks on 2.1's layout
+# Release 1.1's own checks on 2.2's layout
 fast-checks:
 	@status=0; \
 	for check in fast-check-fences fast-abstract fast-equiv; do \
@@ -199,7 +199,7 @@ fast-checks:
 	$(FAST_ON_LAYOUT) XPROP_NETLIST=$(FAST_BUILD)/6_final.v check-xprop-netlist || status=1; \
 	exit $$status
 
-# Bad inputs of those checks, on 2.1's files
+# Bad inputs of those checks, on 2.2's files
 fast-checks-bad:
 	@status=0; \
 	for check in fast-check-fences-bad fast-abstract-bad; do \
@@ -209,7 +209,7 @@ fast-checks-bad:
 	  $(FAST_ON_LAYOUT) $$check || status=1; done; \
 	exit $$status
 
-# CI: 2.1 to placement, its floorplan, fences and equivalence, and the early
+# CI: 2.2 to placement, its floorplan, fences and equivalence, and the early
 # sign-off of its placed design
 test-fast-flow: fast-place fast-check-floorplan fast-check-fences fast-check-fences-bad fast-equiv-place \
   fast-clock-gating-synth fast-clock-gating-synth-bad
@@ -224,7 +224,7 @@ test-fast-early: $(FAST_BUILD)/3_place.def
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -D build=$(FAST_BUILD) --early $(FAST_BUILD)/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff-early-fast
 
-# Views report, the sensor's supply figures and the gates' duty, from 2.1's
+# Views report, the sensor's supply figures and the gates' duty, from 2.2's
 # sign-off run
 FAST_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_fast
 
@@ -239,7 +239,7 @@ fast-sensor-supply:
 fast-sensor-supply-bad:
 	$(FAST_ON_LAYOUT) sensor-supply-bad SENSOR_IR=$(FAST_SIGNOFF_RUN)/ir
 
-# A gate's duty is a share of cycles, so 1.5's estimates hold at the grade's
+# A gate's duty is a share of cycles, so 1.6's estimates hold at the grade's
 # periods.
 fast-gate-duty:
 	python3 scripts/gate_duty.py $(FAST_SIGNOFF_RUN) --gates $(LP_GATE_TABLE)
@@ -247,7 +247,7 @@ fast-gate-duty:
 fast-gate-duty-bad:
 	@$(MAKE) --no-print-directory lp-gate-duty-bad LP_SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) LP_WORK=$(FAST_WORK)
 
-# Worst paths into the clock gates' enables on 2.1's final database at SS
+# Worst paths into the clock gates' enables on 2.2's final database at SS
 fast-gate-enables:
 	@test -f $(FAST_BUILD)/views/$(DESIGN)_ss.spef || { echo "FAIL  no views in $(FAST_BUILD)"; exit 1; }
 	$(FAST_LAYOUT_ENV) VIEW_CORNER=ss STAGE_DB=$(FAST_BUILD)/6_final.odb STAGE=6_final \
@@ -256,14 +256,14 @@ fast-gate-enables:
 	  || (tail -20 $(FAST_BUILD)/logs/gate_enables.log; exit 1)
 	@grep "^gates:" $(FAST_BUILD)/logs/gate_enables.log
 
-# Pictures of 2.1's layout for the documents: each unit in its colour on the
+# Pictures of 2.2's layout for the documents: each unit in its colour on the
 # routed DEF, the nets between the units at placement, and the layout with its
-# wires at the size of 1.5's picture
+# wires at the size of 1.6's picture
 .PHONY: fast-pictures
 
 fast-pictures:
 	@test -f $(FAST_BUILD)/6_final.png || { echo "FAIL  no $(FAST_BUILD)/6_final.png, which make fast-final draws"; exit 1; }
-	$(PYTHON_EXE) scripts/unit_picture.py $(FAST_BUILD)/6_final.def --platform $(PLATFORM_DIR) --out doc/placement-2.1.png
-	$(PYTHON_EXE) scripts/flight_lines.py $(FAST_BUILD)/3_place.def --platform $(PLATFORM_DIR) --title "release 2.1" \
-	  --out doc/flight-lines-2.1.png
-	convert $(FAST_BUILD)/6_final.png -resize 639x543 doc/layout-2.1.png
+	$(PYTHON_EXE) scripts/unit_picture.py $(FAST_BUILD)/6_final.def --platform $(PLATFORM_DIR) --out doc/placement-2.2.png
+	$(PYTHON_EXE) scripts/flight_lines.py $(FAST_BUILD)/3_place.def --platform $(PLATFORM_DIR) --title "release 2.2" \
+	  --out doc/flight-lines-2.2.png
+	convert $(FAST_BUILD)/6_final.png -resize 639x543 doc/layout-2.2.png

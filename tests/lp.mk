@@ -1,4 +1,4 @@
-# Release 1.5: its fences, release 1.1's own checks on its layout, and its
+# Release 1.6: its fences, release 1.1's own checks on its layout, and its
 # hand-off
 
 LP_SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
@@ -6,7 +6,7 @@ LP_RTL = $(LP_RTL_FILES)
 LP_HANDOFF = $(LP_BUILD)/handoff
 LP_WORK = $(LP_BUILD)/tests
 
-# 1.1's rules run on 1.5's build with the files of 1.5's own stages taken as
+# 1.1's rules run on 1.6's build with the files of 1.6's own stages taken as
 # made, since 1.1's placement must not run there. The checks take the final
 # files as made too, as the change's checks do.
 LP_STAGES_MADE = $(addprefix -o $(LP_BUILD)/,1_synth.v 3_place.odb 3_place.def 3_place.v 4_cts.odb 5_route.odb 5_eco.odb)
@@ -52,7 +52,7 @@ lp-check-floorplan: $(LP_BUILD)/3_place.odb
 	$(LP_ON_LAYOUT) check-floorplan
 
 # Equivalence with the patched RTL
-# The synthesized and placed netlists are proved by 1.1's rules in 1.5's
+# The synthesized and placed netlists are proved by 1.1's rules in 1.6's
 # build, against the reference that they build there from the patched copy.
 lp-equiv-place: $(LP_BUILD)/3_place.odb
 	$(LP_ON_LAYOUT) equiv-place
@@ -75,9 +75,9 @@ lp-equiv:
 	exit $$status
 
 # Abstract
-# 1.5 keeps 1.1's pins, so its abstract must equal 1.1's hand-off.
+# 1.6 keeps 1.1's pins, so its abstract must equal 1.1's hand-off.
 # The threshold implant layers' obstructions follow each cell's flavour, so
-# 1.5's differ from 1.1's by design. They are compared apart, and the rest
+# 1.6's differ from 1.1's by design. They are compared apart, and the rest
 # must be equal.
 IMPLANT_LAYERS = LVTN LVTP RVTN RVTP SLVTN SLVTP
 
@@ -85,31 +85,31 @@ lp-abstract:
 	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(LP_WORK)/abstract
 	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract/release_1.1.lef
-	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract/release_1.5.lef
-	python3 scripts/lef_same.py $(LP_WORK)/abstract/release_1.1.lef $(LP_WORK)/abstract/release_1.5.lef
+	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract/release_1.6.lef
+	python3 scripts/lef_same.py $(LP_WORK)/abstract/release_1.1.lef $(LP_WORK)/abstract/release_1.6.lef
 
-# One pin shape moved by 54 nm in a copy of 1.5's abstract must fail.
+# One pin shape moved by 54 nm in a copy of 1.6's abstract must fail.
 lp-abstract-bad:
 	$(LP_ON_LAYOUT) $(LP_HANDOFF)/$(DESIGN).lef
 	@mkdir -p $(LP_WORK)/abstract_bad
 	python3 scripts/lef_layers.py $(HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract_bad/release_1.1.lef
-	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract_bad/release_1.5.lef
+	python3 scripts/lef_layers.py $(LP_HANDOFF)/$(DESIGN).lef --drop $(IMPLANT_LAYERS) --out $(LP_WORK)/abstract_bad/release_1.6.lef
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); match = re.search(r"RECT  0 (\d+\.\d+)", text); \
 	  sys.stdout.write(text[:match.start(1)] + f"{float(match.group(1)) + 0.054:.3f}" + text[match.end(1):])' \
-	  $(LP_WORK)/abstract_bad/release_1.5.lef > $(LP_WORK)/abstract_bad/$(DESIGN).lef
+	  $(LP_WORK)/abstract_bad/release_1.6.lef > $(LP_WORK)/abstract_bad/$(DESIGN).lef
 	@python3 scripts/lef_same.py $(LP_WORK)/abstract_bad/release_1.1.lef $(LP_WORK)/abstract_bad/$(DESIGN).lef \
 	  > $(LP_WORK)/abstract_bad/run.log; \
 	  status=$$?; cat $(LP_WORK)/abstract_bad/run.log; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  abstract differs: PIN " $(LP_WORK)/abstract_bad/run.log; then \
-	    echo "PASS  the abstract comparison rejects a moved pin shape in 1.5's abstract"; \
+	    echo "PASS  the abstract comparison rejects a moved pin shape in 1.6's abstract"; \
 	  else \
-	    echo "FAIL  the abstract comparison took a moved pin shape in 1.5's abstract"; exit 1; \
+	    echo "FAIL  the abstract comparison took a moved pin shape in 1.6's abstract"; exit 1; \
 	  fi
 
 # Hand-off
-# The views and layout by 1.1's rules on 1.5's build. Those files are named
+# The views and layout by 1.1's rules on 1.6's build. Those files are named
 # one by one, since 1.1's handoff target brings the change's hand-off along
-# on any build but the change's own. 1.5's abstract is its own, and it must
+# on any build but the change's own. 1.6's abstract is its own, and it must
 # equal 1.1's, bar the implant layers, before the manifest is written.
 LP_HANDOFF_FILES = $(patsubst $(HANDOFF)/%,$(LP_HANDOFF)/%,$(HANDOFF_FILES))
 
@@ -117,10 +117,10 @@ lp-handoff: lp-final $(HANDOFF)/$(DESIGN).lef
 	$(MAKE) --no-print-directory BUILD=$(LP_BUILD) $(LP_STAGES_MADE) $(LP_HANDOFF_FILES)
 	$(MAKE) --no-print-directory lp-abstract
 	python3 scripts/handoff_manifest.py --design $(DESIGN) --build $(LP_BUILD) --handoff $(LP_HANDOFF) \
-	  --title "release 1.5: release 1.4's gated RTL with the frame start mend, laid out for less power" > $(LP_HANDOFF)/MANIFEST
+	  --title "release 1.6: release 1.5's RTL with the framing error mend, laid out for less power" > $(LP_HANDOFF)/MANIFEST
 	@cat $(LP_HANDOFF)/MANIFEST
 
-# Release 1.1's own checks on 1.5's layout
+# Release 1.1's own checks on 1.6's layout
 lp-checks:
 	@status=0; \
 	for check in lp-check-fences lp-abstract lp-equiv; do \
@@ -132,7 +132,7 @@ lp-checks:
 	$(LP_ON_LAYOUT) XPROP_NETLIST=$(LP_BUILD)/6_final.v check-xprop-netlist || status=1; \
 	exit $$status
 
-# Bad inputs of those checks, on 1.5's files
+# Bad inputs of those checks, on 1.6's files
 lp-checks-bad:
 	@status=0; \
 	for check in lp-check-fences-bad lp-abstract-bad; do \
@@ -142,12 +142,12 @@ lp-checks-bad:
 	  $(LP_ON_LAYOUT) $$check || status=1; done; \
 	exit $$status
 
-# CI: 1.5 to placement, its floorplan, fences and equivalence, and the
+# CI: 1.6 to placement, its floorplan, fences and equivalence, and the
 # early sign-off of its placed design
 test-lp-flow: lp-place lp-check-floorplan lp-check-fences lp-check-fences-bad lp-equiv-place \
   lp-clock-gating-synth lp-clock-gating-synth-bad
 
-# The clock gating report on 1.5's synthesized netlist, and on it with one
+# The clock gating report on 1.6's synthesized netlist, and on it with one
 # gate taken out
 lp-clock-gating-synth: $(LP_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory clock-gating-report CLOCK_GATING_NETLIST=$(LP_BUILD)/1_synth.v
@@ -159,16 +159,16 @@ test-lp-early: $(LP_BUILD)/3_place.def
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -D build=$(LP_BUILD) --early $(LP_BUILD)/3_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff-early-lp
 
-# Timing arcs and pin loads of 1.5's views that differ from 1.1's
+# Timing arcs and pin loads of 1.6's views that differ from 1.1's
 lp-liberty-arcs:
 	@for corner in ss ff; do echo "$$corner:"; \
 	  python3 scripts/liberty_arcs.py $(HANDOFF)/$(DESIGN)_$$corner.lib $(LP_HANDOFF)/$(DESIGN)_$$corner.lib; \
 	done
 
-# Pictures of 1.5's placement: each unit in its colour, and the flight lines
+# Pictures of 1.6's placement: each unit in its colour, and the flight lines
 # between the units, as wide as the nets between them
 LP_PICTURE_DEF ?= $(LP_BUILD)/3_place.def
-LP_PICTURE_TITLE ?= release 1.5
+LP_PICTURE_TITLE ?= release 1.6
 
 lp-pictures: $(LP_PICTURE_DEF)
 	$(PYTHON_EXE) scripts/unit_picture.py $(LP_PICTURE_DEF) --platform $(PLATFORM_DIR) --out $(LP_BUILD)/3_place_units.png
@@ -189,12 +189,12 @@ lp-pictures-bad: $(LP_PICTURE_DEF)
 	    echo "FAIL  the flight lines took a DEF without nets"; exit 1; \
 	  fi
 
-# Release 1.5's views report and the sensor's supply figures, from its
+# Release 1.6's views report and the sensor's supply figures, from its
 # sign-off run
 LP_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_lp
 
 .PHONY: lp-views-report lp-sensor-supply lp-sensor-supply-bad lp-gate-duty lp-gate-duty-bad \
-  handoff-1.1 handoff-1.2 handoff-1.5
+  handoff-1.1 handoff-1.2 handoff-1.6
 
 lp-views-report:
 	$(LP_ON_LAYOUT) views-report SIGNOFF_TIMING=$(LP_SIGNOFF_RUN)/timing/func
@@ -230,7 +230,7 @@ lp-gate-duty-bad:
 	    echo "FAIL  the duty check took a gate that opens three times as often as its estimate"; exit 1; \
 	  fi
 
-# Hand-off views by release. make handoff builds the newest release's, 2.1's,
+# Hand-off views by release. make handoff builds the newest release's, 2.2's,
 # and 1.1's own rule brings 1.1's and 1.2's along. The sub-makes of the other
 # builds call handoff for their own files alone.
 handoff-1.1: $(HANDOFF_FILES)
@@ -238,10 +238,10 @@ handoff-1.1: $(HANDOFF_FILES)
 
 handoff-1.2: eco-handoff
 
-handoff-1.5: lp-handoff
+handoff-1.6: lp-handoff
 
 ifeq ($(abspath $(BUILD)),$(abspath build/$(DESIGN)))
-handoff: handoff-2.1
+handoff: handoff-2.2
 endif
 
 # Worst paths into the clock gates' enables on the final database at SS, with

@@ -58,7 +58,7 @@ check-turnaround-bad:
 turnaround-figures:
 	sh tests/turnaround/run_turnaround.sh $(BUILD)/turnaround --write
 
-# Sign-off of the RTL and bench, on release 2.1's copy at the grade's
+# Sign-off of the RTL and bench, on release 2.2's copy at the grade's
 # periods. 1.1's and 1.2's RTL no longer change.
 test-function: fast-src
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff-ci
@@ -72,13 +72,13 @@ test-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j 8 --out $(BUILD)/signoff-early
 
 # Everything from synthesis to GDS and the hand-off, for releases 1.1, 1.2
-# (the change made on 1.1's layout), 1.5 and 2.1, the project's own checks of
+# (the change made on 1.1's layout), 1.6 and 2.2, the project's own checks of
 # all four, the sign-off runs, and the views report, the sensor's supply
-# figures and the gates' duty of 1.5 and 2.1. Every step runs even when an
+# figures and the gates' duty of 1.6 and 2.2. Every step runs even when an
 # earlier one fails, and the steps that failed are listed at the end. The
-# hand-offs of 1.5 and 2.1 are such steps rather than prerequisites. The
+# hand-offs of 1.6 and 2.2 are such steps rather than prerequisites. The
 # sign-off runs go one after another, since three side by side took more than
-# the machine's 47 GB. A recorded run renews the figures of 1.5 and 2.1, and
+# the machine's 47 GB. A recorded run renews the figures of 1.6 and 2.2, and
 # the record checks hold the runs of 1.1 and 1.2 to the figures on record.
 # Releases 1.4 and 2.0 are built and signed off from their own commits.
 # Make runs every recipe line that calls $(MAKE) even under -n. The sign-off
@@ -101,18 +101,18 @@ signoff: final views handoff-1.1 eco-handoff
 	  check-views check-views-bad || echo "1.1's checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k eco-checks eco-checks-bad || echo "1.2's checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k lp-checks lp-checks-bad lockstep lockstep-bad lp-gate-rules lp-gate-rules-bad \
-	  lp-prove-mutants lp-prove-mutants-bad || echo "1.5's checks" >> $(SIGNOFF_FAILED)
+	  lp-prove-mutants lp-prove-mutants-bad || echo "1.6's checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k fast-checks fast-checks-bad fast-lockstep fast-lockstep-bad fast-gate-rules fast-gate-rules-bad \
-	  fast-prove-mutants fast-prove-mutants-bad || echo "2.1's checks" >> $(SIGNOFF_FAILED)
+	  fast-prove-mutants fast-prove-mutants-bad || echo "2.2's checks" >> $(SIGNOFF_FAILED)
 	@mkdir -p $(LP_BUILD) $(FAST_BUILD)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(BUILD)/signoff.log 2>&1 \
 	  || echo "1.1's sign-off" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) > $(ECO_BUILD)/signoff.log 2>&1 \
 	  || echo "1.2's sign-off" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(LP_BUILD)/signoff.log 2>&1 \
-	  || echo "1.5's sign-off" >> $(SIGNOFF_FAILED)
+	  || echo "1.6's sign-off" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_ALONE) $(SIGNOFF_RECORD) > $(FAST_BUILD)/signoff.log 2>&1 \
-	  || echo "2.1's sign-off" >> $(SIGNOFF_FAILED)
+	  || echo "2.2's sign-off" >> $(SIGNOFF_FAILED)
 	-cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log $(LP_BUILD)/signoff.log $(FAST_BUILD)/signoff.log
 	$(MAKE) -k lp-views-report lp-sensor-supply lp-sensor-supply-bad lp-gate-duty \
 	  fast-views-report fast-sensor-supply fast-sensor-supply-bad fast-gate-duty fast-gate-duty-bad \
