@@ -1,4 +1,4 @@
-# Synthesis of release 1.5's copy, with its own script, beside 1.1's
+# Synthesis of release 1.6's copy, with its own script, beside 1.1's
 # rule in tools.mk, which stays as it is
 
 LP_SYNTH_SCRIPT = tools/synth_lp.tcl
