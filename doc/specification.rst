@@ -397,8 +397,9 @@ Number the domain's clock edges from the first one after the pin falls. The
 first stage samples the pin at edge 1 and the second at edge 2. From edge 2
 the ready and valid outputs are low, and at edge 3 the domain's flops clear.
 Transfers at edges 1 and 2 take place as usual, and the reset then drops what
-they brought in. Whether a framing error in a beat taken at edge 1 or 2 is
-reported is free. Release takes the same path, so the domain leaves reset at
+they brought in. Whether a framing error is reported is free for a beat
+taken at edge 1 or 2, and for a beat that still waits in the input at edge 3,
+because the engine checks a beat when it parses it. Release takes the same path, so the domain leaves reset at
 the second edge after the pin rises and its flops run from the third.
 
 The shortest reset pulse and the power-on sequence that the chip must give
