@@ -1,5 +1,5 @@
 # Frame start and end at the ports: settings taken at a frame's first beat,
-# BUSY_CYCLES and ABORTED. The tests run on release 1.5's copy, and each must
+# BUSY_CYCLES and ABORTED. The tests run on release 1.6's copy, and each must
 # fail on release 1.4's, which lacks the frame start patch.
 
 FRAME_START_WORK = $(BUILD)/tests/frame_start
@@ -27,3 +27,33 @@ $(FRAME_START_BEFORE)/src/patched: $(ECO_SRC)/rooted $(FRAME_START_GATES)
 frame-start-tests-before: $(FRAME_START_BEFORE)/src/patched $(FRAME_START_FRAMES)/thresholds.hex
 	SIMULATE="$(call four_state_sim,$(FRAME_START_BEFORE)/files.f,frame_start_tb)" \
 	  sh tests/frame_start/run_tests.sh $(FRAME_START_BEFORE)/src $(FRAME_START_BEFORE) $(FRAME_START_FRAMES) --must-fail
+
+# A beat with tuser in the tail of a frame whose summary has left. The test
+# runs on release 1.6's copy, and must fail on release 1.5's RTL, which lacks
+# the frame tail patch.
+FRAME_ERROR_WORK = $(FRAME_START_WORK)/tail_error
+FRAME_ERROR_BEFORE = $(FRAME_START_WORK)/release_1.5
+FRAME_ERROR_PATCHES = $(FRAME_START_GATES) $(sort $(wildcard $(LP_FRAME_DIR)/*.patch))
+FRAME_ERROR_CASES = tail_error:busy tail_error:reset tail_error:busy_2x1 tail_error:reset_2x1
+FRAME_ERROR_FAULT = BUSY_CYCLES [0-9]+, the ports give|IRQ_STATUS 0xb, wanted
+
+.PHONY: frame-error-tests frame-error-tests-before
+
+frame-error-tests: lp-src $(FRAME_START_FRAMES)/thresholds.hex
+	TESTS=tail_error SIMULATE="$(call four_state_sim,$(FRAME_ERROR_WORK)/files.f,frame_start_tb)" \
+	  sh tests/frame_start/run_tests.sh $(LP_SRC) $(FRAME_ERROR_WORK) $(FRAME_START_FRAMES)
+
+# 1.5's RTL as released: the clock gates and the frame start patch alone
+$(FRAME_ERROR_BEFORE)/src/patched: $(ECO_SRC)/rooted $(FRAME_ERROR_PATCHES)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cd $(ECO_SRC) && cp --parents $(ECO_SOURCES) $(CURDIR)/$(@D)
+	for patch in $(FRAME_ERROR_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+# Each case runs alone there, and must fail on its BUSY_CYCLES or IRQ_STATUS
+# figure. A case that misses its timing at the ports does not count.
+frame-error-tests-before: $(FRAME_ERROR_BEFORE)/src/patched $(FRAME_START_FRAMES)/thresholds.hex
+	TESTS="$(FRAME_ERROR_CASES)" FAULT="$(FRAME_ERROR_FAULT)" \
+	  SIMULATE="$(call four_state_sim,$(FRAME_ERROR_BEFORE)/files.f,frame_start_tb)" \
+	  sh tests/frame_start/run_tests.sh $(FRAME_ERROR_BEFORE)/src $(FRAME_ERROR_BEFORE) $(FRAME_START_FRAMES) --must-fail

@@ -1,4 +1,5 @@
-// Frame start and end as seen at the ports: settings, BUSY_CYCLES and ABORTED
+// Frame start and end as seen at the ports: settings, BUSY_CYCLES, ABORTED and
+// framing errors in a finished frame's tail
 `timescale 1ns / 1ps
 
 module frame_start_tb;
@@ -204,10 +205,16 @@ module frame_start_tb;
   int slow_first = -1;
   int slow_last = -1;
   int slow_every = 1;
+  int error_pos = -1;
+  int error_edge = -1;
+  int hold_pos = -1;
 
+  // A beat given tuser at error_pos is a framing error and starts no frame.
   always @(posedge clk_core) begin
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
-      if (s_axis_tuser) begin
+      if (src_pos == error_pos) begin
+        error_edge = edge_count;
+      end else if (s_axis_tuser) begin
         if (started < MOST_FRAMES) first_edge[started] = edge_count;
         started++;
         open_frames++;
@@ -236,8 +243,11 @@ module frame_start_tb;
     if (src_wait > 0) begin
       src_wait--;
       s_axis_tvalid = 1'b0;
+    end else if (src_on && src_pos == hold_pos) begin
+      s_axis_tvalid = 1'b0;
     end else if (src_on && src_pos < in_total) begin
       {s_axis_tuser, s_axis_tlast, s_axis_tdata} = in_mem[src_pos][65:0];
+      if (src_pos == error_pos) s_axis_tuser = 1'b1;
       s_axis_tvalid = 1'b1;
     end else begin
       s_axis_tvalid = 1'b0;
@@ -260,6 +270,9 @@ module frame_start_tb;
     slow_first = -1;
     slow_last = -1;
     slow_every = 1;
+    error_pos = -1;
+    error_edge = -1;
+    hold_pos = -1;
     frame_count = 0;
     in_total = 0;
     out_total = 0;
@@ -767,6 +780,112 @@ module frame_start_tb;
     if (selected("idle")) aborted_case("idle", 20);
   endtask
 
+  // A beat with tuser among the last column beats of a frame whose summary
+  // has left. It is a framing error, so BUSY_CYCLES must not count it and a
+  // core reset that takes it at its edge 2 must not report ABORTED.
+  localparam int TAIL_ERROR_AHEAD = 8;
+
+  task automatic tail_error_case(input string name, input bit at_reset, input bit wide);
+    bit ok;
+    int reset_edge;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] expected;
+    begin_case(name);
+    if (wide) begin
+      add_frame("A", "a2", "a2.l18.c3.early", "lambda 18");
+    end else begin
+      add_frame("A", "a1", "a1.l18.c3.early", "lambda 18");
+    end
+    slow_first = in_beats[0] - 128;
+    slow_last = in_beats[0] - 1;
+    slow_every = 6;
+    error_pos = in_beats[0] - 1 - TAIL_ERROR_AHEAD;
+    write(REG_IRQ_ENABLE, 32'hF);
+    clear_counters();
+    configure(wide ? SIZE_2X1 : SIZE_1X1, 18, early_thresh, 32'h3);
+    expected = {30'd0, want_mem[out_beats[0] - 1][63], 1'b1};
+
+    if (!at_reset) begin
+      start_stream();
+      need_summaries(1, 8000);
+      wait_input(in_total, 8000, ok);
+      if (!ok) show_fault($sformatf("only %0d of %0d beats taken", src_pos, in_total));
+      step(20);
+      read(REG_BUSY_CYCLES, count);
+      read(REG_STATUS, status);
+      read(REG_IRQ_STATUS, irq_status);
+      expected[2] = 1'b1;
+
+      $display("  %s: first beat at edge %0d, summary at %0d, error beat at %0d, %0d beats before the last at %0d",
+               name, first_edge[0], summary_edge[0], error_edge, TAIL_ERROR_AHEAD, last_edge[0]);
+      if (error_edge < 0 || summary_edge[0] < 0 || error_edge <= summary_edge[0]) begin
+        show_fault("the error beat was not taken after the summary left");
+      end
+      check_results();
+      $display("  %s: BUSY_CYCLES %0d, the ports give %0d = (%0d - %0d)", name, count, busy_edges, summary_edge[0],
+               first_edge[0]);
+      $display("  %s: STATUS 0x%0h, IRQ_STATUS 0x%0h, wanted ERR_FRAMING and 0x%0h", name, status, irq_status, expected);
+      if (count != busy_edges) begin
+        fault($sformatf("BUSY_CYCLES %0d, the ports give %0d", count, busy_edges));
+      end
+      if (status[1] !== 1'b0 || status[8] !== 1'b1) begin
+        fault($sformatf("STATUS 0x%0h, wanted ERR_FRAMING and no BUSY", status));
+      end
+      if (irq_status !== expected) begin
+        fault($sformatf("IRQ_STATUS 0x%0h, wanted 0x%0h", irq_status, expected));
+      end
+      end_case($sformatf("BUSY_CYCLES %0d, IRQ_STATUS 0x%0h", count, irq_status));
+    end else begin
+      // The error beat is held back at the port, then offered after the
+      // reset's edge 1 so that edge 2 takes it.
+      hold_pos = error_pos;
+      start_stream();
+      need_summaries(1, 8000);
+      wait_input(error_pos, 8000, ok);
+      if (!ok) show_fault($sformatf("only %0d of the %0d beats before the error beat taken", src_pos, error_pos));
+
+      // Pin falls after edge E, and the beat is offered from edge E + 1
+      step(2 * slow_every);
+      reset_edge = edge_count;
+      #(PIN - SETTLE);
+      rst_core_n = 1'b0;
+      step();
+      hold_pos = -1;
+      step();
+      src_on = 1'b0;
+      step();
+      #(PIN - SETTLE);
+      rst_core_n = 1'b1;
+      step(600);
+      read(REG_IRQ_STATUS, irq_status);
+
+      $display("  %s: first beat at edge %0d, summary at %0d, rst_core_n low after edge %0d, error beat at %0d",
+               name, first_edge[0], summary_edge[0], reset_edge, error_edge);
+      if (summary_edge[0] < 0 || error_edge != reset_edge + 2) begin
+        show_fault($sformatf("the error beat was taken at edge %0d, not at the reset's edge 2 (%0d)", error_edge,
+                             reset_edge + 2));
+      end
+      check_results();
+      $display("  %s: IRQ_STATUS 0x%0h, wanted 0x%0h with ERROR free", name, irq_status, expected);
+      if ((irq_status & ~32'h4) !== expected) begin
+        fault($sformatf("IRQ_STATUS 0x%0h, wanted 0x%0h or 0x%0h", irq_status, expected, expected | 32'h4));
+      end
+      if (irq !== 1'b1) begin
+        show_fault("irq is low with IRQ_ENABLE 0xF");
+      end
+      end_case($sformatf("IRQ_STATUS 0x%0h", irq_status));
+    end
+  endtask
+
+  task automatic test_tail_error();
+    if (selected("busy")) tail_error_case("busy", 1'b0, 1'b0);
+    if (selected("reset")) tail_error_case("reset", 1'b1, 1'b0);
+    if (selected("busy_2x1")) tail_error_case("busy_2x1", 1'b0, 1'b1);
+    if (selected("reset_2x1")) tail_error_case("reset_2x1", 1'b1, 1'b1);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("frames=%s", frames_dir));
@@ -778,6 +897,7 @@ module frame_start_tb;
       "settings": test_settings();
       "busy": test_busy();
       "aborted": test_aborted();
+      "tail_error": test_tail_error();
       default: $fatal(1, "FAIL  frame start: no test %s", test_name);
     endcase
 

@@ -1,7 +1,9 @@
 #!/bin/sh
-# Usage: SIMULATE="COMMAND" run_tests.sh SOURCE_DIR WORK_DIR FRAMES_DIR [--must-fail]
-# COMMAND simulates WORK_DIR/files.f with top frame_start_tb. With --must-fail
-# every test must fail on SOURCE_DIR's RTL.
+# Usage: SIMULATE="COMMAND" [TESTS="TEST[:CASE] ..."] [FAULT="REGEX"] run_tests.sh SOURCE_DIR WORK_DIR FRAMES_DIR [--must-fail]
+# COMMAND simulates WORK_DIR/files.f with top frame_start_tb. TESTS defaults
+# to settings, busy and aborted, each with all its cases. With --must-fail
+# every entry must fail on SOURCE_DIR's RTL, and its result line must match
+# FAULT if that is given.
 set -u
 source=$1
 source_dir=$(cd "$source" && pwd)
@@ -10,7 +12,7 @@ frames=$(cd "$3" && pwd)
 must_fail=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-tests="settings busy aborted"
+tests=${TESTS:-settings busy aborted}
 
 if [ -z "${SIMULATE:-}" ]; then
   echo "FAIL  frame start: no simulator command"
@@ -25,8 +27,12 @@ mkdir -p "$work"
 
 status=0
 for test in $tests; do
-  log=$work/$test.log
-  $SIMULATE +test=$test +frames=$frames > "$log" 2>&1
+  case $test in
+    *:*) options="+test=${test%%:*} +case=${test#*:}" ;;
+    *) options="+test=$test" ;;
+  esac
+  log=$work/$(echo "$test" | tr : _).log
+  $SIMULATE $options +frames=$frames > "$log" 2>&1
   result=$?
   line=$(grep -E "^(PASS|FAIL)  frame start" "$log" | tail -1)
   [ -n "$line" ] || line="FAIL  frame start $test: no result line in $log"
@@ -39,8 +45,12 @@ for test in $tests; do
   fi
 
   if [ "$must_fail" = "--must-fail" ]; then
-    if [ $passed -eq 0 ] && [ "${line#FAIL}" != "$line" ] && ! echo "$line" | grep -q "no result line"; then
+    if [ $passed -eq 0 ] && [ "${line#FAIL}" != "$line" ] && ! echo "$line" | grep -q "no result line" \
+       && echo "$line" | grep -Eq "${FAULT:-.}"; then
       echo "PASS  $test fails on $source, as it must: ${line#FAIL  }"
+    elif [ $passed -eq 0 ] && [ -n "${FAULT:-}" ]; then
+      echo "FAIL  $test fails on $source, but not on the fault it tests: $line"
+      status=1
     else
       echo "FAIL  $test does not fail on $source: $line"
       status=1
