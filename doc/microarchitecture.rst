@@ -295,15 +295,20 @@ or a register reset after a frame's start reaches only later frames. A frame
 whose entry took ENABLE set is read out whatever ENABLE reads later.
 
 ``lce_in_stream`` and ``lce_out_stream`` each give ``frame_open``. The input
-side holds it while a frame's first beat (a ``tuser`` beat) waits in the skid
-buffer, whatever ENABLE it took, and in the ``frame_start`` cycle. The output
-side holds it from the edge after ``frame_start`` until the summary beat has
-left. The last beats of a frame's last record, which can still arrive after
-its summary, count on neither side. ``busy`` is high from two edges after a
-frame's start at the port (``lce_in_stream``'s ``frame_waiting``, a started
-frame's first beat in the skid buffer, registered once) until one edge after
-its summary beat left. At the
-first core edge of a core reset these still hold their state from before the
+side holds it while a frame's first beat waits in the skid buffer, whatever
+ENABLE it took, and in the ``frame_start`` cycle. A ``tuser`` beat there is a
+frame's first beat only where the parser will take it as one: at the head
+while the parser is idle or draining the frame's last record, or behind a
+head beat that the parser takes first, which is a beat it discards between
+frames or the last beat of the frame's last record (``frame_held``). A
+``tuser`` beat anywhere else is a framing error and holds nothing. The output
+side holds ``frame_open`` from the edge after ``frame_start`` until the
+summary beat has left. The last beats of a frame's last record, which can
+still arrive after its summary, count on neither side, with or without
+``tuser``. ``busy`` is high from two edges after a frame's start at the port
+(``lce_in_stream``'s ``frame_waiting``, a ``frame_held`` entry that took
+ENABLE set, registered once) until one edge after its summary beat left. At
+the first core edge of a core reset these still hold their state from before the
 reset, and ``lce_regs`` raises the ABORTED request from their OR. That
 request flop has no reset of its own, so the core reset does not clear it. An
 eight-stage shift register of "both domains in reset" drops it at power-on.
