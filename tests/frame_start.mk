@@ -57,3 +57,26 @@ frame-error-tests-before: $(FRAME_ERROR_BEFORE)/src/patched $(FRAME_START_FRAMES
 	TESTS="$(FRAME_ERROR_CASES)" FAULT="$(FRAME_ERROR_FAULT)" \
 	  SIMULATE="$(call four_state_sim,$(FRAME_ERROR_BEFORE)/files.f,frame_start_tb)" \
 	  sh tests/frame_start/run_tests.sh $(FRAME_ERROR_BEFORE)/src $(FRAME_ERROR_BEFORE) $(FRAME_START_FRAMES) --must-fail
+
+# Survivor 8 of the sign-off's mutant draw on 1.6's RTL: '(state == DRAIN) &
+# ~in_prefill' stuck at 1 in between_frames. It changes only what a tuser beat
+# does while the parser is on a frame's last block, which shows only after the
+# summary has left, and no run of the design's bench sends one. Every case of
+# the framing error test must fail on it.
+FRAME_ERROR_MUTANT = $(FRAME_START_WORK)/mutant_8
+
+$(FRAME_ERROR_MUTANT)/src/patched: $(LP_SRC)/patched
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cd $(LP_SRC) && cp --parents $(ECO_SOURCES) $(CURDIR)/$(@D)
+	sed -i 's/((state == DRAIN) & ~in_prefill & last_block_n & last_block_m)/(1'"'"'b1 \& last_block_n \& last_block_m)/' \
+	  $(@D)/rtl/lce_in_stream.sv
+	@if cmp -s $(LP_SRC)/rtl/lce_in_stream.sv $(@D)/rtl/lce_in_stream.sv; then \
+	  echo "FAIL  mutant 8 was not applied: its line is not in $(LP_SRC)/rtl/lce_in_stream.sv"; exit 1; fi
+	@touch $@
+
+.PHONY: frame-error-mutant
+frame-error-mutant: $(FRAME_ERROR_MUTANT)/src/patched $(FRAME_START_FRAMES)/thresholds.hex
+	TESTS="$(FRAME_ERROR_CASES)" FAULT="$(FRAME_ERROR_FAULT)" \
+	  SIMULATE="$(call four_state_sim,$(FRAME_ERROR_MUTANT)/files.f,frame_start_tb)" \
+	  sh tests/frame_start/run_tests.sh $(FRAME_ERROR_MUTANT)/src $(FRAME_ERROR_MUTANT) $(FRAME_START_FRAMES) --must-fail

@@ -12,7 +12,8 @@ SIGNOFF_RECORD ?=
 
 test: check-inputs check-inputs-bad test-model test-sram test-unit test-clock-gating test-search check-turnaround check-turnaround-bad \
   prove-mutants prove-mutants-bad test-function fast-lockstep fast-lockstep-bad fast-gate-rules fast-gate-rules-bad \
-  test-fast-flow test-fast-early frame-start-tests frame-start-tests-before frame-error-tests frame-error-tests-before
+  test-fast-flow test-fast-early frame-start-tests frame-start-tests-before frame-error-tests frame-error-tests-before \
+  frame-error-mutant
 	@echo "make test: every step passed"
 
 # Reference model
