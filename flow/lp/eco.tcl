@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 
 read_shift_mode
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+lp_port_budgets
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]

@@ -31,6 +31,7 @@ close $handle
 # flops shrink. The paths into and out of the SRAMs stay as they are,
 # because the SRAMs' timing is a typical view alone.
 estimate_parasitics -global_routing
+lp_port_budgets
 puts [format "route: after global routing setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *]]
 set sram_cells [get_cells -quiet [concat \
@@ -70,8 +71,14 @@ if {$scan_enable_slews} {
 # repair then mends only what hold repair broke: aiming at a margin, even at
 # recovery's own, it put back 4,000 to 10,000 of recovery's swaps, since the
 # repair aims about 1% of the period beyond its margin.
+# The core's input ports are repaired 5 ps beyond the margin, because the
+# input stream's hold into the skid buffer fell from 9.8 ps on global routes
+# to 6.3 ps on the routed database, and sign-off read 5.3 ps (lp16-2).
 repair_design
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
+set_input_delay {*}[at_mean_arrival clk_core] -min -5 $core_inputs
 repair_timing -hold -hold_margin $hold_margin
+lp_port_budgets
 repair_timing -setup -setup_margin 0
 lp_fences_adopt
 detailed_placement
