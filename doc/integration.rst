@@ -22,7 +22,9 @@ signoff-11. Release 2.0 is 1.4's function as a faster speed grade at
 chip changes to take it. Releases 1.5 and 2.1 are 1.4 and 2.0 with a frame
 started at the port and the SRAMs' checks timed with margin, each laid out
 again, and the section Releases 1.5 and 2.1 gives what changes for the chip
-and its software. Run integ-3 measured what signoff-7 does not report, with
+and its software. Releases 1.6 and 2.2 are 1.5 and 2.1 with a framing error
+in a finished frame's tail no longer taken for a frame, each laid out again,
+and the section Releases 1.6 and 2.2 gives what differs. Run integ-3 measured what signoff-7 does not report, with
 ``make handoff-figures`` and ``make abstract-report`` on the same build
 folder, right after it. Release 1.0's layout was signoff-6, with integ-2
 beside it.
@@ -699,3 +701,54 @@ no derate, so nothing changes for the chip's own timing. Releases 1.1 to 2.0
 timed those checks on the typical view's bare values. Release 2.0's layout, timed with 2.1's SDC
 on the flow's extraction, keeps +5.3 ps of hold into the line SRAM's write
 data, against +10.3 ps with its own (``runs/release-2.1.rst``).
+
+Releases 1.6 and 2.2
+====================
+
+Releases 1.6 and 2.2 are releases 1.5 and 2.1 with one more RTL change
+(``eco/frame_tail``), each laid out again as a full mask set that drops in
+where its predecessor sits. The outline, keep-out, corridor, strap pins,
+signal pins, the M8 and M9 straps, the 1,000 spares, the abstract's pins and
+obstructions, the ports, register map, cycle timing, clocks, SDC pairs and
+ID register are those of section Releases 1.5 and 2.1. Both releases are
+synthesized from one netlist, mapped at 841.7 ps. The figures below come
+from runs signoff-19 (1.6) and signoff-18 (2.2).
+
+A driver sees one change (*Yecla-LCE interface*, Input records). A beat with
+``tuser`` among the last beats of a frame whose summary has left is a
+framing error and nothing else: it sets STATUS.ERR_FRAMING, and it no
+longer holds STATUS.BUSY, adds to BUSY_CYCLES or makes a core reset report
+ABORTED. Releases 1.5 and 2.1 take such a beat for a frame waiting at the
+input, so BUSY_CYCLES also counts the cycles in which it waits (one in the
+runs here), and a core reset that takes it at the reset's second edge sets
+ABORTED although every frame sent has finished. Only a stream that breaks
+the record format shows this, so software for 1.5 and 2.1 that finds
+ERR_FRAMING set treats BUSY_CYCLES and an ABORTED after a reset as
+approximate.
+
+============================== =================================================================
+item                           release 1.6 against 1.5, and 2.2 against 2.1
+============================== =================================================================
+masks                          all layers new in both releases (new RTL, placement, clock
+                               tree and routing)
+RTL                            no flop or gate more; 13,570 registers as in 1.5
+SDC                            unchanged
+setup at SS                    1.6: +16.1 ps (1.5: +14.9), inside lane 6; 2.2: +14.4 ps
+                               (2.1: +4.9), inside lane 0
+hold at FF, both modes         1.6: +9.1 ps (1.5: +8.3); 2.2: +8.6 ps (2.1: +8.4)
+worst hold into an SRAM pin    1.6: +10.9 ps; 2.2: +13.6 ps, both with the check derate
+power at TT, workload run      1.6: 69.97 mW, 31.957 mW in the standard cells (1.5: 69.86,
+                               31.852); 2.2: 79.13 mW, 36.940 mW (2.1: 79.30, 37.125)
+static IR drop                 1.6: 1.09% on VDD, 0.94% on VSS; 2.2: 1.11%, 0.97%
+clock insertion and skew       1.6: 234.4 ps, skew 31.7 ps; 2.2: 233.3 ps, 32.4 ps
+(tree report)
+Vt mix                         1.6: SLVT 7.9%, LVT 23.5%, RVT 68.6%; 2.2: 21.7%, 20.7%, 57.6%
+sensor's supply                1.6: the keep-out's straps drop 1.98 mV on VDD and 1.65 mV on
+                               VSS, 7.80 ohm probed, 1.54 mA static allowed; 2.2: 2.30 and
+                               2.03 mV, 7.80 ohm, 1.50 mA; both set by VDD
+views against the sign-off     view slack less sign-off slack over every compared port and
+                               check: 1.6 -49.5 to +24.3 ps, 2.2 -17.7 to +20.4 ps. The
+                               most above the sign-off is input hold at SS (1.6: +3.2 to
+                               +24.3 ps; 2.2: +0.8 to +20.4 ps)
+gate duty                      31 of 31 gates of 1.4 open within their estimates in both
+============================== =================================================================
