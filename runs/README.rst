@@ -66,6 +66,15 @@ fast21-1        synthesis 343ef70      -         -          -          -        
 fast21-2        GDS       0141a65      +6.9      0          +8.8       0         0               -
 signoff-16      sign-off  5ec1e5d      +4.9      0          +8.4       0         0               10,919
 release-2.1     release   221b3cb      +4.9      0          +8.4       0         0               10,919
+lp16-1          GDS       46f77ed      +10.3     0          +7.9       0         0               -
+signoff-17      sign-off  b10622d      +16.5     0          +2.1       0         0               10,925
+lp16-2          timing    b10622d+     +15.3     0          +5.3       0         0               -
+lp16-3          timing    b10622d+     +16.1     0          +9.1       0         0               -
+signoff-19      sign-off  2d49c47      +16.1     0          +9.1       0         0               10,935
+release-1.6     release   bb0b608      +16.1     0          +9.1       0         0               10,935
+fast22-1        GDS       46f77ed      +9.9      0          +8.7       0         0               -
+signoff-18      sign-off  b10622d      +14.4     0          +8.6       0         0               11,001
+release-2.2     release   bb0b608      +14.4     0          +8.6       0         0               11,001
 =============== ========= ============ ========= ========== ========== ========= =============== ======================
 
 * synth-1 (``first-synthesis.rst``): both lane counts, 7 kept. Slack is the
@@ -220,3 +229,16 @@ release-2.1     release   221b3cb      +4.9      0          +8.4       0        
   figures; its sign-off passed 26 checks and was stopped when the route
   stage changed), and signoff-16 passed with the record after the route
   stage's scan enable repair.
+* lp16-1, signoff-17, lp16-2, lp16-3, signoff-19 and release-1.6
+  (``release-1.6.rst``): release 1.6, 1.5's RTL with the framing error
+  patch. signoff-17 failed its hold goal (+2.1 ps) on the input stream,
+  because the flow had picked the port budgets' reference register before
+  any wire was estimated. lp16-2 read the budgets again on the routed tree
+  (sign-off's timing check alone: +5.3 ps), lp16-3 also repaired the core's
+  input ports 5 ps beyond the margin (+9.1 ps), and signoff-19 passed with
+  the record. lp16-1's row gives the flow's own figures; lp16-2 and lp16-3
+  ran with the route and ECO scripts that ``2d49c47`` commits, the second
+  with both changes.
+* fast22-1, signoff-18 and release-2.2 (``release-2.2.rst``): release 2.2
+  at 1.32 GHz on 1.6's RTL, with 2.1's flow unchanged. fast22-1's row gives
+  the flow's own figures.
