@@ -53,12 +53,11 @@ Runs
    Every other check passed (setup +16.5 ps, standard cells 31.993 mW). Its
    rows of ``runs/signoff.csv`` were not committed.
 3. lp16-2: the route and ECO stages read the port budgets again once wires
-   are estimated (the scripts changed in the clone of ``b10622d``;
-   ``2d49c47`` commits this change with lp16-3's); ``make
-   lp-final`` redid placement to the GDS (placement
-   and the tree gave the same figures on global routes as lp16-1's). Sign-off's timing alone (``signoff run
-   ... --only slack --out build/signoff-slack``): hold +5.3 ps, still under
-   the goal.
+   are estimated (scripts changed in the clone of ``b10622d``; ``2d49c47``
+   commits this change with lp16-3's). ``make lp-final`` redid placement to
+   the GDS, and the global routes gave the same figures as lp16-1's. Sign-off's
+   timing alone (``signoff run ... --only slack --out
+   build/signoff-slack``): hold +5.3 ps, still under the goal.
 4. lp16-3: the route stage also repairs the core's input ports 5 ps beyond
    its margin; ``make lp-final`` from routing, then the same timing check:
    setup +16.1 ps, hold +9.1 ps.
